@@ -99,7 +99,8 @@ is enabled and advances by ``CARR_FREQ`` after each accepted sample, modulo
    ===  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==
 
 The mixed sample is ``mi = i*cos + q*sin`` and ``mq = q*cos - i*sin``, with
-``i`` and ``q`` the port values. Each lies in -112 to 112.
+``i`` and ``q`` the port values. With this table each lies in -80 to 80,
+well inside the 8-bit signed range.
 
 4.2 Code NCO and C/A code
 -------------------------
@@ -142,9 +143,10 @@ when ``METRIC_CTRL.ENABLE`` is 1, a ratio record.
 -------------
 
 At the end of every epoch, whether or not the dump copy is made, the sign of
-the finished I sum of the prompt tap (``METRIC_CTRL.PROMPT``) is stored. The
-binned sample is ``mi`` or ``mq`` negated when that stored sign is negative.
-It is positive after enable. The first epoch after a navigation data bit
+the finished I sum of the prompt tap (``METRIC_CTRL.PROMPT``) is stored,
+whether or not ratio records are enabled. A sum of zero, and a prompt tap
+number of 12 to 15, count as positive. The binned sample is ``mi`` or ``mq``
+negated when that stored sign is negative. It is positive after enable. The first epoch after a navigation data bit
 change is therefore binned with the old sign.
 
 4.5 Chip-shape bins
@@ -181,10 +183,11 @@ interval being drained. Its total over all bin records equals its total over
 the samples.
 
 When an interval ends while the previous one is still draining, binning
-stops: samples are still correlated, but not binned, and each is counted in
-``BIN_DROP``. The ended interval keeps its sums. When the running drain
-finishes, the ended interval is drained, the next interval opens, and
-binning resumes. No bin word ever holds samples of more than two intervals.
+stops: samples are still correlated, but not binned, and every accepted
+sample is counted in ``BIN_DROP``. The ended interval keeps its sums. When
+the running drain finishes, the ended interval is drained, the next interval
+opens, and binning resumes. An interval that opens in the middle of an
+epoch counts that partial epoch as its first. No bin word ever holds samples of more than two intervals.
 
 4.7 Enable and disable
 ----------------------
@@ -285,7 +288,8 @@ saturated to that end and its saturation flag is set. A test fails when
 ``|value - EXPECT| > THRESH``, with the saturated value.
 
 When ``|P|`` is less than ``METRIC_MIN_PROMPT`` or ``P`` is 0, only the
-low-prompt flag is set, and every value is sent as zero. A disabled pair
+low-prompt flag is set, and every ratio is sent as zero. Word 1 still
+carries ``P``. A disabled pair
 sends zero values and no flag.
 
 .. table:: Flag word
@@ -430,8 +434,8 @@ part of the interface.
    ===========================================  =============================================================
    APB write to CARR_FREQ, CODE_FREQ or a tap   The sample in the pipeline uses the old value, every later
    offset while the channel runs                sample the new one. An epoch in progress mixes both.
-   APB write to INTERVAL while the channel      The interval in progress ends when its epoch count reaches
-   runs                                         the new length, or at once when it is already past it.
+   APB write to INTERVAL while the channel      The interval in progress ends at the first epoch end at
+   runs                                         which its epoch count reaches or passes the new length.
    APB write to CODE_START or PRN while the     No effect until the next enable.
    channel runs
    Bin update and drain read of one word in     The update decides: if the drain has read the word, the old
