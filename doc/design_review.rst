@@ -1,0 +1,208 @@
+.. ===========================================================================
+.. design_review.rst
+.. Faults found in the plan and their fixes
+.. ===========================================================================
+
+=========================
+Heze-SQM design review
+=========================
+
+1 Findings
+==========
+
+The table below records the result of reviews of the plan against the
+requirements, made before design work. Each row is a fault shown with a
+failing case. Rows R1 to R13 come from a first set of readings, and rows S1
+to S4 from a second review of the plan. Every case held for the plan, and
+each was fixed as stated, except R13, whose rule stands. Bench runs are named
+by their plusarg (``+test=NAME``). Section numbers refer to the Heze-SQM
+specification.
+
+.. list-table:: Review findings
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - Bin sums keep the navigation data sign. Over a 40-epoch interval with a
+       bit change at epoch 20, every bin cancels to noise.
+     - high
+     - The binned sample is negated by the stored sign of the channel's prompt
+       I sum, in the mixed-sample register (section 3.4).
+     - Bench run ``databits``
+   * - R2
+     - Ratios in Q1.15 overflow. For a 0.047-chip pair the sum ratio is 0.977
+       on a clean signal, and noise at 45 dB-Hz takes it past 1 in about one
+       dump in nine. A prompt of zero divides by zero.
+     - high
+     - Q2.14 with saturation, a flag for each saturated value, and a flag for
+       a prompt below a programmed minimum (zero included), for which no test
+       is judged.
+     - Bench run ``ratios``
+   * - R3
+     - An allowance of 2% banned cells (1,780 instances) costs 6 to 14% of the
+       instances to replace, against the ECO limit of 4%. The 24:1 tap
+       readout alone maps to about 2,300 mux4.
+     - high
+     - The changed share counts removed, added, resized and moved cells.
+       Banned instances stay at 0.5% or less in the frozen design, wide
+       selects are AND-OR, hold repair uses buffers, and the projected ECO
+       cost stays under 3% (section 13).
+     - ECO headroom count on the first full pass's routed database
+   * - R4
+     - With a free-running port-1 clock each SRAM draws about 5.7 mW (13.8 pJ
+       on every edge of both port clocks), against the budget of 3 mW.
+     - medium
+     - Port 1 has a separate clock gate, open only during a drain
+       (section 8.3).
+     - Power and IR in sign-off, on the workload run's activity
+   * - R5
+     - Tap offsets in 1/128 chip cannot set a 0.05-chip spacing. Offsets of 3
+       give 0.047 chip and offsets of 4 give 0.0625.
+     - medium
+     - 13-bit offsets in 1/2048 chip, where 0.05 chip is 51 steps either way.
+     - Bench runs ``spacing`` and ``golden``
+   * - R6
+     - A prompt and six pairs need thirteen taps. The sixth pair must reuse a
+       tap, and its difference ratio is not zero on a clean signal.
+     - medium
+     - Up to five pairs and a programmed prompt tap.
+     - Bench runs ``ratios`` and ``golden``
+   * - R7
+     - With ``dump_ready`` held low, undrained words gather samples interval
+       after interval and wrap after 585 epochs. A stall across an epoch end
+       mixes two epochs in one dump record.
+     - medium
+     - Binning stops while a drain is overdue, with the dropped samples
+       counted, so a word holds at most two intervals of at most 256 epochs.
+       The dump copy is skipped and counted while the last dump is unsent.
+     - Bench run ``stall``
+   * - R8
+     - A channel enabled again while its drain waits is scrubbed with the
+       drained interval's tag, and the drain sends 512 zeros as valid sums. A
+       drain on the gated clock can freeze an open record and stop the
+       stream.
+     - medium
+     - The drain and the port-1 gate run on the ungated clock. The scrub of an
+       enable waits for the drain. The collision check counts only real port-0
+       writes.
+     - Bench run ``reenable``
+   * - R9
+     - A core reset in the middle of a 513-word record leaves it without
+       ``dump_last``, and the sink joins two records under one header.
+     - medium
+     - Headers carry type, channel and length. A reset cuts the record short,
+       and the sink drops a record whose length disagrees (completed by S3).
+     - Bench run ``resets``
+   * - R10
+     - A write whose request reached the core just before ``presetn`` still
+       lands, although the registers should stay unchanged. An access in the
+       first pclk cycle after the core reset ends still gets
+       ``apb_pslverr``.
+     - medium
+     - Request flops without reset, stable until the acknowledge, so at most
+       the access in flight completes. The error window is stated in pclk
+       edges in the Heze-SQM interface, section 8.
+     - Bench runs ``resets`` and ``apb``
+   * - R11
+     - Fixed row heights fit the outline only if cells average 15.8 um2 or
+       more. At 12.5 um2 the stack is 74 um too tall.
+     - medium
+     - Row heights and column widths are derived from the outline fixed at
+       RTL freeze (section 9.4).
+     - Floorplan check
+   * - R12
+     - A tree rooted at the centre needs about 5 mm of clock wire, 3.9 to
+       4.5 ns of insertion delay, and 4.1 to 4.7 ns after the kit update.
+     - medium
+     - A spine and ribs from the corner, padded only into the skew window,
+       on met4 and met3 at double width. 4.0 ns and 0.5 ns are planned
+       before the update (section 11).
+     - Insertion and skew script, on every routed layout and on the ECO
+       database
+   * - R13
+     - On the planning estimates 11 channels (82,250 cells) lie nearer 84,000
+       than 12 (89,200), which leaves a hole in a four-by-three array.
+     - medium
+     - None to the rule, since 6 to 14 channels are accepted. The tile array
+       and the clock tree follow ``NUM_CHANNELS``.
+     - Cell count per unit of the first synthesis, in the run records.
+       Floorplan check
+   * - S1
+     - With one-epoch intervals, the sink stalls the drain of interval N at
+       word 300 and N + 1 ends. With the interval number at N + 2, the
+       refresh clears and retags words 0 to 299, which hold the only copy of
+       N + 1's sums. N + 1's record then sends zeros for them, and nothing is
+       counted as dropped.
+     - high
+     - While a drain is overdue, the interval number used by updates and the
+       refresh stays at the closed interval until its drain starts, so the
+       refresh adds zero and keeps its tags (section 4.8).
+     - Bench run ``stall``
+   * - S2
+     - With 100-epoch intervals, the sink stalls for 25 epochs, so every
+       dump copy is skipped, while the data bit is negative for 20 of them.
+       The bins keep the sign of the last copied dump, subtract all 20
+       epochs, and reach 60% of full amplitude with nothing counted as
+       dropped.
+     - medium
+     - The data sign is stored at every epoch end, also when the dump copy
+       is skipped (section 3.4).
+     - Bench run ``databits``
+   * - S3
+     - A core reset cuts a bin record after 488 of its 513 words. The first
+       record after the channel is enabled again is a 25-word dump, and
+       488 + 25 agrees with the bin header, so the sink accepts a bin record
+       that ends in a dump.
+     - medium
+     - A ``dump_first`` output marks every header, and a sink discards an open
+       record when it sees it (section 6.4).
+     - Bench run ``resets``
+   * - S4
+     - A dump waits behind another channel's bin record when its channel is
+       disabled. Its pending flag, on the gated clock, cannot clear after the
+       send, so the same dump is sent again and again and, going first,
+       blocks the ratio and bin records of every channel.
+     - high
+     - The dump-pending and metric-pending flags run on the ungated clock,
+       and a dump waiting at disable is sent once (section 6.5).
+     - Bench run ``reenable``
+
+2 Parts found sound
+===================
+
+The same reviews checked the following parts and found them sound. Each is
+listed below with the run or script that covers it.
+
+.. list-table:: Parts found sound
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Part
+     - Covered by
+   * - Port-0 windows of four edges against the macro's behaviour
+     - Bench run ``samples``, and the SRAM model's collision check in every
+       bench run
+   * - Each sample counted once across the drain
+     - Bench runs ``workload`` and ``stall``
+   * - Refresh against the 6-bit tag
+     - Bench run ``stall``
+   * - Sample to bin write of 6 cycles
+     - Latency probe
+   * - SRAM read path after the falling edge (about 3.3 ns of slack,
+       estimated)
+     - Sign-off timing at the slow corner
+   * - One-cycle bin update (2 to 2.7 ns of slack, estimated)
+     - Sign-off timing at the slow corner
+   * - Port budgets and pins per edge
+     - Sign-off timing, floorplan check
+   * - Stream and divider loads
+     - Bench run ``workload``
+   * - Scan chain lengths
+     - Floorplan check, scan shift simulation
+   * - Size of the sign-off run
+     - First synthesis cell count against the locked cell ceiling

@@ -1,0 +1,956 @@
+.. ===========================================================================
+.. specification.rst
+.. Structure, timing and layout of Heze-SQM
+.. ===========================================================================
+
+=======================
+Heze-SQM specification
+=======================
+
+1 Design
+========
+
+Heze-SQM is the signal-quality monitoring correlator of a GBAS ground
+reference receiver. It watches up to ``NUM_CHANNELS`` L1 C/A satellites for
+multipath and evil-waveform distortion. The block is one flat level
+(``heze_sqm``) on sky130hd with a 104 MHz core clock, about 84,000 standard
+cells and one 512x32 SRAM per channel.
+
+The ports, registers and records are specified in the Heze-SQM interface.
+This document describes the structure behind them, its timing and its
+physical design.
+
+1.1 Data flow
+-------------
+
+A complex sample (4-bit I and Q) enters at the west edge every fourth core
+clock and is broadcast to every channel. A channel mixes it to baseband with
+its carrier NCO and correlates it against twelve taps of its C/A replica. The
+tap sums are copied to dump registers at the end of each code epoch. The
+mixed sample, with the navigation data sign removed, is also added into one
+chip-shape bin of the channel's SRAM when its nearest chip boundary is a code
+transition. At the end of each interval of epochs the channel drains its bins
+through the SRAM's second port.
+
+The metric unit reads each dump and forms the early/late ratio tests. Dumps,
+ratio records and drained bins leave on one 32-bit valid/ready stream at the
+north edge. Software reaches every setting through an APB4 port at the south
+edge, on the APB clock.
+
+1.2 Units
+---------
+
+The units are listed below with their planned sizes. The sizes are planning
+estimates for 12 channels and are replaced by the first synthesis
+(section 9.5).
+
+.. table:: Units
+
+   ======================================  ====================================  ===========  =============
+   Unit                                    Module                                Instances    Planned cells
+   ======================================  ====================================  ===========  =============
+   Sample input and broadcast              ``sqm_sample_in``                     1            300
+   Carrier NCO and mixer                   ``sqm_carrier_nco``                   per channel  700
+   Code NCO and C/A generator              ``sqm_code_gen``                      per channel  600
+   Correlator taps, 12 taps, I and Q       ``sqm_tap_bank``                      per channel  4,300
+   Chip-shape accumulator and drain        ``sqm_shape_acc``                     per channel  900
+   Channel registers                       ``sqm_channel_regs``                  per channel  450
+   Metric unit and divider                 ``sqm_metric``                        1            2,500
+   Stream arbiter and output stage         ``sqm_stream``                        1            1,500
+   APB bridge and register file            ``sqm_apb_bridge``, ``sqm_regfile``   1            1,500
+   ======================================  ====================================  ===========  =============
+
+That is about 6,950 cells per channel and 5,800 shared. ``sqm_channel`` holds
+one channel. The SRAM, the clock gates and the synchronizers are used only
+through their wrappers ``sqm_sram_wrap``, ``sqm_clock_gate``, ``sqm_sync`` and
+``sqm_reset_sync``.
+
+1.3 Channel count
+-----------------
+
+``NUM_CHANNELS`` (N below) is a parameter of ``heze_sqm`` and may lie from 6
+to 14. It is set once, at the first synthesis, to the value whose total cell
+count lies nearest 84,000::
+
+   N = round((84000 - S) / C), limited to 6 ... 14
+
+where C is the cell count of one channel and S that of the shared units. The
+SRAM count, the tile array (section 9) and the clock tree (section 11) follow
+from N. On the planning estimates the rule gives 11. A value of 13 or 14
+needs the check of section 9.4 before layout starts.
+
+2 Clocks, resets and modes
+==========================
+
+2.1 Clocks
+----------
+
+The block has two clocks, asynchronous to each other. They are listed below
+by mode. The clock names in the constraints are the port names.
+
+.. table:: Clocks
+
+   =====  ============  ==================  ==============  =================  ================
+   Clock  Port          func                shift           Setup uncertainty  Hold uncertainty
+   =====  ============  ==================  ==============  =================  ================
+   Core   ``core_clk``  104 MHz (9.615 ns)  25 MHz (40 ns)  0.3 ns             0.05 ns
+   APB    ``pclk``      50 MHz (20 ns)      25 MHz (40 ns)  0.6 ns             0.05 ns
+   =====  ============  ==================  ==============  =================  ================
+
+Setup and hold are met in both modes at the corners ss_100C_1v60,
+tt_025C_1v80 and ff_n40C_1v95, with extracted parasitics and 5% early and
+late derates on cells and nets. The SRAM has a typical view only and is
+derated by 10% (section 8.2).
+
+2.2 Modes
+---------
+
+Mode ``func`` holds ``test_mode`` and ``scan_en`` at 0. Mode ``shift`` holds
+both at 1 and runs both clocks at 25 MHz. Scan capture runs at the functional
+clocks and is timed in ``func``. There is no other mode.
+
+2.3 Resets
+----------
+
+Each clock has an active-low reset, ``core_rst_n`` and ``presetn``. Each is
+asserted asynchronously and released through a two-flop ``sqm_reset_sync`` in
+that domain. In ``test_mode`` the synchronizer is bypassed, so the
+reset comes straight from its port and is controlled by the tester. The core
+reset also has a second synchronizer on ``pclk``, which holds the APB
+error window of the Heze-SQM interface, section 8.1.
+
+A reset of one domain alone behaves as follows.
+
+* Core reset. Every core register returns to its reset value, so every
+  channel is disabled and the metric unit is off. ``dump_valid`` is 0 and a
+  record being sent is cut short. Samples are ignored. After release every
+  bin memory is scrubbed once. On the APB side every access completes at
+  once with ``apb_pslverr`` and has no effect, until the release has passed
+  the pclk synchronizer.
+* APB reset. ``apb_pready`` is 0 and no access is taken. The core keeps
+  running with its registers unchanged. It completes at most the one access
+  whose request it had already taken, because the request's address and data
+  flops have no reset and hold their value until the acknowledge.
+
+Control flops have asynchronous resets. Flops whose contents are qualified by
+a handshake or a valid flag (request address and data, response data, dump
+registers) have none.
+
+2.4 Clock crossings
+-------------------
+
+Only the APB bridge crosses between ``core_clk`` and ``pclk``. The request
+and the acknowledge each pass a two-flop ``sqm_sync``, whose first stage
+drives nothing but its second. The request's address, data, strobes and
+write flag are held in pclk flops from the edge that raises the request
+until the acknowledge is seen. The response's read data and error flag are
+held in core flops from the edge that raises the acknowledge until the
+request falls.
+
+Every crossing path is bounded for setup to one period of the receiving clock
+(9.615 ns into the core, 20 ns into the APB side), measured without clock
+latency, and has no hold check. The synchronizer delays the request or the
+acknowledge by more than one period of the receiving clock, so data within
+the bound have settled before they are used. No crossing is covered by a
+blanket false path or a clock group.
+
+2.5 Port budgets
+----------------
+
+Each interface has one edge of the block. Budgets count from the mean clock
+arrival at the registers, and the minimum input and output delays are 0 ns.
+Inputs are driven by a ``sky130_fd_sc_hd__buf_4`` and outputs drive 10 fF. The
+budgets and the time they leave inside the block are listed below.
+
+.. table:: Port edges and budgets
+
+   ==================  =================  ========  ========  =================  ===========
+   Interface           Edge               Clock     Period    Outside (in, out)  Inside
+   ==================  =================  ========  ========  =================  ===========
+   Sample input        west               core_clk  9.615 ns  4.3 ns             5.0 ns
+   Dump stream         north              core_clk  9.615 ns  5.2 ns, 5.2 ns     4.1 ns
+   APB                 south              pclk      20 ns     8 ns, 8 ns         11.4 ns
+   Core clock, reset   southwest corner
+   APB clock, reset    south, west end
+   Test and scan       east               both      40 ns
+   ==================  =================  ========  ========  =================  ===========
+
+The inside figure is the period less the outside delay and the setup
+uncertainty. Each interface is served by registers at that edge, and every
+output except ``scan_out`` comes straight from a register. ``test_mode`` and
+``scan_en`` are static in operation, and the scan ports are timed in shift
+mode only.
+
+3 Sample pipeline
+=================
+
+3.1 Sample input
+----------------
+
+The west input register captures ``smp_valid``, ``smp_i`` and ``smp_q`` at
+every rising edge (edge 0 of the pipeline). A sample that arrives less than
+four clocks after the previous accepted one is dropped and counted in
+``SAMPLE_SKIP``, so the channels see samples at least four clocks apart.
+The SRAM port schedule of section 4.2 depends on that spacing.
+
+An accepted sample is registered in every channel's logic row at edge 1.
+No logic stands between the west register and these broadcast registers,
+because the wire crosses the die (about 3.4 mm to the east column).
+
+3.2 Carrier and code
+--------------------
+
+The carrier NCO is a 32-bit phase accumulator that advances by
+``CARR_FREQ`` once per sample. Its top four bits address a 16-entry sine and
+cosine table of 4-bit values. The mixed sample (``I*cos + Q*sin`` and
+``Q*cos - I*sin``) lies within plus or minus 112 and is registered as 8-bit
+signed values at edge 2.
+
+The code NCO is a 32-bit chip fraction. Its carry steps the C/A generator
+(G1 and G2 shift registers, PRN 1 to 32 by register), which gives the chip
+count 0 to 1022, the epoch strobe at the wrap from chip 1022 to chip 0, and a
+window of the chips from prompt - 2 to prompt + 2. The bin address, the edge
+polarity and the binned decision of the sample are registered at edge 2. The
+arithmetic of both NCOs, the table and the bin rule are given in the
+Heze-SQM interface, section 4.
+
+3.3 Correlator taps
+-------------------
+
+Each of the twelve taps has a 13-bit signed offset from prompt in 1/2048
+chip, so a 0.05-chip spacing (offsets of plus and minus 51) is set within
+0.5%. A tap takes its replica chip from the chip window at the sample's
+phase plus its offset, and adds the mixed sample into 24-bit I and Q
+accumulators at edge 3.
+
+At each epoch end the sums, including the epoch's last sample, are copied to
+the dump registers and the accumulators restart with the next sample. The
+copy raises the channel's dump-pending flag and, while ratio records are
+enabled, its metric-pending flag. The stream clears the first when the dump
+record has been sent, and the metric unit clears the second when it has read
+the sums. While either flag is set, the next copy is skipped and counted in
+``DUMP_SKIP``, so a dump record never mixes two epochs.
+
+The sums wrap modulo 2^24. They cannot wrap while an epoch has fewer than
+2^23 / 112 = 74,898 samples, that is at code rates above 355 kchip/s. At the
+GPS code rate an epoch has 26,000 samples and the largest possible sum is
+2.91 million, 35% of the range.
+
+3.4 Data sign
+-------------
+
+At every epoch end the sign of the prompt tap's finished I sum
+(``METRIC_CTRL.PROMPT``) is stored in a separate flop, whether or not the
+dump copy is made. The binned sample is the mixed I or Q value, negated when
+the stored sign is negative. The negation is made in the mixed-sample
+register at edge 2, outside the one-cycle bin update. The stored sign is
+positive after enable.
+
+The sign is stored before the next sample reaches edge 2, since that sample
+comes at least four clocks later. The first epoch after a navigation data bit
+change is therefore binned with the old sign, and every other epoch with the
+right one.
+
+The sign is not taken from the dump registers. A sink that stalls for many
+epochs makes the copies skip, and a sign taken from the last copy would then
+be as old as the stall, so whole epochs would be subtracted with nothing
+counted as dropped (Heze-SQM design review, S2).
+
+3.5 Latency
+-----------
+
+The steps of one sample are listed below by rising edge, counted from the
+edge that takes the sample at the port (edge 0).
+
+.. table:: Sample pipeline
+
+   ======  ==================================================================
+   Edge    Step
+   ======  ==================================================================
+   0       Sample captured in the west input register
+   1       Sample registered in each channel row (broadcast)
+   2       Mixed sample, with the data sign, and bin address registered
+   3       Tap accumulators updated, I word read on port 0 (W = 3)
+   4       Q word read, I read data registered
+   5       I word written, Q read data registered
+   6       Q word written
+   ======  ==================================================================
+
+The last bin write of a sample is at edge 6, so the latency from sample to
+bin write is 6 cycles, against the specification's limit of 8. The latency
+probe measures it in simulation, from the edge that takes the sample at the
+port to the edge at which port 0 registers the write of its Q word.
+
+4 Bin memory
+============
+
+4.1 Words
+---------
+
+Each channel's SRAM holds 512 bin words. The address is {polarity, I or Q,
+bin} (bits 8, 7 and 6 to 0), as in the Heze-SQM interface, section 4.5. The
+word format is given below.
+
+.. table:: Bin word
+
+   ======  ======  ===================================================
+   Bits    Field   Content
+   ======  ======  ===================================================
+   31:26   TAG     Interval number of the sum, modulo 64
+   25:0    SUM     Signed sum of binned samples
+   ======  ======  ===================================================
+
+4.2 Port 0 schedule
+-------------------
+
+Port 0 carries every bin update, refresh and scrub write. Each accepted
+sample owns a window of four consecutive rising edges, W to W + 3, with W at
+its edge 3. The window is used as listed below.
+
+.. table:: Port 0 window
+
+   =======  ================  ==============================================
+   Edge     Port 0            Update logic
+   =======  ================  ==============================================
+   W        read I word
+   W + 1    read Q word       I read data registered, new I word formed
+   W + 2    write I word      Q read data registered, new Q word formed
+   W + 3    write Q word
+   =======  ================  ==============================================
+
+The SRAM returns read data after the falling edge, and the data are
+registered at the next rising edge. The new word is then formed in one cycle,
+from the registered read data to the SRAM's write pins: a tag compare, a
+clear multiplexer and the 26-bit add. Everything else the update needs (the
+signed sample value, the tags to compare with and the drained decision) is
+prepared a cycle earlier. Section 8.2 gives the budget.
+
+Samples are at least four clocks apart, so windows do not overlap and the next
+window's reads see both writes. No forwarding is needed. Port 0 is idle, with
+its chip select inactive, in clocks that belong to no window.
+
+4.3 Update rule
+---------------
+
+An update adds a value s (the binned sample, or zero for the refresh) to a
+word whose tag is T. In the rule below, U is the interval number that
+updates use, which is the open interval in normal operation, and D is the
+interval being drained, when a drain runs. A word counts as read when the
+drain has read its address at an edge before the update's write edge. The
+outcome of each case is listed below. Tags are compared modulo 64.
+
+.. table:: Update cases
+
+   ====================================  ===============  ==================
+   Case                                  New word         Sample counted in
+   ====================================  ===============  ==================
+   T = U                                 SUM + s, tag U   interval U
+   T = D, drain running, word not read   SUM + s, tag D   interval D
+   Any other                             s, tag U         interval U
+   ====================================  ===============  ==================
+
+The drain reads addresses in rising order and never reads the address that
+port 0 writes at the same edge, but waits one clock instead. Whether a word
+has been read is therefore known in the compute cycle from the drain's next
+address. The collision compare uses only edges at which port 0 really writes.
+
+4.4 Refresh
+-----------
+
+The window of a sample that is not binned goes to the refresh. The refresh
+makes the same read-modify-write with s = 0 on the next two addresses of a
+free-running refresh pointer. It adds zero to a sum that is still to be sent,
+or replaces a sum that has already been sent with zero, so it does not
+change what any record carries.
+
+The refresh keeps every tag within the intervals in use, so that the 6-bit
+tag cannot alias. The C/A codes of PRN 1 to 32 have between 479 and 543 chip
+boundaries per epoch that are not transitions. At any code rate of at most
+one chip per sample, an epoch therefore holds at least about 479 unbinned
+windows, while 256 windows sweep the whole memory. Every word is rewritten at
+least once per epoch, and a tag needs 64 intervals of at least one epoch
+each to wrap. Ignored samples make no window, but no epoch ends without
+samples, so no tag ages meanwhile.
+
+4.5 Scrub
+---------
+
+After a core reset, and each time a channel is enabled, a scrub writes all
+512 words with a zero sum and tag 63, the tag of the interval before the
+first. It takes 512 clocks on port 0, and samples are ignored meanwhile.
+
+When a channel is enabled while its drain runs, the scrub waits until the
+drain has finished. A scrub under a running drain would overwrite the words
+that the drain has yet to read, with a tag that can match the drained
+interval's, and the drain would send zeros as valid sums (Heze-SQM design
+review, R8).
+
+4.6 Intervals and drain
+-----------------------
+
+An interval is ``CH_CTRL.INTERVAL`` + 1 epochs long (1 to 256). The first
+interval after enable is numbered 0. When an interval ends and no drain is
+running, its drain starts, the interval number advances, and U follows it.
+
+The drain reads the 512 words in address order through port 1, one per clock
+while the stream takes them, and stalls with the stream through a small
+output buffer. It sends the sum of a word whose tag is D, sign-extended to 32
+bits, and zero for any other tag. The words form one bin record (header and
+512 words). The drain, its record state and the port-1 clock gate run on the
+ungated clock, so a drain that is running when its channel is disabled
+finishes and its record is sent.
+
+4.7 Counting each sample once
+-----------------------------
+
+The update rule keeps an invariant. Every word's tag is U, or D, or the tag
+of an interval whose drain has already read the word, and the scrub's tag
+counts as such. It follows that each binned sample is counted in exactly one
+record.
+
+* A sample added under T = U stays in the word until U is drained, because
+  later updates of the same interval only add to it. The drain of U starts
+  after the write and cannot read the word at the write edge.
+* A sample added under T = D, with the word not read, is read later by the
+  drain of D, which has not reached the word and waits if it meets the write.
+* In any other case the old sum has already been sent, by the invariant, or
+  is a scrub value. The sample starts a new sum in U.
+
+No sum is sent twice, because a word that a drain has read either keeps a tag
+whose drain is over or is given tag U.
+
+4.8 Drain overdue
+-----------------
+
+A drain is overdue when an interval C ends while the drain of the previous
+interval is still running, for example under a long stall of the sink.
+Binning then stops. Samples are still correlated, but each is counted in
+``BIN_DROP`` instead of being binned, and every window goes to the refresh.
+
+U stays at C, the closed interval, until the drain of C starts. The refresh
+then adds zero to C's sums and keeps their tags. If U moved on to C + 1, the
+refresh would treat the words that the running drain had already passed as
+stale, and C's record would carry zeros for them, with no sample counted as
+dropped (Heze-SQM design review, S1).
+
+When the running drain finishes, the drain of C starts, the next interval
+opens, U takes its number, and binning resumes.
+
+4.9 Sum range
+-------------
+
+A word holds samples of at most two intervals: its own, and the next one
+while its drain has not yet reached it. A third cannot join, because the end
+of the next interval makes the drain overdue and stops binning. With at most
+one sample per bin for each transition, the largest sum is::
+
+   2 x 256 epochs x 512 transitions x 112 = 29,360,128 < 2^25 = 33,554,432
+
+so the 26-bit signed sum cannot overflow, with 12.5% to spare. The count of
+512 bounds the transitions of one polarity in an epoch. The C/A codes of
+PRN 1 to 32 have at most 272 (PRN 8 and 22), so real sums stay below half
+the bound.
+
+The bound requires the code phase to advance by at least one bin (1/128
+chip) per sample, that is ``CODE_FREQ`` of at least 2^25 (203 kchip/s).
+Slower code rates are outside the specified range.
+
+5 Metric unit
+=============
+
+For each dump whose metric-pending flag is set, the metric unit reads the I
+sums of the prompt tap and of up to five enabled early/late pairs. Five pairs
+and the prompt need eleven of the twelve taps, so every pair can have separate
+taps, which six pairs could not. For each pair it forms the difference ratio
+and the sum ratio in Q2.14, compares them with the programmed expectations and
+thresholds, and places a ratio record (header, prompt sum, five pair words,
+flags) in a buffer for the stream. The arithmetic, the saturation and the
+low-prompt rule are given in the Heze-SQM interface, section 6. Channels are
+served in round robin. While ``METRIC_CTRL.ENABLE`` is 0 the unit raises no
+record and clears any metric-pending flag at once.
+
+Q2.14 covers the range from -2 to just under 2. The sum ratio of a 0.047-chip
+pair is 0.977 on a clean signal, and noise takes it past 1 often enough that a
+Q1.15 range would overflow.
+
+One sequential divider serves every ratio of every channel. It divides
+magnitudes and produces one quotient bit per clock, 17 bits per ratio (16
+and one more to detect saturation), in about 20 clocks with its setup. A
+channel's ten ratios take about 200 clocks. A low prompt (including P = 0)
+is detected before any division, and no ratio of that dump is divided.
+
+The unit must finish a channel within 290 clocks, so that 14 channels fit
+in the shortest epoch (4,092 clocks, at a code rate of just under one chip
+per sample). At the GPS code rate an epoch is 104,000 clocks, and 12
+channels keep the unit busy for about 2.3% of it.
+
+6 Stream
+========
+
+6.1 Arbitration
+---------------
+
+Records are dump (header and 24 sums), ratio (header and 7 words) and bin
+(header and 512 words). Among waiting records, a dump goes first, then a
+ratio record, then a bin record, with round robin among the channels of each
+type. A record once started is sent to its last word. ``dump_first`` marks
+every header and ``dump_last`` every last word. The header layout is given in
+the Heze-SQM interface, section 5.2.
+
+6.2 Output stage
+----------------
+
+The north output register drives ``dump_valid``, ``dump_data``,
+``dump_first`` and ``dump_last``. A skid register stands behind it.
+``dump_ready`` drives only the load enables of these two stages, and the
+arbiter sees it one clock later through a flop. The skid register takes the
+word that the arbiter sent in a clock in which the sink stalled. The path
+from the port to the load enables has the 4.1 ns of section 2.5.
+
+6.3 Load
+--------
+
+At the GPS code rate, with 12 channels and one-epoch intervals, the stream
+carries 12 x (25 + 8 + 513) = 6,552 words per 104,000 clocks, or 6.3% of its
+capacity. A bin record occupies the stream for at least 513 clocks.
+
+A dump record waits at most for one bin record and for the dump and ratio
+records of the other channels, about 513 + 12 x 33 = 909 clocks. That is
+well below the shortest epoch of 4,092 clocks, so while ``dump_ready`` stays
+high the stream does not hold a dump long enough to make the next copy skip.
+Near the fastest code rate, one-epoch intervals
+give more bin words than the stream can carry. Drains then become overdue and
+samples are counted as dropped, but no record carries a wrong value.
+
+6.4 Records cut by reset
+------------------------
+
+A core reset drops ``dump_valid`` and cuts the record being sent, and the
+first word after the reset is a header. A sink discards an open record when
+it sees ``dump_first``, or when the number of words up to ``dump_last``
+disagrees with the header's length. The length check alone is not enough. A
+bin record cut after 488 of its 513 words, followed by a 25-word dump record,
+adds up to 513 words and would pass it (Heze-SQM design review, S3).
+
+6.5 Disable with a record waiting
+---------------------------------
+
+The dump-pending and metric-pending flags run on the ungated clock. A dump
+that is waiting when its channel is disabled is sent once, and read once by
+the metric unit, after which both flags clear. The dump registers keep their
+values while the channel's clock is stopped.
+
+On the gated clock the dump-pending flag could not clear after the send. The
+same dump would be sent again and again, and since dumps go first, the ratio
+and bin records of every channel would be held until the channel was enabled
+again (Heze-SQM design review, S4).
+
+7 APB bridge
+============
+
+The pclk side is an APB4 completer. It captures a request (address, write
+data, strobes, write flag) in flops without reset and raises the request
+line. The core side synchronizes it, makes the access on the register file in
+one core clock, holds the response (read data and error) in flops without
+reset, and raises the acknowledge. The pclk side completes the transfer with
+one cycle of ``apb_pready`` and drops the request, and the core side then
+drops the acknowledge. The next request waits until the pclk side has seen
+the acknowledge fall. A transfer takes about four pclk cycles and three core
+clocks.
+
+The register file is in the core domain. A write takes effect before the
+transfer completes and is used from the next accepted sample on. Reads have
+no side effects. The outcomes of errors and resets are given in the Heze-SQM
+interface, sections 7 and 8.
+
+The channel read-back, the dump word select and the metric's tap select are
+wide multiplexers. Each is written as an AND-OR select (one-hot decode, AND
+of each input, OR of the results), which keeps mux4 cells out of the netlist
+(section 13).
+
+8 Memories
+==========
+
+8.1 Macro
+---------
+
+Each channel has one ``sky130_sram_2kbyte_1rw1r_32x512_8`` behind
+``sqm_sram_wrap``. The macro measures 683.1 by 416.54 um (0.285 mm2). Its pins
+are placed as listed below.
+
+.. table:: SRAM pins
+
+   =========  =============================  ===============================================
+   Port       Edge                           Pins
+   =========  =============================  ===============================================
+   0 (rw)     bottom, met4                   ``din0``, ``dout0``, ``wmask0``, ``addr0[1:0]``
+   0 (rw)     left, lower part, met3         ``addr0[8:2]``, ``csb0``, ``web0``, ``clk0``
+   1 (r)      top, met4                      ``dout1``, ``addr1[1:0]``, ``clk1``
+   1 (r)      right, met3                    ``addr1[6:2]``, ``csb1``
+   1 (r)      bottom, right end, met4        ``addr1[8:7]``
+   Supplies   met4                           ``vccd1``, ``vssd1``
+   =========  =============================  ===============================================
+
+``wmask0`` is tied to all ones, since every write is a whole word. In
+``test_mode`` both chip selects are held inactive, so scan leaves the
+contents alone.
+
+8.2 Timing
+----------
+
+The macro registers its inputs at the rising edge, writes at the falling
+edge, and returns read data after the falling edge (up to 0.53 ns at the
+typical corner). It has typical Liberty only. Sign-off derates it by 10%,
+and every path into or out of an SRAM keeps at least 1.5 ns of setup slack
+at the slow corner. Figures that rest on the typical view are estimates.
+
+The read path has half a period from the falling edge to the capturing
+register::
+
+   4.81 ns - 0.58 ns (read, derated) - 0.3 ns (uncertainty) = 3.93 ns
+
+for wire and register setup, of which 1.5 ns is kept as slack, so the
+registers that capture ``dout0`` and ``dout1`` are placed next to those pins.
+The update path of section 4.2 has::
+
+   9.615 ns - 0.3 ns (uncertainty) - 0.11 ns (din setup, derated) - 1.5 ns = 7.70 ns
+
+for the clock-to-output of the read data register, the tag compare, the
+clear multiplexer, the add and the wire to the pins.
+
+8.3 Clock gating and power
+--------------------------
+
+Port 0's clock comes from the channel's clock gate, which is open while the
+channel is enabled or scrubbing. Port 1's clock has a separate gate, open
+from the start of a drain to one clock after its last read.
+
+The macro's Liberty charges 13.8 pJ on every edge of each port's clock,
+whatever the chip select, which is 2.87 mW for a running port clock at
+104 MHz. Two free-running port clocks would draw 5.7 mW, against the
+specification's budget of 3 mW per SRAM. With the port-1 gate, an SRAM
+whose interval lasts T clocks draws::
+
+   P = 2.87 mW x (1 + 513 / T)
+
+At the GPS code rate (T of at least 104,000 clocks) that is 2.89 mW. The
+budget holds for every interval longer than 11,500 clocks (0.11 ms). A drain
+that the sink stalls keeps its gate open, so a long stall raises the SRAM's
+draw towards 5.7 mW. The power analysis uses the activity of the workload
+run, in which the sink is ready most of the time.
+
+8.4 Pin slew exception
+----------------------
+
+The macro's Liberty sets a maximum transition of 0.04 ns on ``addr0``,
+``addr1`` and ``wmask0``. Its setup and hold tables are the same at every
+input slew, and no repair reaches 0.04 ns at the slow corner over the
+distances within a tile. The flow therefore uses a run-time copy of the view
+without that limit, the constraints set a maximum transition on these pins,
+and the sign-off configuration lists them as macro pin exceptions with this
+reason.
+
+8.5 Simulation model
+--------------------
+
+The testbench uses a model of the macro with the kit's port names. It
+registers inputs at the rising edge, writes at the falling edge, returns
+read data 3 ns after the falling edge, and drives ``dout`` unknown from
+shortly after each rising edge of its port's clock until the data appear. The
+contents are random at the start, so a missing scrub shows in the bin
+records. The model flags an error when port 0 writes and port 1 reads one
+address in the same cycle, and prints nothing else.
+
+9 Floorplan
+===========
+
+9.1 Outline
+-----------
+
+The core is a rectangle of 1.4:1 (width to height) at 56% utilization of
+the synthesized area, standard cells and SRAMs together. The outline is
+fixed from the synthesized area at RTL freeze. Signals route on met1 to
+met4. Met5 carries the block's power grid and the chip's straps.
+
+9.2 Tile array
+--------------
+
+Each channel is a tile, which holds its SRAM in R0 with a logic row below it,
+so that port 0's bottom and left pins face the channel's logic. The tiles form
+an array of three rows and c = ceil(N / 3) columns. Channel k takes row
+floor(k / c), counted from the south, and column k mod c, counted from the
+west. From south to north the core holds logic row 0, SRAM row 0, logic row 1,
+SRAM row 1, logic row 2, SRAM row 2 and the north strip.
+
+Port 1 of each SRAM faces the logic row above it, or the north strip, where
+its drain register, the drain's address logic and the port-1 clock gate are
+placed. Each SRAM column has a routing channel on its east side, which
+carries port 1's right-edge pins and the next column's port-0 left-edge
+pins. The channel of the last column keeps port 1's right-edge pins away
+from the core edge.
+
+The west column holds the sample input and broadcast, and the APB bridge
+and register file at its south end. The clock spine runs along its east
+side. The north strip holds the stream unit, the metric unit and the drains
+of the top SRAM row.
+
+The macros are placed by script from N and found by their master name. They
+have 10 um halos, and the channels alongside them carry soft placement
+blockages. Each SRAM's top edge lies 0.8 um above a multiple of 6.9 um, an
+offset at which the macro's top-edge pins route without overflow. A macro
+that would leave a row under 14 um high against the core edge is placed
+flush with it, since such a row gets no tap cell.
+
+9.3 Pins
+--------
+
+The pins of each interface are placed on the edge given in section 2.5, and
+found by port name. ``core_clk`` and ``core_rst_n`` are placed at the
+southwest corner, next to the root of the clock tree.
+
+9.4 Derivation
+--------------
+
+The outline and the row and column sizes follow from the synthesized areas
+below (all in um and um2).
+
+* A_std is the standard-cell area and A_sram = 683.1 x 416.54 = 284,538.
+* A_tile is one channel's cell area, A_west that of the west column's
+  units and A_north that of the north strip's units.
+* w_s = 683.1 and h_s = 416.54 are the SRAM's width and height, and the
+  halo is 10.
+
+The outline is::
+
+   A_core = (A_std + N x A_sram) / 0.56
+   W      = sqrt(1.4 x A_core)        rounded to the 0.46 um site
+   H      = W / 1.4                   rounded to the 2.72 um row
+
+The widths and heights are::
+
+   w_west  = max(80, A_west / (0.5 x H))
+   g       = (W - w_west - c x w_s) / c                  must be 60 or more
+   h_north = max(40, A_north / (0.5 x (W - w_west)))
+   h_logic = (H - h_north - 3 x (h_s + 2 x 10)) / 3
+
+and the tile density is::
+
+   d_tile  = A_tile / ((w_s + g) x h_logic)               must be 0.65 or less
+
+The west column and the north strip are filled to half their area at most,
+because they also carry the clock spine, the broadcast drivers and the
+stream's wide output. Their minimum sizes leave room for the spine and the
+top row's drain registers.
+
+At the planned 84,000 cells of about 16 um2 and N = 12, the channels come
+out at 159 um and the tiles at 33% density. For N = 13 or 14 (five columns)
+the channel rule needs a width of 3,796 um, which 56% utilization reaches
+only if A_std is at least 2.06 mm2 (N = 13) or 1.78 mm2 (N = 14), that is
+24.6 or 21.2 um2 per cell at 84,000 cells. Both lie well above the planning
+figure. Since the aspect ratio and the utilization are the specification's,
+a count of 13 or 14 that fails the channel rule at RTL freeze needs a new
+tile array, which is reviewed before layout.
+
+9.5 Figures at RTL freeze
+-------------------------
+
+The figures that follow from synthesis are collected below. The estimates
+take the planned outline, 84,000 cells of 16 um2 with N = 12 and 5,800
+shared cells, which leaves 6,517 cells to a channel. The last column is
+filled from the first synthesis at RTL freeze, and the entries marked
+*pending* are not yet known.
+
+.. table:: Figures at RTL freeze
+
+   ========================================  ==========  =============  ============
+   Quantity                                  Symbol      Estimate       RTL freeze
+   ========================================  ==========  =============  ============
+   Channels                                  N           12             *pending*
+   Cells of one channel                      C           6,517          *pending*
+   Shared cells                              S           5,800          *pending*
+   Total cells                                           84,000         *pending*
+   Standard-cell area, mm2                   A_std       1.344          *pending*
+   SRAM area, mm2                            N x A_sram  3.414          *pending*
+   Core area, mm2                            A_core      8.50           *pending*
+   Core width, um                            W           3,449          *pending*
+   Core height, um                           H           2,464          *pending*
+   West column width, um                     w_west      80             *pending*
+   Channel width, um                         g           159            *pending*
+   North strip height, um                    h_north     40             *pending*
+   Logic row height, um                      h_logic     371            *pending*
+   Tile density                              d_tile      0.33           *pending*
+   Core-clock flops per chain (0 to 22)                                 *pending*
+   pclk flops (chain 23)                                                *pending*
+   ========================================  ==========  =============  ============
+
+10 Power grid
+=============
+
+The grid uses the met1 rails of the standard-cell rows, vertical met4 straps
+over the logic areas, and horizontal met5 straps across the whole block. The
+met5 straps cross the SRAMs and drop onto their met4 supply pins (``vccd1``
+and ``vssd1``). The supplies are ``VPWR`` and ``VGND``. The chip's straps
+feed the block at the east and west ends of the met5 straps, and those
+points are the power sources of the IR analysis.
+
+The static IR drop may be at most 3% of the supply per rail (48 mV at 1.60 V).
+This is the block's share, counted from the feed points. The chip's drop up to
+those points is outside it. For the IR analysis every SRAM is given the
+specification's 3 mW budget in addition to its Liberty power, which overstates
+SRAM power.
+
+A met5 strap fed at both ends and loaded evenly along its length drops most
+at its middle. With the straps of one net covering a fraction f of the core
+height, and a block power P evenly spread, that drop is::
+
+   dV = 1.4 x rho x P / (8 x f x V)        rho = 0.0285 ohm/square on met5
+
+It does not depend on the outline's size. For f = 0.05 it is 6.2 mV for
+each 100 mW of block power, so most of the 48 mV is left for the vias, the
+met4 straps and the rails. The via4 cuts at each feed carry the whole
+current of their strap end, and each feed has enough cuts for that current
+at 2.49 mA per cut.
+
+11 Clock tree
+=============
+
+The core clock enters at the southwest corner. A buffered spine runs north
+from the pin along the east side of the west column, and one rib runs east
+along each logic row and along the north strip. Each rib drives one tap
+point per tile. Spine and ribs are routed on met4 and met3 at double width
+and double spacing, with ``clkbuf_16`` repeaters about 1 mm apart. The tree
+builder makes the leaf trees below the taps. Each channel's clock gate
+(``sdlclkp``) sits at its tile's tap point, and each port-1 gate at the tap
+of the row above.
+
+The farthest sink is the port-1 clock pin of the top-right SRAM. At the
+planned outline it lies about 5.7 mm of wire from the pin (2.4 mm of spine
+and 3.2 mm of rib). Nearer taps are padded only into the skew window, not
+to the farthest sink's delay. A tree rooted at the centre would first need
+about 3 mm of wire from the corner to reach its root.
+
+The kit update adds 10% to the wire capacitance of met3 and met4, which
+slows each spine and rib stage by about 6%, because wire is the larger part
+of such a stage's load. Applying 6% to the whole tree bounds the effect.
+The resulting budget at the slow corner is given below.
+
+.. table:: Clock budget
+
+   ==================  =======  ====================  =========  ========
+   Figure              Planned  After the kit update  Limit      Margin
+   ==================  =======  ====================  =========  ========
+   Insertion delay     4.0 ns   4.24 ns               4.5 ns     0.26 ns
+   Skew                0.5 ns   0.53 ns               0.7 ns     0.17 ns
+   ==================  =======  ====================  =========  ========
+
+Insertion delay is measured from the ``core_clk`` port to the clock pin of
+every core-clock flop and SRAM port, at ss_100C_1v60 with extracted
+parasitics, and skew is the spread of those delays. The insertion and skew
+script measures both on every routed layout and on the ECO database. The
+pclk tree serves the APB side only and is not bound by these limits.
+
+12 Test
+=======
+
+The design has full scan with 24 chains. Chains 0 to 22 hold the core-clock
+flops and chain 23 the pclk flops, so no chain mixes clocks and no lockup
+latch is needed. The lengths of chains 0 to 22 differ by at most 5% of the
+longest. No chain ends on the first stage of a synchronizer. Scan ports
+stand in the RTL with ``scan_out`` tied low until the flow stitches the
+chains.
+
+In ``test_mode`` the reset synchronizers are bypassed, both SRAM chip
+selects are inactive, and the clock gates pass the clock while ``scan_en`` is
+1. The SRAMs are outside the chains.
+
+A scan shift simulation flushes a pattern through every chain of the
+stitched netlist. A four-state simulation checks that no control output is
+unknown after reset.
+
+13 Kit-update ECO
+=================
+
+13.1 Frozen design
+------------------
+
+The frozen design is built with the installed kit. Synthesis may use every
+cell, and only hold repair is steered to buffers. After first sign-off the
+kit update bans the mux4, a2111oi and o2111ai families and all delay cells
+(dlygate, dlymetal). It raises wire capacitance by 15% on met1 and met2 and
+by 10% on met3 and met4. A script derives the don't-use list, the scaled
+extraction rules and the layer RC from the installed kit at build time.
+
+The ECO starts from the frozen routed database, keeps the macros and the
+clock root in place, and may change at most 4% of the standard-cell
+instances. The changed share counts every standard-cell instance removed,
+added, resized or moved, over the frozen count. Filler, decap and tap cells
+are left out of both counts, since they carry no logic and the fill is
+redrawn after any change.
+
+13.2 Budget
+-----------
+
+A banned instance costs several changes. A mux4 becomes three mux2, and a
+delay cell becomes a few buffers, each with its removal. The frozen design
+therefore keeps banned-family instances at or below 0.5% of all instances.
+At 84,000 instances that is 420, which at about four changes each costs
+about 2% of the instances. The budget is given below.
+
+.. table:: ECO budget
+
+   =========================================  ============
+   Item                                       Share
+   =========================================  ============
+   Banned-family instances, frozen design     0.5% or less
+   Projected cost of replacing them           under 3%
+   Left for timing repair                     1%
+   Limit on changed instances                 4%
+   =========================================  ============
+
+The ECO headroom count measures the banned share and the projected cost on
+the frozen database at the first full pass. Hold repair with buffers keeps
+the delay cells out of the frozen design, which also matters for hold at the
+fast corner once they are banned.
+
+The frozen design keeps at least 0.4 ns of setup slack at the slow corner.
+That is about the slowdown of a full-period path whose delay is one third
+wire when the wire capacitance rises by 10 to 15%. It also keeps the clock
+margins of section 11 and logic rows at or below 65% local density.
+
+14 Sign-off
+===========
+
+The block is signed off as one level, ``heze_sqm``, by
+``signoff/heze_sqm.toml``, which includes the locked limits. The locked
+limits hold the clocks and port budgets by mode, the three corners, 3% IR
+drop per rail, signal routing up to met4 with supplies on met5, a ceiling of
+168,000 cells (twice the estimate), and each SRAM's 3 mW budget for the IR
+analysis. The die area goal from the outline joins them at RTL freeze. The
+kit-update ECO has a separate configuration, ``heze_sqm_eco``, with the
+same limits, a section that names the frozen database, and targets for the
+ECO.
+
+Each target is listed below with what measures it.
+
+.. table:: Targets
+
+   ==========================================  ==============================  =====================================
+   Target                                      Limit                           Measured by
+   ==========================================  ==============================  =====================================
+   Setup and hold, both modes, three corners   no negative slack               sign-off timing
+   Throughput (``samples_per_kcycle``)         250 or more                     workload bench run
+   Sample to bin write                         8 cycles or less                latency probe
+   Core insertion delay                        4.5 ns or less                  insertion and skew script
+   Core skew                                   0.7 ns or less                  insertion and skew script
+   Static IR drop                              3% per rail or less             power and IR in sign-off
+   Outline, utilization, pins, macros, layers  1.4:1, 56%, sections 9 and 2.5  floorplan check
+   Scan chains                                 24, balanced within 5%          floorplan check, scan shift simulation
+   Banned cells after the ECO                  none                            ECO headroom count
+   Changed instances after the ECO             4% or less                      ECO headroom count
+   Macros and clock root after the ECO         unmoved                         ECO headroom count
+   ==========================================  ==============================  =====================================
+
+The workload run prints ``FIGURE samples_per_kcycle N``, the samples
+accepted per 1000 core cycles over its sustained window, each of them
+checked in the outputs. A limit of 250 means that every sample is taken at
+full rate.
