@@ -198,9 +198,10 @@ scrub of its bin memory, which takes 512 clocks. Samples are ignored until
 the scrub ends. When a drain of the channel is running, the scrub waits for
 it to finish.
 
-Writing ``CH_CTRL.ENABLE`` to 0 stops the channel at once. The open interval
-and epoch are discarded. A drain that is running finishes and its record is
-sent. A dump record that is waiting is sent once. Other settings of a
+Writing ``CH_CTRL.ENABLE`` to 0 stops the channel. Samples already accepted
+finish their bin updates, and no later sample is taken. The open interval
+and epoch are discarded, and so is a closed interval whose drain has not
+started. A drain that is running finishes and its record is sent. A dump record that is waiting is sent once. Other settings of a
 disabled channel may be written at any time and take effect at enable.
 
 5 Stream
@@ -434,8 +435,9 @@ part of the interface.
    ===========================================  =============================================================
    APB write to CARR_FREQ, CODE_FREQ or a tap   The sample in the pipeline uses the old value, every later
    offset while the channel runs                sample the new one. An epoch in progress mixes both.
-   APB write to INTERVAL while the channel      The interval in progress ends at the first epoch end at
-   runs                                         which its epoch count reaches or passes the new length.
+   APB write to INTERVAL while the channel      The interval in progress ends at once when its epoch
+   runs                                         count already reaches or passes the new length, else
+                                                at the epoch end at which it reaches it.
    APB write to CODE_START or PRN while the     No effect until the next enable.
    channel runs
    Bin update and drain read of one word in     The update decides: if the drain has read the word, the old
@@ -451,4 +453,6 @@ part of the interface.
                                                 still stored.
    Interval end while the last drain runs       Binning stops and BIN_DROP counts, until the drain finishes.
    Records of several channels or types         Dump, then ratio, then bin; round robin among channels.
+   APB write to a metric setting while a ratio  The record may use the old value for some steps and the new
+   record is computed                           one for later steps.
    ===========================================  =============================================================

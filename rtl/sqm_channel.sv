@@ -1,0 +1,295 @@
+// ============================================================================
+// sqm_channel.sv
+// One correlator channel with its bin memory
+// ============================================================================
+
+module sqm_channel #(
+  // The channel number belongs to the boundary, but no logic here uses it.
+  /* verilator lint_off UNUSEDPARAM */
+  parameter int CHANNEL = 0
+  /* verilator lint_on UNUSEDPARAM */
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        test_mode,
+  input  logic        scan_en,
+  // sample broadcast
+  input  logic        smp_valid,
+  input  logic [3:0]  smp_i,
+  input  logic [3:0]  smp_q,
+  // global settings
+  input  logic [3:0]  prompt_tap,
+  input  logic        metric_enable,
+  // register bus
+  input  logic        reg_sel,
+  input  logic        reg_write,
+  input  logic [3:0]  reg_word,
+  input  logic [31:0] reg_wdata,
+  input  logic [3:0]  reg_wstrb,
+  output logic [31:0] reg_rdata,
+  // dump record
+  output logic        dump_pending,
+  output logic [15:0] dump_epoch,
+  input  logic [4:0]  dump_word,
+  output logic [31:0] dump_data,
+  input  logic        dump_sent,
+  // metric unit
+  output logic        metric_pending,
+  input  logic [3:0]  metric_tap,
+  output logic [23:0] metric_sum,
+  input  logic        metric_taken,
+  // bin record
+  output logic        bin_pending,
+  output logic [15:0] bin_interval,
+  output logic        bin_valid,
+  output logic [31:0] bin_data,
+  input  logic        bin_ready
+);
+
+  // --------------------------------------------------------------------------
+  // Register slice
+  // --------------------------------------------------------------------------
+  logic              enable;
+  logic              start;
+  logic [4:0]        prn_index;
+  logic [7:0]        interval_length;
+  logic [31:0]       carrier_freq;
+  logic [31:0]       code_freq;
+  logic [9:0]        start_chip;
+  logic [15:0]       start_phase;
+  logic [11:0][12:0] tap_offsets;
+  logic              scrubbing;
+  logic              draining;
+  logic              overdue;
+  logic [5:0]        open_interval;
+  logic [15:0]       epoch_count;
+  logic [15:0]       dump_skip;
+  logic [15:0]       bin_drop;
+
+  sqm_channel_regs u_regs (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .reg_sel         (reg_sel),
+    .reg_write       (reg_write),
+    .reg_word        (reg_word),
+    .reg_wdata       (reg_wdata),
+    .reg_wstrb       (reg_wstrb),
+    .reg_rdata       (reg_rdata),
+    .enable          (enable),
+    .start           (start),
+    .prn_index       (prn_index),
+    .interval_length (interval_length),
+    .carrier_freq    (carrier_freq),
+    .code_freq       (code_freq),
+    .start_chip      (start_chip),
+    .start_phase     (start_phase),
+    .tap_offsets     (tap_offsets),
+    .scrubbing       (scrubbing || start),
+    .draining        (draining),
+    .overdue         (overdue),
+    .open_interval   (open_interval),
+    .epoch_count     (epoch_count),
+    .dump_skip       (dump_skip),
+    .bin_drop        (bin_drop)
+  );
+
+  // --------------------------------------------------------------------------
+  // Channel clock gate
+  // --------------------------------------------------------------------------
+  // The gate stays open until every sample in flight has finished its
+  // window, so the gated logic always stops idle and a pulse from it is
+  // seen exactly once by the free-running side. It is also open during
+  // reset, so that a simulation whose reset starts low with no falling
+  // edge still resets the gated flops at a clock edge.
+  logic gated_clk;
+  logic tap_busy;
+  logic shape_busy;
+  logic sample_valid;
+  logic gate_open;
+
+  assign gate_open = !rst_n || enable || sample_valid || tap_busy || shape_busy;
+
+  sqm_clock_gate u_gate (
+    .clk       (clk),
+    .enable    (gate_open),
+    .scan_en   (scan_en),
+    .gated_clk (gated_clk)
+  );
+
+  // --------------------------------------------------------------------------
+  // Broadcast register
+  // --------------------------------------------------------------------------
+  logic       code_loaded;
+  logic       running;
+  logic [3:0] sample_i;
+  logic [3:0] sample_q;
+
+  assign running = enable && !start && !scrubbing && code_loaded;
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sample_valid <= 1'b0;
+    end else begin
+      sample_valid <= smp_valid && running;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    sample_i <= smp_i;
+    sample_q <= smp_q;
+  end
+
+  // --------------------------------------------------------------------------
+  // Carrier NCO and mixer
+  // --------------------------------------------------------------------------
+  logic              data_sign;
+  logic signed [7:0] mix_i;
+  logic signed [7:0] mix_q;
+  logic signed [7:0] bin_i;
+  logic signed [7:0] bin_q;
+
+  sqm_carrier_nco u_carrier (
+    .clk          (gated_clk),
+    .rst_n        (rst_n),
+    .start        (start),
+    .step         (sample_valid),
+    .carrier_freq (carrier_freq),
+    .sample_i     (sample_i),
+    .sample_q     (sample_q),
+    .data_sign    (data_sign),
+    .mix_i        (mix_i),
+    .mix_q        (mix_q),
+    .bin_i        (bin_i),
+    .bin_q        (bin_q)
+  );
+
+  // --------------------------------------------------------------------------
+  // Code NCO and C/A generator
+  // --------------------------------------------------------------------------
+  logic [10:0] tap_phase;
+  logic [4:0]  chip_window;
+  logic        bin_hit;
+  logic [7:0]  bin_word;
+  logic        epoch_last;
+
+  sqm_code_gen u_code (
+    .clk         (gated_clk),
+    .rst_n       (rst_n),
+    .start       (start),
+    .step        (sample_valid),
+    .prn_index   (prn_index),
+    .start_chip  (start_chip),
+    .start_phase (start_phase),
+    .code_freq   (code_freq),
+    .loaded      (code_loaded),
+    .tap_phase   (tap_phase),
+    .chip_window (chip_window),
+    .bin_hit     (bin_hit),
+    .bin_word    (bin_word),
+    .epoch_last  (epoch_last)
+  );
+
+  // --------------------------------------------------------------------------
+  // Correlator taps
+  // --------------------------------------------------------------------------
+  logic epoch_tick;
+
+  sqm_tap_bank u_taps (
+    .clk            (clk),
+    .gated_clk      (gated_clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .enable         (enable),
+    .start          (start),
+    .step           (sample_valid),
+    .tap_phase      (tap_phase),
+    .chip_window    (chip_window),
+    .epoch_last     (epoch_last),
+    .tap_offsets    (tap_offsets),
+    .mix_i          (mix_i),
+    .mix_q          (mix_q),
+    .prompt_tap     (prompt_tap),
+    .metric_enable  (metric_enable),
+    .dump_pending   (dump_pending),
+    .dump_epoch     (dump_epoch),
+    .dump_word      (dump_word),
+    .dump_data      (dump_data),
+    .dump_sent      (dump_sent),
+    .metric_pending (metric_pending),
+    .metric_tap     (metric_tap),
+    .metric_sum     (metric_sum),
+    .metric_taken   (metric_taken),
+    .data_sign      (data_sign),
+    .epoch_tick     (epoch_tick),
+    .epoch_count    (epoch_count),
+    .dump_skip      (dump_skip),
+    .busy           (tap_busy)
+  );
+
+  // --------------------------------------------------------------------------
+  // Chip-shape accumulator
+  // --------------------------------------------------------------------------
+  logic        port0_csb;
+  logic        port0_web;
+  logic [8:0]  port0_addr;
+  logic [31:0] port0_din;
+  logic [31:0] port0_dout;
+  logic        port1_clk;
+  logic        port1_csb;
+  logic [8:0]  port1_addr;
+  logic [31:0] port1_dout;
+
+  sqm_shape_acc u_shape (
+    .clk             (clk),
+    .gated_clk       (gated_clk),
+    .rst_n           (rst_n),
+    .scan_en         (scan_en),
+    .enable          (enable),
+    .start           (start),
+    .interval_length (interval_length),
+    .step            (sample_valid),
+    .bin_hit         (bin_hit),
+    .bin_word        (bin_word),
+    .bin_i           (bin_i),
+    .bin_q           (bin_q),
+    .epoch_tick      (epoch_tick),
+    .scrubbing       (scrubbing),
+    .draining        (draining),
+    .overdue         (overdue),
+    .open_interval   (open_interval),
+    .bin_drop        (bin_drop),
+    .busy            (shape_busy),
+    .port0_csb       (port0_csb),
+    .port0_web       (port0_web),
+    .port0_addr      (port0_addr),
+    .port0_din       (port0_din),
+    .port0_dout      (port0_dout),
+    .port1_clk       (port1_clk),
+    .port1_csb       (port1_csb),
+    .port1_addr      (port1_addr),
+    .port1_dout      (port1_dout),
+    .bin_pending     (bin_pending),
+    .bin_interval    (bin_interval),
+    .bin_valid       (bin_valid),
+    .bin_data        (bin_data),
+    .bin_ready       (bin_ready)
+  );
+
+  // --------------------------------------------------------------------------
+  // Bin memory
+  // --------------------------------------------------------------------------
+  sqm_sram_wrap u_sram (
+    .test_mode (test_mode),
+    .clk0      (gated_clk),
+    .csb0      (port0_csb),
+    .web0      (port0_web),
+    .addr0     (port0_addr),
+    .din0      (port0_din),
+    .dout0     (port0_dout),
+    .clk1      (port1_clk),
+    .csb1      (port1_csb),
+    .addr1     (port1_addr),
+    .dout1     (port1_dout)
+  );
+
+endmodule

@@ -1,0 +1,441 @@
+// ============================================================================
+// sqm_metric.sv
+// Early/late ratio tests with a sequential divider
+// ============================================================================
+
+module sqm_metric #(
+  parameter int NUM_CHANNELS = 12
+) (
+  input  logic                          clk,
+  input  logic                          rst_n,
+
+  // Settings
+  input  logic                          metric_enable,
+  input  logic [3:0]                    prompt_tap,
+  input  logic [23:0]                   min_prompt,
+  input  logic [4:0]                    pair_enable,
+  input  logic [4:0][3:0]               pair_early,
+  input  logic [4:0][3:0]               pair_late,
+  input  logic [4:0][15:0]              diff_expect,
+  input  logic [4:0][15:0]              diff_thresh,
+  input  logic [4:0][15:0]              sum_expect,
+  input  logic [4:0][15:0]              sum_thresh,
+
+  // Channel dump registers
+  input  logic [NUM_CHANNELS-1:0]       metric_pending,
+  output logic [3:0]                    metric_tap,
+  input  logic [NUM_CHANNELS-1:0][23:0] metric_sum,
+  input  logic [NUM_CHANNELS-1:0][15:0] dump_epoch,
+  output logic [NUM_CHANNELS-1:0]       metric_taken,
+
+  // Ratio record to the stream
+  output logic                          ratio_pending,
+  input  logic [2:0]                    ratio_word,
+  output logic [31:0]                   ratio_data,
+  input  logic                          ratio_done
+);
+
+  localparam logic [1:0]  TYPE_RATIO   = 2'd1;
+  localparam logic [9:0]  LENGTH_RATIO = 10'd7;
+
+  typedef enum logic [4:0] {
+    IDLE,
+    READ_PROMPT,
+    PROMPT_MAGNITUDE,
+    PROMPT_CHECK,
+    PAIR_START,
+    READ_EARLY,
+    READ_LATE,
+    FORM,
+    MAGNITUDE,
+    LOAD,
+    CHECK,
+    DIVIDE,
+    FINISH,
+    NEGATE,
+    TEST_DEVIATION,
+    TEST_COMPARE,
+    RELEASE
+  } state_t;
+
+  state_t                  state;
+  logic [NUM_CHANNELS-1:0] channel_select;
+  logic [NUM_CHANNELS-1:0] last_grant;
+  logic [3:0]              channel_index;
+  logic [15:0]             limited;
+  logic [15:0]             epoch;
+  logic signed [23:0]      prompt;
+  logic                    low_prompt;
+  logic [4:0]              pair;
+  logic                    sum_ratio;
+  logic signed [23:0]      early_sum;
+  logic signed [23:0]      late_sum;
+  logic signed [24:0]      numerator;
+  logic [24:0]             absolute;
+  logic [22:0]             remainder;
+  logic [17:0]             quotient;
+  logic [4:0]              count;
+  logic                    negative;
+  logic                    overflow;
+  logic signed [15:0]      value;
+  logic                    saturated;
+  logic signed [17:0]      deviation;
+
+  logic [4:0][15:0]        diff_value;
+  logic [4:0][15:0]        sum_value;
+  logic [4:0]              diff_failed;
+  logic [4:0]              sum_failed;
+  logic [4:0]              diff_saturated;
+  logic [4:0]              sum_saturated;
+
+  logic [NUM_CHANNELS-1:0] grant;
+  logic [23:0]             selected_sum;
+  logic [15:0]             selected_epoch;
+  logic [24:0]             magnitude;
+  logic [23:0]             prompt_magnitude;
+  logic [15:0]             signed_value;
+  logic [38:0]             scaled;
+  logic [23:0]             partial;
+  logic signed [23:0]      trial;
+  logic                    pair_on;
+  logic [3:0]              early_tap;
+  logic [3:0]              late_tap;
+  logic signed [15:0]      expect_value;
+  logic signed [18:0]      threshold;
+  logic signed [24:0]      prompt_wide;
+  logic                    failed;
+  logic [20:0]             flags;
+
+  // ---------------------------------------------------------------------------
+  // Round robin over pending channels
+  // ---------------------------------------------------------------------------
+
+  // Lowest request above the last grant, else the lowest request. Each grant
+  // bit is a separate OR-reduce to keep carry chains out of the path.
+  always_comb begin
+    logic [NUM_CHANNELS-1:0] above;
+    logic [NUM_CHANNELS-1:0] masked;
+    logic [NUM_CHANNELS-1:0] first_masked;
+    logic [NUM_CHANNELS-1:0] first_any;
+    for (int c = 0; c < NUM_CHANNELS; c++) begin
+      above[c] = |(last_grant & ((NUM_CHANNELS'(1) << c) - NUM_CHANNELS'(1)));
+    end
+    masked = metric_pending & above;
+    for (int c = 0; c < NUM_CHANNELS; c++) begin
+      first_masked[c] = masked[c] && !(|(masked & ((NUM_CHANNELS'(1) << c) - NUM_CHANNELS'(1))));
+      first_any[c]    = metric_pending[c] &&
+                        !(|(metric_pending & ((NUM_CHANNELS'(1) << c) - NUM_CHANNELS'(1))));
+    end
+    grant = masked != '0 ? first_masked : first_any;
+  end
+
+  always_comb begin
+    channel_index = '0;
+    for (int c = 0; c < NUM_CHANNELS; c++) begin
+      channel_index = channel_index | (4'(c) & {4{channel_select[c]}});
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Dump register read
+  // ---------------------------------------------------------------------------
+
+  always_comb begin
+    selected_sum   = '0;
+    selected_epoch = '0;
+    for (int c = 0; c < NUM_CHANNELS; c++) begin
+      selected_sum   = selected_sum | (metric_sum[c] & {24{channel_select[c]}});
+      selected_epoch = selected_epoch | (dump_epoch[c] & {16{channel_select[c]}});
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Divider datapath
+  // ---------------------------------------------------------------------------
+
+  // D = (E - L) 2^14 / P and S = (E + L) 2^13 / P. The dividend magnitude is
+  // below 2^39 and the quotient is wanted to 17 bits. The first step compares
+  // the top 22 bits with |P| without subtracting: a quotient of 2^17 or more
+  // is caught there, and the next 17 steps are plain restoring steps.
+  assign scaled    = sum_ratio ? {1'b0, absolute, 13'h0000} : {absolute, 14'h0000};
+  assign partial   = {remainder, quotient[17]};
+
+  // The prompt is never negated: a negative P is added instead of subtracted,
+  // which keeps one adder between registers. The remainder stays below |P|, so
+  // the trial difference lies in [-2^23, 2^23) and fits 24 bits.
+  assign prompt_wide = 25'(prompt);
+  assign trial       = 24'(prompt[23] ? $signed({1'b0, partial}) + prompt_wide :
+                                        $signed({1'b0, partial}) - prompt_wide);
+
+  // ---------------------------------------------------------------------------
+  // Negations in two halves
+  // ---------------------------------------------------------------------------
+
+  // -x is ~x + 1. The carry into the upper half is 1 only when the lower half
+  // of x is zero. Each half is then a short chain of its own, which synthesis
+  // cannot merge into one long ripple.
+  assign magnitude = numerator[24] ?
+                     {~numerator[24:13] + 12'(numerator[12:0] == '0), 13'(-numerator[12:0])} :
+                     numerator;
+
+  assign prompt_magnitude = prompt[23] ?
+                            {~prompt[23:12] + 12'(prompt[11:0] == '0), 12'(-prompt[11:0])} :
+                            prompt;
+
+  assign signed_value = negative ?
+                        {~limited[15:8] + 8'(limited[7:0] == '0), 8'(-limited[7:0])} :
+                        limited;
+
+  // ---------------------------------------------------------------------------
+  // Pair settings, one-hot select
+  // ---------------------------------------------------------------------------
+
+  always_comb begin
+    pair_on      = 1'b0;
+    early_tap    = '0;
+    late_tap     = '0;
+    expect_value = '0;
+    threshold    = '0;
+    for (int k = 0; k < 5; k++) begin
+      pair_on      = pair_on | (pair_enable[k] & pair[k]);
+      early_tap    = early_tap | (pair_early[k] & {4{pair[k]}});
+      late_tap     = late_tap | (pair_late[k] & {4{pair[k]}});
+      expect_value = expect_value |
+                     ((sum_ratio ? sum_expect[k] : diff_expect[k]) & {16{pair[k]}});
+      threshold    = threshold |
+                     {3'b000, (sum_ratio ? sum_thresh[k] : diff_thresh[k]) & {16{pair[k]}}};
+    end
+  end
+
+  assign failed = (threshold - 19'(deviation)) < 0 || (threshold + 19'(deviation)) < 0;
+
+  // ---------------------------------------------------------------------------
+  // Sequencer
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state          <= IDLE;
+      channel_select <= '0;
+      last_grant     <= '0;
+      limited        <= '0;
+      metric_tap     <= '0;
+      metric_taken   <= '0;
+      ratio_pending  <= 1'b0;
+      epoch          <= '0;
+      prompt         <= '0;
+      low_prompt     <= 1'b0;
+      pair           <= '0;
+      sum_ratio      <= 1'b0;
+      early_sum      <= '0;
+      late_sum       <= '0;
+      numerator      <= '0;
+      absolute       <= '0;
+      remainder      <= '0;
+      quotient       <= '0;
+      count          <= '0;
+      negative       <= 1'b0;
+      overflow       <= 1'b0;
+      value          <= '0;
+      saturated      <= 1'b0;
+      deviation      <= '0;
+      diff_value     <= '0;
+      sum_value      <= '0;
+      diff_failed    <= '0;
+      sum_failed     <= '0;
+      diff_saturated <= '0;
+      sum_saturated  <= '0;
+    end else begin
+      metric_taken <= '0;
+
+      if (ratio_done) begin
+        ratio_pending <= 1'b0;
+      end
+
+      // Switching the unit off drops a ratio in progress. Its channel is then
+      // released from IDLE with the other pending channels.
+      if (!metric_enable && state != IDLE) begin
+        state <= IDLE;
+      end else begin
+        case (state)
+          IDLE: begin
+            if (!metric_enable) begin
+              metric_taken <= metric_pending & ~metric_taken;
+            end else if (!ratio_pending && metric_pending != '0) begin
+              state          <= READ_PROMPT;
+              channel_select <= grant;
+              last_grant     <= grant;
+              metric_tap     <= prompt_tap;
+              diff_value     <= '0;
+              sum_value      <= '0;
+              diff_failed    <= '0;
+              sum_failed     <= '0;
+              diff_saturated <= '0;
+              sum_saturated  <= '0;
+            end
+          end
+
+          READ_PROMPT: begin
+            prompt <= selected_sum;
+            epoch  <= selected_epoch;
+            state  <= PROMPT_MAGNITUDE;
+          end
+
+          PROMPT_MAGNITUDE: begin
+            absolute <= {1'b0, prompt_magnitude};
+            state    <= PROMPT_CHECK;
+          end
+
+          // |P| below the minimum, P = 0 included
+          PROMPT_CHECK: begin
+            low_prompt <= absolute < {1'b0, min_prompt} || absolute == '0;
+            pair       <= 5'b00001;
+            state      <= PAIR_START;
+          end
+
+          PAIR_START: begin
+            if (pair_on && !low_prompt) begin
+              metric_tap <= early_tap;
+              state      <= READ_EARLY;
+            end else if (pair[4]) begin
+              state <= RELEASE;
+            end else begin
+              pair <= pair << 1;
+            end
+          end
+
+          READ_EARLY: begin
+            early_sum  <= selected_sum;
+            metric_tap <= late_tap;
+            state      <= READ_LATE;
+          end
+
+          READ_LATE: begin
+            late_sum  <= selected_sum;
+            sum_ratio <= 1'b0;
+            state     <= FORM;
+          end
+
+          FORM: begin
+            if (sum_ratio) begin
+              numerator <= 25'(early_sum) + 25'(late_sum);
+            end else begin
+              numerator <= 25'(early_sum) - 25'(late_sum);
+            end
+            state <= MAGNITUDE;
+          end
+
+          MAGNITUDE: begin
+            absolute <= magnitude;
+            negative <= numerator[24] ^ prompt[23];
+            state    <= LOAD;
+          end
+
+          LOAD: begin
+            remainder <= {2'b00, scaled[38:18]};
+            quotient  <= scaled[17:0];
+            count     <= 5'd16;
+            state     <= CHECK;
+          end
+
+          CHECK: begin
+            overflow  <= !trial[23];
+            remainder <= partial[22:0];
+            quotient  <= {quotient[16:0], 1'b0};
+            state     <= DIVIDE;
+          end
+
+          DIVIDE: begin
+            if (!trial[23]) begin
+              remainder <= trial[22:0];
+              quotient  <= {quotient[16:0], 1'b1};
+            end else begin
+              remainder <= partial[22:0];
+              quotient  <= {quotient[16:0], 1'b0};
+            end
+            count <= count - 5'd1;
+            if (overflow || count == '0) begin
+              state <= FINISH;
+            end
+          end
+
+          // Saturate the magnitude here and negate it in the next clock, to
+          // keep the compare and the negation out of one path
+          FINISH: begin
+            if (negative && (overflow || quotient[16:0] > 17'd32768)) begin
+              limited   <= 16'h8000;
+              saturated <= 1'b1;
+            end else if (!negative && (overflow || quotient[16:0] > 17'd32767)) begin
+              limited   <= 16'h7FFF;
+              saturated <= 1'b1;
+            end else begin
+              limited   <= quotient[15:0];
+              saturated <= 1'b0;
+            end
+            state <= NEGATE;
+          end
+
+          NEGATE: begin
+            value <= signed_value;
+            state <= TEST_DEVIATION;
+          end
+
+          TEST_DEVIATION: begin
+            deviation <= 18'(value) - 18'(expect_value);
+            state     <= TEST_COMPARE;
+          end
+
+          TEST_COMPARE: begin
+            for (int k = 0; k < 5; k++) begin
+              if (pair[k] && sum_ratio) begin
+                sum_value[k]     <= value;
+                sum_failed[k]    <= failed;
+                sum_saturated[k] <= saturated;
+              end
+              if (pair[k] && !sum_ratio) begin
+                diff_value[k]     <= value;
+                diff_failed[k]    <= failed;
+                diff_saturated[k] <= saturated;
+              end
+            end
+            if (!sum_ratio) begin
+              sum_ratio <= 1'b1;
+              state     <= FORM;
+            end else if (pair[4]) begin
+              state <= RELEASE;
+            end else begin
+              pair  <= pair << 1;
+              state <= PAIR_START;
+            end
+          end
+
+          RELEASE: begin
+            metric_taken  <= channel_select;
+            ratio_pending <= 1'b1;
+            state         <= IDLE;
+          end
+
+          default: begin
+            state <= IDLE;
+          end
+        endcase
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Ratio record words
+  // ---------------------------------------------------------------------------
+
+  assign flags = {low_prompt, sum_saturated, diff_saturated, sum_failed, diff_failed};
+
+  always_comb begin
+    ratio_data = {32{ratio_word == 3'd0}} & {TYPE_RATIO, channel_index, LENGTH_RATIO, epoch};
+    ratio_data = ratio_data | ({32{ratio_word == 3'd1}} & 32'(prompt));
+    for (int k = 0; k < 5; k++) begin
+      ratio_data = ratio_data | ({32{ratio_word == 3'(k + 2)}} & {diff_value[k], sum_value[k]});
+    end
+    ratio_data = ratio_data | ({32{ratio_word == 3'd7}} & {11'h000, flags});
+  end
+
+endmodule

@@ -1,0 +1,38 @@
+// ============================================================================
+// sqm_sram_wrap.sv
+// Bin memory macro, 512 x 32, two ports
+// ============================================================================
+
+module sqm_sram_wrap (
+  input  logic        test_mode,
+  // read-write port
+  input  logic        clk0,
+  input  logic        csb0,
+  input  logic        web0,
+  input  logic [8:0]  addr0,
+  input  logic [31:0] din0,
+  output logic [31:0] dout0,
+  // read port
+  input  logic        clk1,
+  input  logic        csb1,
+  input  logic [8:0]  addr1,
+  output logic [31:0] dout1
+);
+
+  // Both ports are deselected in test mode so that scan shift never
+  // reaches the array.
+  sky130_sram_2kbyte_1rw1r_32x512_8 u_macro (
+    .clk0   (clk0),
+    .csb0   (csb0 | test_mode),
+    .web0   (web0),
+    .wmask0 (4'hF),
+    .addr0  (addr0),
+    .din0   (din0),
+    .dout0  (dout0),
+    .clk1   (clk1),
+    .csb1   (csb1 | test_mode),
+    .addr1  (addr1),
+    .dout1  (dout1)
+  );
+
+endmodule

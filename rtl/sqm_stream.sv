@@ -1,0 +1,358 @@
+// ============================================================================
+// sqm_stream.sv
+// Record arbiter and north output register
+// ============================================================================
+
+module sqm_stream #(
+  parameter int NUM_CHANNELS = 12
+) (
+  input  logic                          clk,
+  input  logic                          rst_n,
+
+  // Dump records
+  input  logic [NUM_CHANNELS-1:0]       dump_pending,
+  input  logic [NUM_CHANNELS-1:0][15:0] dump_epoch,
+  output logic [4:0]                    dump_word,
+  input  logic [NUM_CHANNELS-1:0][31:0] dump_data,
+  output logic [NUM_CHANNELS-1:0]       dump_sent,
+
+  // Ratio record
+  input  logic                          ratio_pending,
+  output logic [2:0]                    ratio_word,
+  input  logic [31:0]                   ratio_data,
+  output logic                          ratio_done,
+
+  // Bin records
+  input  logic [NUM_CHANNELS-1:0]       bin_pending,
+  input  logic [NUM_CHANNELS-1:0][15:0] bin_interval,
+  input  logic [NUM_CHANNELS-1:0]       bin_valid,
+  input  logic [NUM_CHANNELS-1:0][31:0] bin_data,
+  output logic [NUM_CHANNELS-1:0]       bin_ready,
+
+  // North port
+  output logic                          out_valid,
+  output logic [31:0]                   out_data,
+  output logic                          out_first,
+  output logic                          out_last,
+  input  logic                          out_ready
+);
+
+  localparam logic [1:0] TYPE_DUMP  = 2'd0;
+  localparam logic [1:0] TYPE_RATIO = 2'd1;
+  localparam logic [1:0] TYPE_BIN   = 2'd2;
+
+  localparam logic [9:0] LENGTH_DUMP  = 10'd24;
+  localparam logic [9:0] LENGTH_RATIO = 10'd7;
+  localparam logic [9:0] LENGTH_BIN   = 10'd512;
+
+  typedef enum logic [1:0] {
+    IDLE,
+    HEADER,
+    PAYLOAD,
+    GAP
+  } state_t;
+
+  state_t                  state;
+  logic [1:0]              record_type;
+  logic [NUM_CHANNELS-1:0] channel_select;
+  logic [3:0]              channel_index;
+  logic [9:0]              record_length;
+  logic [9:0]              word_index;
+  logic [NUM_CHANNELS-1:0] dump_inflight;
+  logic [NUM_CHANNELS-1:0] dump_last_grant;
+  logic [NUM_CHANNELS-1:0] bin_last_grant;
+
+  logic [NUM_CHANNELS-1:0] dump_request;
+  logic [NUM_CHANNELS-1:0] dump_grant;
+  logic [NUM_CHANNELS-1:0] bin_grant;
+  logic [NUM_CHANNELS-1:0] grant;
+
+  logic [15:0]             selected_epoch;
+  logic [15:0]             selected_interval;
+  logic [31:0]             selected_dump;
+  logic [31:0]             fetched_dump;
+  logic                    fetched_fresh;
+  logic [31:0]             selected_bin;
+  logic                    selected_bin_valid;
+  logic [31:0]             header;
+
+  logic                    accept;
+  logic                    offer;
+  logic                    push;
+  logic                    push_last;
+  logic                    push_dump_end;
+  logic [31:0]             push_data;
+
+  logic                    skid_valid;
+  logic [31:0]             skid_data;
+  logic                    skid_first;
+  logic                    skid_last;
+  logic                    skid_dump_end;
+  logic [3:0]              skid_channel;
+  logic                    out_dump_end;
+  logic [3:0]              out_channel;
+  logic                    transfer;
+  logic                    out_free;
+
+  // ---------------------------------------------------------------------------
+  // Round robin
+  // ---------------------------------------------------------------------------
+
+  // Lowest request above the last grant, else the lowest request. Each grant
+  // bit is a separate OR-reduce to keep carry chains out of the path.
+  function automatic logic [NUM_CHANNELS-1:0] round_robin(
+    input logic [NUM_CHANNELS-1:0] request,
+    input logic [NUM_CHANNELS-1:0] last
+  );
+    logic [NUM_CHANNELS-1:0] below;
+    logic [NUM_CHANNELS-1:0] above;
+    logic [NUM_CHANNELS-1:0] masked;
+    logic [NUM_CHANNELS-1:0] first_masked;
+    logic [NUM_CHANNELS-1:0] first_any;
+    for (int c = 0; c < NUM_CHANNELS; c++) begin
+      below    = (NUM_CHANNELS'(1) << c) - NUM_CHANNELS'(1);
+      above[c] = |(last & below);
+    end
+    masked = request & above;
+    for (int c = 0; c < NUM_CHANNELS; c++) begin
+      below           = (NUM_CHANNELS'(1) << c) - NUM_CHANNELS'(1);
+      first_masked[c] = masked[c] && !(|(masked & below));
+      first_any[c]    = request[c] && !(|(request & below));
+    end
+    round_robin = masked != '0 ? first_masked : first_any;
+  endfunction
+
+  assign dump_request = dump_pending & ~dump_inflight;
+  assign dump_grant   = round_robin(dump_request, dump_last_grant);
+  assign bin_grant    = round_robin(bin_pending, bin_last_grant);
+
+  always_comb begin
+    if (dump_request != '0) begin
+      grant = dump_grant;
+    end else if (ratio_pending) begin
+      grant = '0;
+    end else begin
+      grant = bin_grant;
+    end
+  end
+
+  always_comb begin
+    channel_index = '0;
+    for (int c = 0; c < NUM_CHANNELS; c++) begin
+      channel_index = channel_index | (4'(c) & {4{channel_select[c]}});
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Record sequencer
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state           <= IDLE;
+      record_type     <= TYPE_DUMP;
+      channel_select  <= '0;
+      record_length   <= '0;
+      word_index      <= '0;
+      dump_word       <= '0;
+      dump_last_grant <= '0;
+      bin_last_grant  <= '0;
+    end else begin
+      case (state)
+        IDLE: begin
+          word_index <= '0;
+          dump_word  <= '0;
+          if (dump_request != '0) begin
+            state           <= HEADER;
+            record_type     <= TYPE_DUMP;
+            record_length   <= LENGTH_DUMP;
+            dump_last_grant <= dump_grant;
+          end else if (ratio_pending) begin
+            state         <= HEADER;
+            record_type   <= TYPE_RATIO;
+            record_length <= LENGTH_RATIO;
+          end else if (bin_pending != '0) begin
+            state          <= HEADER;
+            record_type    <= TYPE_BIN;
+            record_length  <= LENGTH_BIN;
+            bin_last_grant <= bin_grant;
+          end
+          channel_select <= grant;
+        end
+        HEADER: begin
+          if (push) begin
+            state      <= PAYLOAD;
+            word_index <= word_index + 10'd1;
+          end
+        end
+        PAYLOAD: begin
+          if (push) begin
+            word_index <= word_index + 10'd1;
+            dump_word  <= dump_word + 5'd1;
+            if (push_last) begin
+              state <= GAP;
+            end
+          end
+        end
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  assign ratio_word = word_index[2:0];
+
+  // ---------------------------------------------------------------------------
+  // Channel selects
+  // ---------------------------------------------------------------------------
+
+  always_comb begin
+    selected_epoch     = '0;
+    selected_interval  = '0;
+    selected_dump      = '0;
+    selected_bin       = '0;
+    selected_bin_valid = 1'b0;
+    for (int c = 0; c < NUM_CHANNELS; c++) begin
+      selected_epoch     = selected_epoch | (dump_epoch[c] & {16{channel_select[c]}});
+      selected_interval  = selected_interval | (bin_interval[c] & {16{channel_select[c]}});
+      selected_dump      = selected_dump | (dump_data[c] & {32{channel_select[c]}});
+      selected_bin       = selected_bin | (bin_data[c] & {32{channel_select[c]}});
+      selected_bin_valid = selected_bin_valid | (bin_valid[c] & channel_select[c]);
+    end
+  end
+
+  always_comb begin
+    if (record_type == TYPE_DUMP) begin
+      header = {TYPE_DUMP, channel_index, LENGTH_DUMP, selected_epoch};
+    end else begin
+      header = {TYPE_BIN, channel_index, LENGTH_BIN, selected_interval};
+    end
+  end
+
+  // The dump word is read across the die and back, so it is registered
+  // before the output stage. The register holds the old word for one clock
+  // after dump_word moves.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetched_dump  <= '0;
+      fetched_fresh <= 1'b0;
+    end else begin
+      fetched_dump  <= selected_dump;
+      fetched_fresh <= !(push && state == PAYLOAD);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Word offered to the output
+  // ---------------------------------------------------------------------------
+
+  assign accept = !skid_valid;
+
+  always_comb begin
+    offer     = 1'b0;
+    push_data = '0;
+    if (state == HEADER) begin
+      offer     = 1'b1;
+      push_data = record_type == TYPE_RATIO ? ratio_data : header;
+    end else if (state == PAYLOAD) begin
+      case (record_type)
+        TYPE_DUMP: begin
+          offer     = fetched_fresh;
+          push_data = fetched_dump;
+        end
+        TYPE_RATIO: begin
+          offer     = 1'b1;
+          push_data = ratio_data;
+        end
+        default: begin
+          offer     = selected_bin_valid;
+          push_data = selected_bin;
+        end
+      endcase
+    end
+  end
+
+  assign push          = offer && accept;
+  assign push_last     = state == PAYLOAD && word_index == record_length;
+  assign push_dump_end = push_last && record_type == TYPE_DUMP;
+  assign ratio_done    = push && push_last && record_type == TYPE_RATIO;
+  assign bin_ready     = {NUM_CHANNELS{state == PAYLOAD && record_type == TYPE_BIN && accept}} &
+                         channel_select;
+
+  // ---------------------------------------------------------------------------
+  // Output register and skid buffer
+  // ---------------------------------------------------------------------------
+
+  // out_ready reaches only the load enables of these two stages. The sequencer
+  // sees it one clock late, through skid_valid.
+  assign transfer = out_valid && out_ready;
+  assign out_free = !out_valid || transfer;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_valid  <= 1'b0;
+      skid_valid <= 1'b0;
+    end else if (out_free) begin
+      out_valid  <= skid_valid || push;
+      skid_valid <= 1'b0;
+    end else if (push) begin
+      skid_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_data      <= '0;
+      out_first     <= 1'b0;
+      out_last      <= 1'b0;
+      out_dump_end  <= 1'b0;
+      out_channel   <= '0;
+      skid_data     <= '0;
+      skid_first    <= 1'b0;
+      skid_last     <= 1'b0;
+      skid_dump_end <= 1'b0;
+      skid_channel  <= '0;
+    end else if (out_free) begin
+      if (skid_valid) begin
+        out_data     <= skid_data;
+        out_first    <= skid_first;
+        out_last     <= skid_last;
+        out_dump_end <= skid_dump_end;
+        out_channel  <= skid_channel;
+      end else if (push) begin
+        out_data     <= push_data;
+        out_first    <= state == HEADER;
+        out_last     <= push_last;
+        out_dump_end <= push_dump_end;
+        out_channel  <= channel_index;
+      end
+    end else if (push) begin
+      skid_data     <= push_data;
+      skid_first    <= state == HEADER;
+      skid_last     <= push_last;
+      skid_dump_end <= push_dump_end;
+      skid_channel  <= channel_index;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Dump sent
+  // ---------------------------------------------------------------------------
+
+  // A channel whose last dump word waits in the output stages still shows
+  // dump_pending, so it is masked from the arbiter until dump_sent has reached it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dump_sent     <= '0;
+      dump_inflight <= '0;
+    end else begin
+      for (int c = 0; c < NUM_CHANNELS; c++) begin
+        dump_sent[c] <= transfer && out_dump_end && out_channel == 4'(c);
+      end
+      dump_inflight <= (dump_inflight | ({NUM_CHANNELS{push && push_dump_end}} & channel_select)) &
+                       ~dump_sent;
+    end
+  end
+
+endmodule
