@@ -1,0 +1,64 @@
+# ============================================================================
+# sim.mk
+# Simulator runs of the latency probe and X check
+# ============================================================================
+
+# An include placed before the first rule must not take the default goal
+SIM_DEFAULT_GOAL := $(.DEFAULT_GOAL)
+
+PYTHON    ?= python3
+SIMULATOR ?= poppy
+
+# ----------------------------------------------------------------------------
+# Sources
+# ----------------------------------------------------------------------------
+
+CHECKS_DIR    ?= build/checks
+SIM_RTL       ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SIM_CELL_DIR  := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+SIM_MODELS    := $(SIM_CELL_DIR)/primitives.v $(SIM_CELL_DIR)/sky130_fd_sc_hd.v \
+                 tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv
+
+# ----------------------------------------------------------------------------
+# Options
+# ----------------------------------------------------------------------------
+
+SIM_DEFINES   := +define+FUNCTIONAL +define+UNIT_DELAY=
+SIM_SEED      ?= 1
+SIM_THREADS   ?= 2
+SIM_TIMEOUT   ?= 600
+LATENCY_LIMIT ?= 8
+
+# ----------------------------------------------------------------------------
+# Run and verdict
+# ----------------------------------------------------------------------------
+
+# $(1) check folder, $(2) testbench top, $(3) plusargs, $(4) result prefix,
+# $(5) line that must also be present.
+# A run passes only on exit 0 with a PASS line, no FAIL line and line $(5).
+define sim_check
+	@mkdir -p $(CHECKS_DIR)/$(1)
+	@printf '%s\n' $(SIM_DEFINES) $(SIM_MODELS) $(SIM_RTL) tests/$(1)/$(2).sv > $(CHECKS_DIR)/$(1)/files.f
+	@log=$(CHECKS_DIR)/$(1)/$(1).log; status=0; \
+	timeout $(SIM_TIMEOUT) $(SIMULATOR) sim -f $(CHECKS_DIR)/$(1)/files.f --top $(2) \
+	    --seed $(SIM_SEED) --threads $(SIM_THREADS) $(3) > $$log 2>&1 || status=$$?; \
+	grep -E '^(ERROR|$(4))' $$log; \
+	if [ $$status -ne 0 ]; then \
+	    grep -q '^$(4)' $$log || tail -n 20 $$log; \
+	    echo "$(1): simulator exit $$status, log in $$log"; exit 1; \
+	elif grep -q '^$(4) FAIL' $$log || ! grep -q '^$(4) PASS' $$log; then \
+	    echo "$(1): no pass, log in $$log"; exit 1; \
+	elif ! grep -Eq '$(5)' $$log; then \
+	    echo "$(1): result line missing, log in $$log"; exit 1; \
+	fi
+endef
+
+.PHONY: latency xcheck
+
+latency:
+	$(call sim_check,latency,latency_tb,+limit=$(LATENCY_LIMIT),LATENCY,^LATENCY max_edges [0-9]+$$)
+
+xcheck:
+	$(call sim_check,xcheck,xcheck_tb,,XCHECK,^XCHECK PASS$$)
+
+.DEFAULT_GOAL := $(SIM_DEFAULT_GOAL)
