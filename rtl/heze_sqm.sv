@@ -4,7 +4,7 @@
 // ============================================================================
 
 module heze_sqm #(
-  parameter int NUM_CHANNELS = 12
+  parameter int NUM_CHANNELS = 9
 ) (
   // Core clock and reset
   input  logic        core_clk,
