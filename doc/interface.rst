@@ -393,11 +393,13 @@ clocks of its release:
 - samples are ignored.
 
 After release, each bin memory is scrubbed once (512 clocks). On the APB
-side, while ``core_rst_n`` is 0 and up to the second rising edge of ``pclk``
-after it rises, every transfer completes in its first access cycle with
-``apb_pslverr`` at 1 and has no effect. A transfer whose access phase starts
-at or after the third rising edge of ``pclk`` after ``core_rst_n`` rises is
-made normally. A transfer that was waiting when the core reset arrived also
+side, the core reset window lasts while ``core_rst_n`` is 0 and up to the
+second rising edge of ``pclk`` after it rises. A transfer whose setup phase
+is sampled in that window (``apb_psel`` at 1 and ``apb_penable`` at 0 at that
+edge) completes in its first access cycle with ``apb_pslverr`` at 1 and has
+no effect. A transfer whose setup phase is sampled at or after the third
+rising edge of ``pclk`` after ``core_rst_n`` rises, that is one that starts
+in the first cycle after the window, is made normally. A transfer that was waiting when the core reset arrived also
 completes with ``apb_pslverr`` at 1; whether its write took effect is not
 defined, and the reset clears it in any case.
 
@@ -409,9 +411,9 @@ synchronizer on ``pclk``. While it is asserted, and up to the second rising
 edge of ``pclk`` after it rises, ``apb_pready`` and ``apb_pslverr`` are 0 and
 no transfer is accepted. The core domain keeps running with its registers
 unchanged, except for at most one write: a write whose request had reached
-the core domain before the reset is made. A transfer whose access phase
-starts at or after the third rising edge of ``pclk`` after ``presetn`` rises
-is made normally.
+the core domain before the reset is made. A transfer that is waiting when
+the window ends, and one whose setup phase is sampled at or after the third
+rising edge of ``pclk`` after ``presetn`` rises, is made normally.
 
 9 Test mode
 ===========

@@ -1,0 +1,966 @@
+// ============================================================================
+// sqm_tb_tests.svh
+// Runs of the Heze-SQM testbench, one task each
+// ============================================================================
+
+  localparam int PROMPT_TAP = 5;
+
+  class sqm_tests extends sqm_scoreboard;
+
+    int standard_offsets [TAPS] = '{-2048, -1024, -512, -256, -51, 0, 51, 256, 512, 1024, 2048, -4096};
+
+    function new(virtual sqm_bench_if vif);
+      super.new(vif);
+    endfunction
+
+    // ========================================================================
+    // Run selection
+    // ========================================================================
+
+    task automatic run();
+      int seed;
+      if (!$value$plusargs("test=%s", test_name))
+        test_name = "workload";
+      if ($value$plusargs("seed=%d", seed)) begin
+        noise_state    = noise_state ^ seed;
+        sink_state     = sink_state ^ (seed * 7919);
+        stimulus_state = stimulus_state ^ (seed * 104729);
+      end
+      trace = $test$plusargs("trace");
+      void'($value$plusargs("sink_low_percent=%d", sink_low_percent));
+      watchdog_ns = 4.0e6;
+      fork
+        watchdog();
+      join_none
+      check_code_tables();
+      bench_reset();
+
+      case (test_name)
+        "workload": test_workload();
+        "golden":   test_golden();
+        "resets":   test_resets();
+        "databits": test_databits();
+        "ratios":   test_ratios();
+        "spacing":  test_spacing();
+        "stall":    test_stall();
+        "reenable": test_reenable();
+        "apb":      test_apb();
+        "samples":  test_samples();
+        default:    fail($sformatf("unknown test %s", test_name));
+      endcase
+      finish_bench();
+    endtask
+
+    task automatic watchdog();
+      while ($realtime < watchdog_ns)
+        #(10000.0);
+      fail($sformatf("watchdog: %s did not finish within %0.0f ns", test_name, watchdog_ns));
+      finish_bench();
+    endtask
+
+    // ========================================================================
+    // Common steps
+    // ========================================================================
+
+    function void check_code_tables();
+      logic [CODE_LENGTH-1:0] code;
+      int first_chips;
+      for (int prn = 1; prn <= 32; prn++) begin
+        code = ca_code(prn);
+        first_chips = 0;
+        for (int n = 0; n < 10; n++)
+          first_chips = (first_chips << 1) | int'(code[n]);
+        if (first_chips != ca_first_chips(prn) || $countones(code) != 512)
+          fail($sformatf("bench C/A code of PRN %0d starts %o, expected %o", prn, first_chips,
+                         ca_first_chips(prn)));
+      end
+    endfunction
+
+    task automatic bench_reset();
+      logic [31:0] id;
+      sink = SINK_READY;
+
+      // Both resets fall after time 0 so that their asynchronous assertion is an event.
+      #(1.0);
+      vif.core_rst_n = 1'b0;
+      vif.presetn    = 1'b0;
+      core_reset_model();
+      repeat (4) @(posedge vif.pclk);
+      #(3.1) vif.presetn = 1'b1;
+      repeat (3) @(posedge vif.core_clk);
+      #(1.3) vif.core_rst_n = 1'b1;
+      repeat (4) @(posedge vif.pclk);
+
+      reg_read(ID_ADDR, id);
+      if (id[31:16] !== 16'h5351 || id[15:8] !== 8'h00)
+        fail($sformatf("ID reads %h", id));
+      num_channels = int'(id[7:0]);
+      if (num_channels < 4 || num_channels > MAX_CHANNELS) begin
+        fail($sformatf("ID gives %0d channels; the bench needs 4 to %0d", num_channels, MAX_CHANNELS));
+        finish_bench();
+      end
+      fork
+        follow_bin_drops();
+      join_none
+    endtask
+
+    task automatic standard_pairs();
+      for (int k = 0; k < PAIRS; k++)
+        pair_setup(k, 1'b1, PROMPT_TAP - 1 - k, PROMPT_TAP + 1 + k, 0, 1500, 12000, 4000);
+    endtask
+
+    // Every writable register against the shadow. Channels never enabled since the last core
+    // reset read 0 in their counters and status, scrubbing aside.
+    task automatic check_register_map();
+      logic [31:0] mask;
+      logic [31:0] value;
+      for (int addr = 0; addr < CHANNEL_BASE + CHANNEL_STRIDE * num_channels; addr += 4) begin
+        if (reg_kind(addr, num_channels, mask) == REG_RW)
+          reg_read(addr, value);
+      end
+      for (int c = 0; c < num_channels; c++)
+        if (sessions[c].size() == 0 || current(c).cut_by_reset)
+          for (int offset = STATUS; offset <= BIN_DROP; offset += 4)
+            reg_expect(channel_addr(c, offset), 32'h0, offset == STATUS ? 32'h003F_000D : 32'hFFFF,
+                       "register of an idle channel");
+    endtask
+
+    // ========================================================================
+    // workload
+    // ========================================================================
+
+    task automatic test_workload();
+      int          first;
+      int          last;
+      int          prn;
+      logic [31:0] code_step;
+      logic [31:0] carr_step;
+      int          phase;
+      real         rate;
+      watchdog_ns  = 2.0e6;
+      sink             = SINK_RANDOM;
+      noise_sigma      = 1.0;
+      metric_setup(1'b1, PROMPT_TAP, 200);
+      standard_pairs();
+      for (int c = 0; c < num_channels; c++) begin
+        prn       = (7 * c) % 32 + 1;
+        code_step = 32'h4000_0000 + 32'(c * 'h0002_3457);
+        carr_step = stimulus_random();
+        phase     = stimulus_range(0, 'hFFFF);
+        channel_setup(c, prn, carr_step, code_step, 1022 - 40 * c, phase, standard_offsets, 1 + c % 2);
+        channel_satellite(prn, 1.4, 1022 - 40 * c, phase, code_step, carr_step, 37 * c);
+      end
+      for (int c = 0; c < num_channels; c++)
+        channel_enable(c);
+      wait_scrub(0, num_channels - 1);
+
+      first = accepted_total;
+      samples_on();
+      for (int c = 0; c < num_channels; c++)
+        wait_epochs(c, 4);
+      last = accepted_total;
+      for (int c = 0; c < num_channels; c++)
+        if (current(c).first_sample + current(c).epoch_end_sample[current(c).epochs - 1] + 1 < last)
+          last = current(c).first_sample + current(c).epoch_end_sample[current(c).epochs - 1] + 1;
+      finish_test();
+
+      rate = verified_rate(first, last);
+      note($sformatf("window of %0d samples, %0d core cycles", last - first,
+                     accept_cycle[last - 1] + 4 - accept_cycle[first]));
+      $display("FIGURE samples_per_kcycle %0.1f", rate);
+    endtask
+
+    // ========================================================================
+    // golden
+    // ========================================================================
+
+    localparam int GOLDEN_SETUP   = 4096;
+    localparam int GOLDEN_SAMPLES = 262144;
+    localparam int GOLDEN_EXPECT  = 65536;
+
+    logic [63:0] golden_setup   [GOLDEN_SETUP];
+    logic [31:0] golden_samples [GOLDEN_SAMPLES];
+    logic [31:0] golden_expect  [GOLDEN_EXPECT];
+
+    function bit golden_file(string name);
+      int handle;
+      handle = $fopen(name, "r");
+      if (handle == 0) begin
+        fail($sformatf("golden: %s is missing; the reference model's generator writes it", name));
+        return 1'b0;
+      end
+      $fclose(handle);
+      return 1'b1;
+    endfunction
+
+    task automatic test_golden();
+      string       folder;
+      int          count;
+      int          mismatches;
+      logic [31:0] mask;
+      folder = "tests/cases/golden";
+      watchdog_ns = 3.0e6;
+      if (!golden_file({folder, "/setup.memh"}) || !golden_file({folder, "/samples.memh"}) ||
+          !golden_file({folder, "/expect.memh"}))
+        return;
+      $readmemh({folder, "/setup.memh"}, golden_setup);
+      $readmemh({folder, "/samples.memh"}, golden_samples);
+      $readmemh({folder, "/expect.memh"}, golden_expect);
+      if ($isunknown(golden_setup[0]) || golden_setup[0] >= GOLDEN_SETUP ||
+          $isunknown(golden_samples[0]) || golden_samples[0] >= GOLDEN_SAMPLES ||
+          $isunknown(golden_expect[0]) || golden_expect[0] >= GOLDEN_EXPECT) begin
+        fail("golden: a file has no usable entry count on its first line");
+        return;
+      end
+
+      step("setup");
+      count = int'(golden_setup[0]);
+      for (int n = 1; n <= count; n++) begin
+        if ($isunknown(golden_setup[n]))
+          fail($sformatf("golden: setup entry %0d unreadable", n));
+        else if (reg_kind(int'(golden_setup[n][43:32]), num_channels, mask) != REG_RW)
+          fail($sformatf("golden: setup writes %h, not a writable register", golden_setup[n][63:32]));
+        else
+          reg_write(int'(golden_setup[n][43:32]), golden_setup[n][31:0]);
+      end
+      for (int c = 0; c < num_channels; c++)
+        if (sessions[c].size() > 0 && !current(c).stopped)
+          wait_scrub(c, c);
+
+      step("samples");
+      count = int'(golden_samples[0]);
+      buffer_i.delete();
+      buffer_q.delete();
+      for (int n = 1; n <= count; n++) begin
+        buffer_i.push_back(int'($signed(golden_samples[n][7:4])));
+        buffer_q.push_back(int'($signed(golden_samples[n][3:0])));
+      end
+      sink = SINK_READY;
+      golden_capture = 1'b1;
+      play_buffer();
+      finish_test();
+
+      step("channel 0 dump and ratio words");
+      count = int'(golden_expect[0]);
+      mismatches = 0;
+      if (golden_words.size() != count)
+        fail($sformatf("golden: channel 0 sent %0d dump and ratio words, expect.memh has %0d",
+                       golden_words.size(), count));
+      for (int n = 0; n < count && n < golden_words.size(); n++)
+        if (golden_words[n] !== golden_expect[1 + n]) begin
+          if (mismatches == 0)
+            fail($sformatf("golden: word %0d is %h, expect.memh has %h", n, golden_words[n], golden_expect[1 + n]));
+          mismatches++;
+        end
+      note($sformatf("golden: %0d words compared, %0d differ", count, mismatches));
+    endtask
+
+    // ========================================================================
+    // resets
+    // ========================================================================
+
+    // Transfer driven by hand: checks that it completes in its first access cycle with an error.
+    task automatic expect_refused(bit write, int addr, logic [31:0] data, string when);
+      logic [31:0] value;
+      bit          error;
+      int          waits;
+      apb_transfer(write, addr, data, 4'hF, value, error, waits);
+      if (!error || waits != 0)
+        fail($sformatf("%s: transfer to %h gave pslverr %0d after %0d wait cycles", when, addr, error, waits));
+    endtask
+
+    task automatic reset_traffic(int first_chip);
+      logic [31:0] code_step;
+      logic [31:0] carr_step;
+      satellites = 0;
+      metric_setup(1'b1, PROMPT_TAP, 200);
+      for (int k = 0; k < 4; k++)
+        pair_setup(k, 1'b1, PROMPT_TAP - 1 - k, PROMPT_TAP + 1 + k, 0, 1500, 12000, 4000);
+      for (int c = 0; c < 3; c++) begin
+        code_step = 32'h7F80_0000 + 32'(c * 'h0001_0101);
+        carr_step = 32'h0123_4567 * (c + 1);
+        channel_setup(c, 3 + 5 * c, carr_step, code_step, first_chip - 3 * c, 'h1234 * c, standard_offsets, 1);
+        channel_satellite(3 + 5 * c, 1.5, first_chip - 3 * c, 'h1234 * c, code_step, carr_step, 20);
+      end
+      for (int c = 0; c < 3; c++)
+        channel_enable(c);
+      wait_scrub(0, 2);
+      samples_on();
+    endtask
+
+    task automatic test_resets();
+      logic [31:0] value;
+      bit          error;
+      int          waits;
+      watchdog_ns = 1.5e6;
+      noise_sigma = 0.8;
+
+      step("core reset, access at the second pclk edge after its release");
+      apb_acquire();
+      pclk_drive_point();
+      #(1.0) vif.core_rst_n = 1'b0;
+      core_reset_model();
+      expect_refused(1'b0, ID_ADDR, '0, "read during core reset");
+      expect_refused(1'b1, MIN_PROMPT_ADDR, 32'h55, "write during core reset");
+      #(4.0) vif.core_rst_n = 1'b1;
+      apb_setup(1'b1, pair_addr(2, 'h8), 32'h1234_5678, 4'hF);
+      pclk_drive_point();
+      apb_access();
+      @(posedge vif.pclk);
+      if (vif.apb_pready !== 1'b1 || vif.apb_pslverr !== 1'b1)
+        fail("access at the second pclk edge after core reset did not end at once with pslverr");
+      #(1.0) apb_idle();
+      apb_release();
+      check_register_map();
+
+      step("core reset in mid-traffic, cutting a bin record, with a write waiting");
+      reset_traffic(1012);
+      while (!(record_open && record_type == TYPE_BIN && record_words.size() > 100))
+        @(posedge vif.core_clk);
+      apb_acquire();
+      pclk_drive_point();
+      apb_setup(1'b1, pair_addr(3, 'h4), 32'hCAFE_0001, 4'hF);
+      pclk_drive_point();
+      apb_access();
+      @(posedge vif.pclk);
+      if (vif.apb_pready === 1'b1)
+        fail("write completed in its first access cycle, so no transfer was waiting for the core reset");
+      #(3.0) vif.core_rst_n = 1'b0;
+      core_reset_model();
+      apb_complete("write waiting at core reset", error, waits);
+      if (!error)
+        fail("write waiting when the core reset arrived completed without pslverr");
+      expect_refused(1'b0, channel_addr(0, CH_CTRL), '0, "read during core reset");
+      expect_refused(1'b1, METRIC_CTRL_ADDR, 32'h501, "write during core reset");
+      wait_cycles(20);
+
+      step("access refused at the first pclk edge after release, made from the first cycle after the window");
+      pclk_drive_point();
+      apb_setup(1'b1, pair_addr(3, 'h8), 32'hABCD_0001, 4'hF);
+      pclk_drive_point();
+      apb_access();
+      #(4.0) vif.core_rst_n = 1'b1;
+      @(posedge vif.pclk);
+      if (vif.apb_pready !== 1'b1 || vif.apb_pslverr !== 1'b1)
+        fail("access at the first pclk edge after core reset did not end at once with pslverr");
+      apb_idle();
+      @(posedge vif.pclk);
+      #(1.0) apb_setup(1'b1, MIN_PROMPT_ADDR, 32'h0000_1234, 4'hF);
+      pclk_drive_point();
+      apb_access();
+      apb_complete("access set up at the third pclk edge after core reset", error, waits);
+      if (error)
+        fail($sformatf("access set up at the third pclk edge after core reset got pslverr after %0d wait cycles",
+                       waits));
+      else
+        apply_write(MIN_PROMPT_ADDR, 32'h0000_1234);
+      apb_release();
+      check_register_map();
+      reg_expect(SAMPLE_SKIP_ADDR, 0, 32'hFFFF, "SAMPLE_SKIP after core reset");
+
+      step("records after enabling again");
+      samples_off();
+      reset_traffic(1015);
+      for (int c = 0; c < 3; c++)
+        wait_bin_records(c, 2);
+      if (records_cut != 1)
+        fail($sformatf("%0d records cut by the core reset, expected 1", records_cut));
+
+      step("APB reset with a write in flight");
+      apb_acquire();
+      pclk_drive_point();
+      apb_setup(1'b1, pair_addr(4, 'h8), 32'h5555_AAAA, 4'hF);
+      pclk_drive_point();
+      apb_access();
+      @(posedge vif.pclk);
+      #(4.0) vif.presetn = 1'b0;
+      apb_idle();
+      repeat (2) pclk_drive_point();
+      apb_setup(1'b1, MIN_PROMPT_ADDR, 32'h0000_0777, 4'hF);
+      pclk_drive_point();
+      apb_access();
+      repeat (3) @(posedge vif.pclk);
+      #(1.0) apb_idle();
+      @(posedge vif.pclk);
+      #(5.0) vif.presetn = 1'b1;
+      pclk_drive_point();
+      apb_setup(1'b1, pair_addr(4, 'h4), 32'h0BAD_CAFE, 4'hF);
+      pclk_drive_point();
+      apb_access();
+      apb_complete("access at the third pclk edge after APB reset", error, waits);
+      if (error)
+        fail($sformatf("access at the third pclk edge after APB reset got pslverr after %0d wait cycles",
+                       waits));
+      else
+        apply_write(pair_addr(4, 'h4), 32'h0BAD_CAFE);
+      apb_release();
+
+      step("at most the write in flight landed");
+      apb_acquire();
+      apb_transfer(1'b0, pair_addr(4, 'h8), '0, 4'h0, value, error, waits);
+      apb_release();
+      if (error || (value !== 32'h0 && value !== 32'h5555_AAAA))
+        fail($sformatf("write in flight at APB reset left %h", value));
+      else
+        apply_write(pair_addr(4, 'h8), value);
+      note($sformatf("write in flight at APB reset %s", value == 0 ? "was dropped" : "landed"));
+      check_register_map();
+
+      step("traffic went on");
+      for (int c = 0; c < 3; c++)
+        wait_bin_records(c, current(c).intervals + 1);
+      finish_test();
+    endtask
+
+    // ========================================================================
+    // databits
+    // ========================================================================
+
+    localparam logic [31:0] DATABITS_CODE_STEP = 32'hFFC0_0000;
+
+    task automatic test_databits();
+      int          intervals [3] = '{2, 3, 1};
+      logic [31:0] carr_step;
+      watchdog_ns = 5.0e6;
+      sink        = SINK_READY;
+      noise_sigma = 0.7;
+      metric_setup(1'b1, PROMPT_TAP, 50);
+      standard_pairs();
+      for (int c = 0; c < 3; c++) begin
+        carr_step = 32'h0765_4321 + 32'(c * 'h0011_0000);
+        channel_setup(c, 11 + 9 * c, carr_step, DATABITS_CODE_STEP, 1000, 'h4000, standard_offsets,
+                      intervals[c]);
+        channel_satellite(11 + 9 * c, 2.0, 1000, 'h4000, DATABITS_CODE_STEP, carr_step, 40 + 25 * c, 20, 17);
+      end
+      for (int c = 0; c < 3; c++)
+        channel_enable(c);
+      wait_scrub(0, 2);
+      samples_on();
+
+      step("stall the sink across the second data bit change");
+      wait_epochs(0, 22);
+      wait_stream_quiet(60);
+      sink = SINK_STALL;
+      wait_epochs(0, 24);
+      wait_cycles(200);
+      sink = SINK_READY;
+
+      step("interval numbers past the 6-bit tag");
+      wait_epochs(0, 68);
+      finish_test();
+      if (current(0).dumps_skipped == 0)
+        fail("stimulus: the stall skipped no dump copy");
+      if (current(2).drop_count.size() == 0)
+        fail("stimulus: the stall made no drain overdue");
+      if (prompt_sign_changes(current(0)) != 4)
+        fail($sformatf("stimulus: the prompt changed sign %0d times, not 4", prompt_sign_changes(current(0))));
+    endtask
+
+    function int prompt_sign_changes(channel_ref s);
+      int changes;
+      changes = 0;
+      for (int e = 1; e < s.epochs; e++)
+        changes += s.dump_i[e][PROMPT_TAP][23] != s.dump_i[e - 1][PROMPT_TAP][23];
+      return changes;
+    endfunction
+
+    // ========================================================================
+    // ratios
+    // ========================================================================
+
+    channel_ref  lookahead [4];
+
+    // Fill the sample buffer up to the next epoch end of channels 0 to 3, which share one code timing.
+    task automatic prepare_epoch(bit zero_input);
+      int i;
+      int q;
+      bit interval_end;
+      bit ended;
+      for (int c = 0; c < 4; c++)
+        lookahead[c] = current(c).clone_state();
+      buffer_i.delete();
+      buffer_q.delete();
+      ended = 1'b0;
+      while (!ended) begin
+        if (zero_input) begin
+          i = 0;
+          q = 0;
+        end else begin
+          signal_sample(i, q);
+        end
+        buffer_i.push_back(i);
+        buffer_q.push_back(q);
+        for (int c = 0; c < 4; c++)
+          ended |= lookahead[c].take(i, q, int'(shadow[METRIC_CTRL_ADDR >> 2][11:8]), 1'b1, 0, interval_end);
+      end
+      for (int c = 0; c < 4; c++)
+        if (lookahead[c].epochs != 1)
+          fail($sformatf("stimulus: channel %0d does not end its epoch with channel 0", c));
+    endtask
+
+    function int ahead_tap(int channel, int tap);
+      return tap_sum(lookahead[channel].dump_i[0], tap);
+    endfunction
+
+    function logic [RATIO_LENGTH-1:0][31:0] ahead_ratio(int channel);
+      logic [RATIO_LENGTH-1:0][31:0] payload;
+      ratio_payload(lookahead[channel].dump_i[0], metric_now(), payload);
+      return payload;
+    endfunction
+
+    function int clamp16(int value);
+      return value > 32767 ? 32767 : value < -32768 ? -32768 : value;
+    endfunction
+
+    // Place each pair's expectation at a chosen distance from channel 0's values.
+    task automatic boundary_thresholds(int diff_offset [PAIRS], int diff_thresh [PAIRS],
+                                       int sum_offset [PAIRS], int sum_thresh [PAIRS]);
+      logic [RATIO_LENGTH-1:0][31:0] values;
+      logic [31:0] taps;
+      values = ahead_ratio(0);
+      for (int k = 0; k < PAIRS; k++) begin
+        taps = shadow[pair_addr(k, 'h0) >> 2];
+        pair_setup(k, taps[31], int'(taps[3:0]), int'(taps[11:8]),
+                   clamp16(int'($signed(values[1 + k][31:16])) + diff_offset[k]), diff_thresh[k],
+                   clamp16(int'($signed(values[1 + k][15:0])) + sum_offset[k]), sum_thresh[k]);
+      end
+    endtask
+
+    task automatic run_prepared_epoch();
+      play_buffer();
+      wait_stream_quiet(60);
+    endtask
+
+    task automatic test_ratios();
+      int          saturating [TAPS] = '{-2048, -1024, -512, -4096, 0, 4095, -4096, 0, 512, 1024, 2048, 0};
+      int          prompts [4];
+      logic [RATIO_LENGTH-1:0][31:0] expected;
+      logic [31:0] code_step;
+      logic [31:0] carr_step;
+      int          prns [4] = '{4, 17, 29, 9};
+      real         amplitudes [4] = '{3.0, 0.9, 0.0, 2.0};
+      watchdog_ns = 1.5e6;
+      sink        = SINK_READY;
+      noise_sigma = 0.0;
+      code_step   = 32'h7FF0_0000;
+      carr_step   = 32'h0234_5678;
+      metric_setup(1'b1, PROMPT_TAP, 0);
+      for (int c = 0; c < 4; c++) begin
+        channel_setup(c, prns[c], carr_step, code_step, 700, 0, c == 3 ? saturating : standard_offsets, 1);
+        if (amplitudes[c] > 0.0)
+          channel_satellite(prns[c], amplitudes[c], 700, 0, code_step, carr_step, 0);
+      end
+      for (int c = 0; c < 4; c++)
+        channel_enable(c);
+      wait_scrub(0, 3);
+
+      step("clean signal, five pairs, threshold edges, prompt minimum edge");
+      prepare_epoch(1'b0);
+      for (int c = 0; c < 4; c++)
+        prompts[c] = ahead_tap(c, PROMPT_TAP);
+      for (int k = 0; k < 4; k++)
+        pair_setup(k, 1'b1, PROMPT_TAP - 1 - k, PROMPT_TAP + 1 + k, 0, 0, 0, 0);
+      pair_setup(4, 1'b1, 0, 13, 0, 0, 0, 0);
+      metric_setup(1'b1, PROMPT_TAP, prompts[1] < 0 ? -prompts[1] : prompts[1]);
+      boundary_thresholds('{0, -3, 3, -60, 0}, '{0, 3, 2, 50, 0}, '{1, 0, -7, 8, -1}, '{0, 65535, 7, 7, 0});
+      expected = ahead_ratio(0);
+      if (expected[6][9:0] !== 10'b11001_01100 || expected[6][20])
+        fail($sformatf("stimulus: clean epoch flags %h do not hit the threshold edges", expected[6]));
+      expected = ahead_ratio(1);
+      if (expected[6][20])
+        fail("stimulus: the prompt at the minimum was flagged");
+      expected = ahead_ratio(2);
+      if (!expected[6][20])
+        fail("stimulus: the absent satellite's prompt is not below the minimum");
+      run_prepared_epoch();
+
+      step("negative prompt and saturation");
+      sat_data[0] = -1;
+      prepare_epoch(1'b0);
+      pair_setup(4, 1'b0, 0, 13, 0, 0, 0, 0);
+      metric_setup(1'b1, PROMPT_TAP, 1);
+      boundary_thresholds('{-1, 1, 0, 2, 0}, '{0, 1, 0, 1, 0}, '{0, 5, -5, 1, 0}, '{1, 5, 4, 0, 0});
+      expected = ahead_ratio(0);
+      if (ahead_tap(0, PROMPT_TAP) >= 0 || expected[6][20])
+        fail("stimulus: channel 0 prompt is not negative");
+      expected = ahead_ratio(3);
+      if (expected[6][10 +: 2] !== 2'b11 || expected[1][31:16] == expected[2][31:16] || expected[6][20])
+        fail($sformatf("stimulus: channel 3 does not saturate both ways (%h %h, flags %h)",
+                       expected[1], expected[2], expected[6]));
+      run_prepared_epoch();
+
+      step("P = 0 from a silent input");
+      prepare_epoch(1'b1);
+      metric_setup(1'b1, PROMPT_TAP, 0);
+      for (int c = 0; c < 4; c++)
+        if (ahead_tap(c, PROMPT_TAP) != 0)
+          fail("stimulus: silent epoch gives a prompt");
+      run_prepared_epoch();
+
+      step("prompt tap number beyond the bank");
+      sat_data[0] = 1;
+      prepare_epoch(1'b0);
+      metric_setup(1'b1, 14, 0);
+      run_prepared_epoch();
+      finish_test();
+    endtask
+
+    // ========================================================================
+    // spacing
+    // ========================================================================
+
+    task automatic test_spacing();
+      int          narrow [TAPS] = '{-306, -255, -204, -153, -102, -51, 0, 51, 102, 153, 204, 255};
+      int          wide   [TAPS] = '{-4096, -3072, -2048, -1024, 0, 1024, 2048, 3072, 4095, -2049, 2047, 1};
+      int          scattered [TAPS];
+      logic [31:0] code_steps [3] = '{32'h7FC0_0000, 32'h7F00_1234, 32'h8040_0000};
+      logic [31:0] carr_step;
+      watchdog_ns = 1.5e6;
+      sink        = SINK_READY;
+      noise_sigma = 0.6;
+      metric_setup(1'b0, 6, 0);
+      foreach (scattered[t])
+        scattered[t] = stimulus_range(-4096, 4095);
+      carr_step = 32'h0345_6789;
+      channel_setup(0, 7, carr_step, code_steps[0], 1015, 'h0000, narrow, 1);
+      channel_setup(1, 23, carr_step, code_steps[1], 1023, 'h8000, wide, 2);
+      channel_setup(2, 31, carr_step, code_steps[2], 512, 'h3C00, scattered, 1);
+      channel_satellite(7, 2.0, 1015, 'h0000, code_steps[0], carr_step, 0);
+      channel_satellite(23, 1.5, 1022, 'h8000, code_steps[1], carr_step, 300);
+      channel_satellite(31, 1.5, 512, 'h3C00, code_steps[2], carr_step, -700);
+      for (int c = 0; c < 3; c++)
+        channel_enable(c);
+      wait_scrub(0, 2);
+
+      step("samples paused at each interval end of channel 0, so its bin records are exact");
+      for (int n = 0; n < 3; n++) begin
+        stop_at_interval_end[0] = 1'b1;
+        samples_on();
+        wait_source_off();
+        wait_stream_quiet(60);
+      end
+      finish_test();
+    endtask
+
+    // ========================================================================
+    // stall
+    // ========================================================================
+
+    task automatic test_stall();
+      logic [31:0] code_step;
+      logic [31:0] carr_step;
+      watchdog_ns = 1.5e6;
+      sink        = SINK_READY;
+      noise_sigma = 0.8;
+      code_step   = 32'h7F80_0000;
+      carr_step   = 32'h0456_789A;
+      metric_setup(1'b1, PROMPT_TAP, 100);
+      standard_pairs();
+      channel_setup(0, 2, carr_step, code_step, 1015, 'h2000, standard_offsets, 1);
+      channel_setup(1, 19, carr_step, code_step, 504, 'h2000, standard_offsets, 3);
+      channel_satellite(2, 1.8, 1015, 'h2000, code_step, carr_step, 10);
+      channel_satellite(19, 1.8, 504, 'h2000, code_step, carr_step, -10);
+      channel_enable(0);
+      channel_enable(1);
+      wait_scrub(0, 1);
+      samples_on();
+
+      step("sink stalled from channel 0's first drain past channel 1's second epoch end");
+      while (!(record_open && record_type == TYPE_BIN && record_channel == 0 && record_words.size() > 100))
+        @(posedge vif.core_clk);
+      sink = SINK_STALL;
+      wait_epochs(1, 2);
+      if (current(0).epochs != 2)
+        fail($sformatf("stimulus: channel 0 has ended %0d epochs at the stall's end, not 2", current(0).epochs));
+      reg_expect(channel_addr(0, STATUS), 32'h0000_000D, 32'h0000_000F, "STATUS of the overdue channel 0");
+      reg_expect(channel_addr(1, STATUS), 32'h0000_0001, 32'h0000_000F, "STATUS of channel 1");
+      wait_cycles(300);
+      sink = SINK_RANDOM;
+      sink_low_percent = 10;
+      wait_epochs(0, 4);
+      finish_test();
+      if (current(0).drop_count.size() == 0)
+        fail("stimulus: the stall did not make a drain overdue");
+      if (current(1).dumps_skipped == 0)
+        fail("stimulus: the stall skipped no dump copy");
+    endtask
+
+    // ========================================================================
+    // reenable
+    // ========================================================================
+
+    task automatic test_reenable();
+      logic [31:0] code_step;
+      logic [31:0] carr_step;
+      logic [31:0] status;
+      channel_ref  waiting;
+      int          start_chips [3] = '{1000, 900, 890};
+      int          intervals [3] = '{1, 1, 4};
+      watchdog_ns = 1.5e6;
+      sink        = SINK_READY;
+      noise_sigma = 0.8;
+      code_step   = 32'h7FF0_0000;
+      carr_step   = 32'h0567_89AB;
+      metric_setup(1'b1, PROMPT_TAP, 100);
+      standard_pairs();
+      for (int c = 0; c < 3; c++) begin
+        channel_setup(c, 5 + 8 * c, carr_step, code_step, start_chips[c], 0, standard_offsets, intervals[c]);
+        channel_satellite(5 + 8 * c, 1.6, start_chips[c], 0, code_step, carr_step, 15);
+      end
+      for (int c = 0; c < 3; c++)
+        channel_enable(c);
+      wait_scrub(0, 2);
+
+      step("disable and enable channel 0 while its drain is stalled");
+      stop_at_interval_end[0] = 1'b1;
+      samples_on();
+      wait_source_off();
+      while (!(record_open && record_type == TYPE_BIN && record_channel == 0 && record_words.size() > 50))
+        @(posedge vif.core_clk);
+      sink = SINK_STALL;
+      reg_read(channel_addr(0, STATUS), status);
+      if (!status[2])
+        fail($sformatf("channel 0 STATUS %h does not show its drain", status));
+      channel_disable(0);
+      channel_enable(0);
+      reg_read(channel_addr(0, STATUS), status);
+      if (!status[0])
+        fail($sformatf("channel 0 STATUS %h does not show it enabled", status));
+      wait_cycles(100);
+      sink = SINK_READY;
+      wait_scrub(0, 0);
+      if (sessions[0][0].bin_records.size() != 1)
+        fail("drain record of the disabled channel 0 did not arrive");
+
+      step("disable channel 2 while its dump waits behind channel 1's bin record");
+      waiting = current(2);
+      samples_on();
+      while (waiting.epochs == 0)
+        @(posedge vif.core_clk);
+      wait_cycles(10);
+      if (!(record_open && record_type == TYPE_BIN && record_channel == 1))
+        fail("stimulus: channel 2's epoch did not end during channel 1's bin record");
+      sink = SINK_STALL;
+      channel_disable(2);
+      sink = SINK_READY;
+      wait_epochs(1, 3);
+      if (waiting.dumps_received != 1)
+        fail($sformatf("waiting dump of the disabled channel 2 sent %0d times", waiting.dumps_received));
+
+      step("channel 2 again");
+      samples_off();
+      channel_enable(2);
+      wait_scrub(2, 2);
+      samples_on();
+      wait_epochs(2, 2);
+      finish_test();
+    endtask
+
+    // ========================================================================
+    // apb
+    // ========================================================================
+
+    task automatic test_apb();
+      logic [31:0] mask;
+      logic [31:0] value;
+      int          unmapped [$];
+      int          read_only [$];
+      int          addr;
+      watchdog_ns = 1.5e6;
+      sink        = SINK_READY;
+
+      step("every writable register");
+      for (addr = 0; addr < CHANNEL_BASE + CHANNEL_STRIDE * num_channels; addr += 4)
+        if (reg_kind(addr, num_channels, mask) == REG_RW &&
+            !(addr >= CHANNEL_BASE && (addr - CHANNEL_BASE) % CHANNEL_STRIDE == CH_CTRL)) begin
+          reg_write(addr, xorshift(stimulus_state));
+          reg_read(addr, value);
+        end
+      for (int c = 0; c < num_channels; c++) begin
+        reg_write(channel_addr(c, CH_CTRL), xorshift(stimulus_state) & ~32'h1);
+        reg_read(channel_addr(c, CH_CTRL), value);
+      end
+
+      step("byte strobes and ignored low address bits");
+      for (int b = 0; b < 4; b++) begin
+        reg_write(pair_addr(1, 'h4), 32'h0);
+        reg_write(pair_addr(1, 'h4) + b, 32'hFFFF_FFFF, 4'(1 << b));
+        reg_expect(pair_addr(1, 'h4) + (3 - b), 32'hFF << (8 * b), '1, "byte write");
+      end
+      reg_write(channel_addr(num_channels - 1, CARR_FREQ) + 2, 32'hA5A5_5A5A, 4'b1010);
+      reg_read(channel_addr(num_channels - 1, CARR_FREQ) + 1, value);
+      reg_write(channel_addr(0, TAP01), 32'hFFFF_FFFF, 4'b0110);
+      reg_read(channel_addr(0, TAP01), value);
+      reg_write(MIN_PROMPT_ADDR, 32'h00FF_FFFF, 4'b0000);
+      reg_read(MIN_PROMPT_ADDR, value);
+
+      step("transfers back to back");
+      apb_burst();
+
+      step("unmapped and read-only addresses");
+      unmapped = '{'h008, 'h00C, 'h018, 'h01C, 'h02C, 'h06C, 'h070, 'h100, 'h3FC,
+                   CHANNEL_BASE + 'h38, CHANNEL_BASE + 'h3C,
+                   CHANNEL_BASE + CHANNEL_STRIDE * num_channels,
+                   CHANNEL_BASE + CHANNEL_STRIDE * num_channels + 'h04, 'h800, 'hFFC};
+      foreach (unmapped[n]) begin
+        reg_read(unmapped[n], value);
+        reg_write(unmapped[n], 32'hFFFF_FFFF);
+      end
+      read_only = '{ID_ADDR, SAMPLE_SKIP_ADDR};
+      for (int offset = STATUS; offset <= BIN_DROP; offset += 4)
+        read_only.push_back(channel_addr(num_channels - 1, offset));
+      foreach (read_only[n])
+        reg_write(read_only[n], 32'hFFFF_FFFF);
+      reg_expect(ID_ADDR, {16'h5351, 8'h00, 8'(num_channels)}, '1, "ID");
+      check_register_map();
+
+      step("counters and status of one running channel");
+      for (int a = CHANNEL_BASE; a < CHANNEL_BASE + CHANNEL_STRIDE * num_channels; a += 4)
+        if (reg_kind(a, num_channels, mask) == REG_RW)
+          reg_write(a, 32'h0);
+      metric_setup(1'b0, PROMPT_TAP, 0);
+      noise_sigma = 1.0;
+      channel_setup(0, 13, 32'h0111_2222, 32'hFFF0_0000, 1018, 'hC000, standard_offsets, 1);
+      channel_satellite(13, 1.5, 1018, 'hC000, 32'hFFF0_0000, 32'h0111_2222, 0);
+      channel_enable(0);
+      reg_expect(channel_addr(0, STATUS), 32'h1, 32'h1, "STATUS after enable");
+      wait_scrub(0, 0);
+      reg_expect(channel_addr(0, STATUS), 32'h1, 32'h003F_000F, "STATUS before samples");
+      reg_expect(channel_addr(0, EPOCH), 32'h0, '1, "EPOCH before samples");
+      stop_at_epoch_end[0] = 1'b1;
+      samples_on();
+      wait_source_off();
+      wait_stream_quiet(60);
+      reg_expect(channel_addr(0, EPOCH), 32'h1, '1, "EPOCH after one epoch");
+      reg_expect(channel_addr(0, EPOCH), 32'h1, '1, "EPOCH read again");
+      reg_expect(channel_addr(0, STATUS), 32'h0001_0001, 32'h003F_000F, "STATUS after one interval");
+
+      step("settings written while the channel runs");
+      samples_on();
+      wait_cycles(2000);
+      samples_off();
+      reg_write(channel_addr(0, CODE_START), {16'h0400, 6'h00, 10'd500});
+      reg_write(channel_addr(0, CH_CTRL), {8'h00, 8'd2, 3'b000, 5'd20, 8'h01});
+      reg_write(channel_addr(0, CARR_FREQ), 32'h0111_3333);
+      reg_write(channel_addr(0, CODE_FREQ), 32'hFFE8_0000);
+      reg_write(channel_addr(0, TAP01 + 4), {3'b000, 13'(-700), 3'b000, 13'(1500)});
+      samples_on();
+      wait_epochs(0, 4);
+      if (current(0).intervals != 2)
+        fail($sformatf("stimulus: %0d intervals ended, expected 2", current(0).intervals));
+      samples_off();
+      wait_stream_quiet(60);
+      reg_expect(channel_addr(0, STATUS), 32'h0002_0001, 32'h003F_000F, "STATUS after the longer interval");
+
+      step("INTERVAL below the epochs already counted");
+      samples_on();
+      wait_epochs(0, 6);
+      wait_cycles(1000);
+      samples_off();
+      reg_write(channel_addr(0, CH_CTRL), {8'h00, 8'd0, 3'b000, 5'd20, 8'h01});
+      wait_stream_quiet(60);
+      if (current(0).bin_records.size() != 3)
+        fail("shortened interval did not end at once");
+      samples_on();
+      wait_epochs(0, 7);
+      samples_off();
+      channel_disable(0);
+      channel_enable(0);
+      wait_scrub(0, 0);
+      samples_on();
+      wait_epochs(0, 1);
+      finish_test();
+    endtask
+
+    // Writes and reads with no idle cycle between them; each setup phase follows the previous
+    // completion at once.
+    task automatic apb_burst();
+      int          addresses [6];
+      logic [31:0] values    [6];
+      logic [31:0] value;
+      logic [31:0] mask;
+      int          addr;
+      bit          write;
+      int          waits;
+      addresses[0] = pair_addr(0, 'h4);
+      addresses[1] = pair_addr(0, 'h8);
+      addresses[2] = channel_addr(1, CARR_FREQ);
+      addresses[3] = channel_addr(1, CODE_FREQ);
+      addresses[4] = pair_addr(3, 'h4);
+      addresses[5] = channel_addr(num_channels - 1, TAP01 + 8);
+      apb_acquire();
+      pclk_drive_point();
+      for (int n = 0; n < 12; n++) begin
+        write = n < 6;
+        addr  = addresses[n % 6];
+        if (write)
+          values[n] = stimulus_random();
+        apb_setup(write, addr, values[n % 6], 4'hF);
+        pclk_drive_point();
+        apb_access();
+        waits = 0;
+        do begin
+          @(posedge vif.pclk);
+          waits++;
+        end while (vif.apb_pready !== 1'b1 && waits < APB_TIMEOUT);
+        value = vif.apb_prdata;
+        if (vif.apb_pready !== 1'b1 || vif.apb_pslverr !== 1'b0) begin
+          fail($sformatf("back-to-back transfer %0d to %h failed", n, addr));
+        end else if (write) begin
+          void'(reg_kind(addr, num_channels, mask));
+          apply_write(addr, values[n] & mask);
+        end else if (value !== shadow[addr >> 2]) begin
+          fail($sformatf("back-to-back read of %h gave %h, expected %h", addr, value, shadow[addr >> 2]));
+        end
+        #(1.0);
+      end
+      apb_idle();
+      apb_release();
+    endtask
+
+    // ========================================================================
+    // samples
+    // ========================================================================
+
+    task automatic test_samples();
+      logic [31:0] code_step;
+      watchdog_ns = 2.5e6;
+      sink        = SINK_READY;
+      noise_sigma = 1.0;
+      code_step   = 32'hFFF0_0000;
+      metric_setup(1'b0, PROMPT_TAP, 0);
+      channel_setup(0, 26, 32'h0222_3333, code_step, 700, 'h1000, standard_offsets, 1);
+      channel_setup(1, 30, 32'h0233_4455, code_step, 400, 'h9000, standard_offsets, 2);
+      channel_satellite(26, 1.5, 700, 'h1000, code_step, 32'h0222_3333, 5);
+      channel_satellite(30, 1.5, 400, 'h9000, code_step, 32'h0233_4455, -5);
+      channel_enable(0);
+      channel_enable(1);
+      wait_scrub(0, 1);
+
+      step("samples closer than four clocks");
+      random_gaps = 1'b1;
+      samples_on();
+      wait_epochs(0, 2);
+      samples_off();
+      reg_expect(SAMPLE_SKIP_ADDR, sample_skips, 32'hFFFF, "SAMPLE_SKIP");
+      if (sample_skips == 0)
+        fail("stimulus: no sample came early");
+      step("gaps longer than four clocks");
+      random_gaps = 1'b0;
+      sample_gap  = 11;
+      samples_on();
+      wait_epochs(1, 2);
+      samples_off();
+
+      step("SAMPLE_SKIP saturates");
+      channel_disable(0);
+      channel_disable(1);
+      sample_gap = 1;
+      samples_on();
+      while (sample_skips < 'hFFFF + 100)
+        wait_cycles(1000);
+      sample_gap = 4;
+      finish_test();
+    endtask
+
+  endclass
