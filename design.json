@@ -20,26 +20,74 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 9.615, "target_ns": 9.615},
-    {"port": "pclk", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "core_clk",
+      "period_ns": 9.615,
+      "target_ns": 9.615
+    },
+    {
+      "port": "pclk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "heze_sqm_tb",
-    "files": ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv", "tb/heze_sqm_tb.sv"],
-    "inc": ["tb"],
-    "data": ["tests/cases/golden"],
+    "files": [
+      "tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv",
+      "tb/heze_sqm_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases/golden"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload", "+test=golden", "+test=resets", "+test=databits", "+test=ratios",
-                 "+test=spacing", "+test=stall", "+test=reenable", "+test=apb", "+test=samples"]
+    "plusargs": [
+      "+test=workload",
+      "+test=golden",
+      "+test=resets",
+      "+test=databits",
+      "+test=ratios",
+      "+test=spacing",
+      "+test=stall",
+      "+test=reenable",
+      "+test=apb",
+      "+test=samples"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/heze_sqm_model.py",
-  "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8"],
+  "macros": [
+    "sky130_sram_2kbyte_1rw1r_32x512_8"
+  ],
   "platform": "sky130hd",
-  "flow": {"config": "Makefile", "sdc": ["constraints/func.sdc", "constraints/shift.sdc"]},
-  "goal": {"figure": "bench_samples_per_kcycle", "claimed": 250},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_samples_per_kcycle",
+    "claimed": 250
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
