@@ -11,6 +11,7 @@
     "rtl/sqm_shape_acc.sv",
     "rtl/sqm_channel_regs.sv",
     "rtl/sqm_channel.sv",
+    "rtl/sqm_column_merge.sv",
     "rtl/sqm_sample_in.sv",
     "rtl/sqm_metric.sv",
     "rtl/sqm_stream.sv",

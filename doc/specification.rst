@@ -479,6 +479,16 @@ and one more to detect saturation), in about 20 clocks with its setup. A
 channel's ten ratios take about 200 clocks. A low prompt (including P = 0)
 is detected before any division, and no ratio of that dump is divided.
 
+The metric settings (``METRIC_CTRL``, ``METRIC_MIN_PROMPT`` and the pair
+registers) are held in the metric unit, which drives the prompt tap number
+and the enable bit to the channels. The register file decodes their
+addresses, applies the error rule and passes each access on a narrow
+register bus: a select, a write strobe, a 5-bit word index, and the write
+data and strobes that it also drives to the channels. A write takes effect
+one core clock after the access. Read data is returned from a register that
+is loaded at the same edge as the channel read-back, so every register read
+has the same latency.
+
 The unit must finish a channel within 290 clocks, so that 14 channels fit
 in the shortest epoch (4,092 clocks, at a code rate of just under one chip
 per sample). At the GPS code rate an epoch is 104,000 clocks, and 12
@@ -693,6 +703,34 @@ The west column holds the sample input and broadcast, and the APB bridge
 and register file at its south end. The clock spine runs along its east
 side. The north strip holds the stream unit, the metric unit and the drains
 of the top SRAM row.
+
+Every channel gates its read buses with a one-hot select from the unit that
+reads them, so a bus is zero unless its channel is selected. The buses of
+one tile column are merged by an OR in ``sqm_column_merge``, and the reading
+unit ORs the column buses. The north buses are merged in the top tile of
+each column, so one bus per column crosses the top SRAM row. Register read
+data is merged in the bottom tile, nearest the register file. Each merge is
+generated in the scope of the channel whose tile holds it (for example
+``g_channel[6].g_north_merge.u_merge``), so the tile rule places it. The
+read buses are listed below.
+
+.. table:: Channel read buses
+
+   =================  =====  ===============================  ===========  =============
+   Bus                Width  Select                           Merged in    Read by
+   =================  =====  ===============================  ===========  =============
+   ``record_data``    26     ``dump_select``, ``bin_select``  top tile     stream
+   ``record_number``  16     ``dump_select``, ``bin_select``  top tile     stream
+   ``record_valid``   1      ``bin_select``                   top tile     stream
+   ``metric_sum``     24     ``metric_select``                top tile     metric unit
+   ``metric_epoch``   16     ``metric_select``                top tile     metric unit
+   ``reg_rdata``      32     ``reg_sel``                      bottom tile  register file
+   =================  =====  ===============================  ===========  =============
+
+``record_data`` carries a dump word (24 bits) in a dump record and a bin word
+(26 bits) in a bin record, and ``record_number`` the epoch or the interval
+number of the header. The select, and the word or tap number where there is
+one, go out to the channel and the data comes back in the same core clock.
 
 The macros are placed by script from N and found by their master name. They
 have 10 um halos, and the channels alongside them carry soft placement

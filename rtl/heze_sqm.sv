@@ -50,6 +50,15 @@ module heze_sqm #(
 );
 
   // ===========================================================================
+  // Tile array
+  // ===========================================================================
+
+  // Channel k sits in tile row k / COLUMNS and column k % COLUMNS.
+  localparam int TILE_ROWS    = 3;
+  localparam int COLUMNS      = (NUM_CHANNELS + TILE_ROWS - 1) / TILE_ROWS;
+  localparam int NORTH_WIDTH  = 26 + 16 + 1 + 24 + 16;
+
+  // ===========================================================================
   // Signals
   // ===========================================================================
 
@@ -74,17 +83,13 @@ module heze_sqm #(
   logic [31:0]                   response_rdata;
   logic                          response_error;
 
-  // Metric settings
+  // Metric register bus and settings
+  logic                          metric_sel;
+  logic                          metric_write;
+  logic [4:0]                    metric_word;
+  logic [31:0]                   metric_rdata;
   logic                          metric_enable;
   logic [3:0]                    prompt_tap;
-  logic [23:0]                   min_prompt;
-  logic [4:0]                    pair_enable;
-  logic [4:0][3:0]               pair_early;
-  logic [4:0][3:0]               pair_late;
-  logic [4:0][15:0]              diff_expect;
-  logic [4:0][15:0]              diff_thresh;
-  logic [4:0][15:0]              sum_expect;
-  logic [4:0][15:0]              sum_thresh;
 
   // Channel register bus
   logic [NUM_CHANNELS-1:0]       reg_sel;
@@ -93,32 +98,42 @@ module heze_sqm #(
   logic [31:0]                   reg_wdata;
   logic [3:0]                    reg_wstrb;
   logic [NUM_CHANNELS-1:0][31:0] reg_rdata;
+  logic [COLUMNS-1:0][31:0]      reg_rdata_column;
 
-  // Dump records
+  // Dump and bin records
   logic [NUM_CHANNELS-1:0]       dump_pending;
-  logic [NUM_CHANNELS-1:0][15:0] dump_epoch;
+  logic [NUM_CHANNELS-1:0]       dump_select;
   logic [4:0]                    dump_word;
-  logic [NUM_CHANNELS-1:0][31:0] dump_sum;
   logic [NUM_CHANNELS-1:0]       dump_sent;
+  logic [NUM_CHANNELS-1:0]       bin_pending;
+  logic [NUM_CHANNELS-1:0]       bin_select;
+  logic [NUM_CHANNELS-1:0]       bin_ready;
+  logic [NUM_CHANNELS-1:0][25:0] record_data;
+  logic [NUM_CHANNELS-1:0][15:0] record_number;
+  logic [NUM_CHANNELS-1:0]       record_valid;
 
   // Metric reads
   logic [NUM_CHANNELS-1:0]       metric_pending;
+  logic [NUM_CHANNELS-1:0]       metric_select;
   logic [3:0]                    metric_tap;
-  logic [NUM_CHANNELS-1:0][23:0] metric_sum;
   logic [NUM_CHANNELS-1:0]       metric_taken;
+  logic [NUM_CHANNELS-1:0][23:0] metric_sum;
+  logic [NUM_CHANNELS-1:0][15:0] metric_epoch;
+
+  // North buses, per channel and merged per column
+  logic [NUM_CHANNELS-1:0][NORTH_WIDTH-1:0] north_lane;
+  logic [COLUMNS-1:0][NORTH_WIDTH-1:0]      north_column;
+  logic [COLUMNS-1:0][25:0]                 record_data_column;
+  logic [COLUMNS-1:0][15:0]                 record_number_column;
+  logic [COLUMNS-1:0]                       record_valid_column;
+  logic [COLUMNS-1:0][23:0]                 metric_sum_column;
+  logic [COLUMNS-1:0][15:0]                 metric_epoch_column;
 
   // Ratio record
   logic                          ratio_pending;
   logic [2:0]                    ratio_word;
   logic [31:0]                   ratio_data;
   logic                          ratio_done;
-
-  // Bin records
-  logic [NUM_CHANNELS-1:0]       bin_pending;
-  logic [NUM_CHANNELS-1:0][15:0] bin_interval;
-  logic [NUM_CHANNELS-1:0]       bin_valid;
-  logic [NUM_CHANNELS-1:0][31:0] bin_data;
-  logic [NUM_CHANNELS-1:0]       bin_ready;
 
   // ===========================================================================
   // Reset synchronizers
@@ -192,7 +207,8 @@ module heze_sqm #(
   );
 
   sqm_regfile #(
-    .NUM_CHANNELS (NUM_CHANNELS)
+    .NUM_CHANNELS (NUM_CHANNELS),
+    .COLUMNS      (COLUMNS)
   ) u_regfile (
     .clk            (core_clk),
     .rst_n          (core_rst_sync_n),
@@ -205,22 +221,16 @@ module heze_sqm #(
     .response_rdata (response_rdata),
     .response_error (response_error),
     .sample_skip    (sample_skip),
-    .metric_enable  (metric_enable),
-    .prompt_tap     (prompt_tap),
-    .min_prompt     (min_prompt),
-    .pair_enable    (pair_enable),
-    .pair_early     (pair_early),
-    .pair_late      (pair_late),
-    .diff_expect    (diff_expect),
-    .diff_thresh    (diff_thresh),
-    .sum_expect     (sum_expect),
-    .sum_thresh     (sum_thresh),
+    .metric_sel     (metric_sel),
+    .metric_write   (metric_write),
+    .metric_word    (metric_word),
+    .metric_rdata   (metric_rdata),
     .reg_sel        (reg_sel),
     .reg_write      (reg_write),
     .reg_word       (reg_word),
     .reg_wdata      (reg_wdata),
     .reg_wstrb      (reg_wstrb),
-    .reg_rdata      (reg_rdata)
+    .reg_rdata      (reg_rdata_column)
   );
 
   // ===========================================================================
@@ -247,20 +257,71 @@ module heze_sqm #(
       .reg_wstrb      (reg_wstrb),
       .reg_rdata      (reg_rdata[c]),
       .dump_pending   (dump_pending[c]),
-      .dump_epoch     (dump_epoch[c]),
+      .dump_select    (dump_select[c]),
       .dump_word      (dump_word),
-      .dump_data      (dump_sum[c]),
       .dump_sent      (dump_sent[c]),
-      .metric_pending (metric_pending[c]),
-      .metric_tap     (metric_tap),
-      .metric_sum     (metric_sum[c]),
-      .metric_taken   (metric_taken[c]),
       .bin_pending    (bin_pending[c]),
-      .bin_interval   (bin_interval[c]),
-      .bin_valid      (bin_valid[c]),
-      .bin_data       (bin_data[c]),
-      .bin_ready      (bin_ready[c])
+      .bin_select     (bin_select[c]),
+      .bin_ready      (bin_ready[c]),
+      .record_data    (record_data[c]),
+      .record_number  (record_number[c]),
+      .record_valid   (record_valid[c]),
+      .metric_pending (metric_pending[c]),
+      .metric_select  (metric_select[c]),
+      .metric_tap     (metric_tap),
+      .metric_taken   (metric_taken[c]),
+      .metric_sum     (metric_sum[c]),
+      .metric_epoch   (metric_epoch[c])
     );
+
+    assign north_lane[c] = {record_valid[c], record_number[c], record_data[c],
+                            metric_epoch[c], metric_sum[c]};
+
+    // The merges are generated inside a channel's scope so that their cells
+    // are placed in that channel's tile. Register read data merges in the
+    // bottom tile of the column, nearest the register file.
+    if (c < COLUMNS) begin : g_register_merge
+      localparam int ROWS = (NUM_CHANNELS - c + COLUMNS - 1) / COLUMNS;
+      logic [ROWS-1:0][31:0] lanes;
+
+      for (genvar r = 0; r < ROWS; r++) begin : g_lane
+        assign lanes[r] = reg_rdata[c + r * COLUMNS];
+      end
+
+      sqm_column_merge #(
+        .WIDTH (32),
+        .ROWS  (ROWS)
+      ) u_merge (
+        .lanes  (lanes),
+        .merged (reg_rdata_column[c])
+      );
+    end
+
+    // The north buses merge in the top tile of the column, so that one bus
+    // per column crosses the top SRAM row.
+    if (c + COLUMNS >= NUM_CHANNELS) begin : g_north_merge
+      localparam int COLUMN = c % COLUMNS;
+      localparam int ROWS   = c / COLUMNS + 1;
+      logic [ROWS-1:0][NORTH_WIDTH-1:0] lanes;
+
+      for (genvar r = 0; r < ROWS; r++) begin : g_lane
+        assign lanes[r] = north_lane[COLUMN + r * COLUMNS];
+      end
+
+      sqm_column_merge #(
+        .WIDTH (NORTH_WIDTH),
+        .ROWS  (ROWS)
+      ) u_merge (
+        .lanes  (lanes),
+        .merged (north_column[COLUMN])
+      );
+    end
+  end
+
+  // Column buses by field
+  for (genvar j = 0; j < COLUMNS; j++) begin : g_column
+    assign {record_valid_column[j], record_number_column[j], record_data_column[j],
+            metric_epoch_column[j], metric_sum_column[j]} = north_column[j];
   end
 
   // ===========================================================================
@@ -268,24 +329,24 @@ module heze_sqm #(
   // ===========================================================================
 
   sqm_metric #(
-    .NUM_CHANNELS (NUM_CHANNELS)
+    .NUM_CHANNELS (NUM_CHANNELS),
+    .COLUMNS      (COLUMNS)
   ) u_metric (
     .clk            (core_clk),
     .rst_n          (core_rst_sync_n),
+    .reg_sel        (metric_sel),
+    .reg_write      (metric_write),
+    .reg_word       (metric_word),
+    .reg_wdata      (reg_wdata),
+    .reg_wstrb      (reg_wstrb),
+    .reg_rdata      (metric_rdata),
     .metric_enable  (metric_enable),
     .prompt_tap     (prompt_tap),
-    .min_prompt     (min_prompt),
-    .pair_enable    (pair_enable),
-    .pair_early     (pair_early),
-    .pair_late      (pair_late),
-    .diff_expect    (diff_expect),
-    .diff_thresh    (diff_thresh),
-    .sum_expect     (sum_expect),
-    .sum_thresh     (sum_thresh),
     .metric_pending (metric_pending),
+    .metric_select  (metric_select),
     .metric_tap     (metric_tap),
-    .metric_sum     (metric_sum),
-    .dump_epoch     (dump_epoch),
+    .metric_sum     (metric_sum_column),
+    .metric_epoch   (metric_epoch_column),
     .metric_taken   (metric_taken),
     .ratio_pending  (ratio_pending),
     .ratio_word     (ratio_word),
@@ -298,24 +359,25 @@ module heze_sqm #(
   // ===========================================================================
 
   sqm_stream #(
-    .NUM_CHANNELS (NUM_CHANNELS)
+    .NUM_CHANNELS (NUM_CHANNELS),
+    .COLUMNS      (COLUMNS)
   ) u_stream (
     .clk           (core_clk),
     .rst_n         (core_rst_sync_n),
     .dump_pending  (dump_pending),
-    .dump_epoch    (dump_epoch),
+    .dump_select   (dump_select),
     .dump_word     (dump_word),
-    .dump_data     (dump_sum),
     .dump_sent     (dump_sent),
+    .bin_pending   (bin_pending),
+    .bin_select    (bin_select),
+    .bin_ready     (bin_ready),
+    .record_data   (record_data_column),
+    .record_number (record_number_column),
+    .record_valid  (record_valid_column),
     .ratio_pending (ratio_pending),
     .ratio_word    (ratio_word),
     .ratio_data    (ratio_data),
     .ratio_done    (ratio_done),
-    .bin_pending   (bin_pending),
-    .bin_interval  (bin_interval),
-    .bin_valid     (bin_valid),
-    .bin_data      (bin_data),
-    .bin_ready     (bin_ready),
     .out_valid     (dump_valid),
     .out_data      (dump_data),
     .out_first     (dump_first),

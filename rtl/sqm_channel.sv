@@ -17,33 +17,36 @@ module sqm_channel #(
   input  logic        smp_valid,
   input  logic [3:0]  smp_i,
   input  logic [3:0]  smp_q,
-  // global settings
+  // metric settings
   input  logic [3:0]  prompt_tap,
   input  logic        metric_enable,
-  // register bus
+  // register bus, read data zero while reg_sel is 0
   input  logic        reg_sel,
   input  logic        reg_write,
   input  logic [3:0]  reg_word,
   input  logic [31:0] reg_wdata,
   input  logic [3:0]  reg_wstrb,
   output logic [31:0] reg_rdata,
-  // dump record
+  // stream
   output logic        dump_pending,
-  output logic [15:0] dump_epoch,
+  input  logic        dump_select,
   input  logic [4:0]  dump_word,
-  output logic [31:0] dump_data,
   input  logic        dump_sent,
+  output logic        bin_pending,
+  input  logic        bin_select,
+  input  logic        bin_ready,
+  // stream read bus, zero while neither select is 1
+  output logic [25:0] record_data,
+  output logic [15:0] record_number,
+  output logic        record_valid,
   // metric unit
   output logic        metric_pending,
+  input  logic        metric_select,
   input  logic [3:0]  metric_tap,
-  output logic [23:0] metric_sum,
   input  logic        metric_taken,
-  // bin record
-  output logic        bin_pending,
-  output logic [15:0] bin_interval,
-  output logic        bin_valid,
-  output logic [31:0] bin_data,
-  input  logic        bin_ready
+  // metric read bus, zero while metric_select is 0
+  output logic [23:0] metric_sum,
+  output logic [15:0] metric_epoch
 );
 
   // --------------------------------------------------------------------------
@@ -192,7 +195,10 @@ module sqm_channel #(
   // --------------------------------------------------------------------------
   // Correlator taps
   // --------------------------------------------------------------------------
-  logic epoch_tick;
+  logic        epoch_tick;
+  logic [15:0] dump_epoch;
+  logic [23:0] dump_data;
+  logic [23:0] tap_sum;
 
   sqm_tap_bank u_taps (
     .clk            (clk),
@@ -217,7 +223,7 @@ module sqm_channel #(
     .dump_sent      (dump_sent),
     .metric_pending (metric_pending),
     .metric_tap     (metric_tap),
-    .metric_sum     (metric_sum),
+    .metric_sum     (tap_sum),
     .metric_taken   (metric_taken),
     .data_sign      (data_sign),
     .epoch_tick     (epoch_tick),
@@ -238,6 +244,9 @@ module sqm_channel #(
   logic        port1_csb;
   logic [8:0]  port1_addr;
   logic [31:0] port1_dout;
+  logic [15:0] bin_interval;
+  logic        bin_valid;
+  logic [25:0] bin_data;
 
   sqm_shape_acc u_shape (
     .clk             (clk),
@@ -274,6 +283,20 @@ module sqm_channel #(
     .bin_data        (bin_data),
     .bin_ready       (bin_ready)
   );
+
+  // --------------------------------------------------------------------------
+  // Read buses
+  // --------------------------------------------------------------------------
+  // The selects gate every bus here, so the tile column can merge its
+  // channels with a plain OR before the buses leave for the shared units.
+  assign record_data   = ({{2{dump_data[23]}}, dump_data} & {26{dump_select}})
+                       | (bin_data & {26{bin_select}});
+  assign record_number = (dump_epoch & {16{dump_select}})
+                       | (bin_interval & {16{bin_select}});
+  assign record_valid  = bin_valid && bin_select;
+
+  assign metric_sum    = tap_sum & {24{metric_select}};
+  assign metric_epoch  = dump_epoch & {16{metric_select}};
 
   // --------------------------------------------------------------------------
   // Bin memory

@@ -1,31 +1,33 @@
 // ============================================================================
 // sqm_metric.sv
-// Early/late ratio tests with a sequential divider
+// Metric settings and early/late ratio tests
 // ============================================================================
 
 module sqm_metric #(
-  parameter int NUM_CHANNELS = 12
+  parameter int NUM_CHANNELS = 12,
+  parameter int COLUMNS      = 4
 ) (
   input  logic                          clk,
   input  logic                          rst_n,
 
-  // Settings
-  input  logic                          metric_enable,
-  input  logic [3:0]                    prompt_tap,
-  input  logic [23:0]                   min_prompt,
-  input  logic [4:0]                    pair_enable,
-  input  logic [4:0][3:0]               pair_early,
-  input  logic [4:0][3:0]               pair_late,
-  input  logic [4:0][15:0]              diff_expect,
-  input  logic [4:0][15:0]              diff_thresh,
-  input  logic [4:0][15:0]              sum_expect,
-  input  logic [4:0][15:0]              sum_thresh,
+  // Register bus from the register file
+  input  logic                          reg_sel,
+  input  logic                          reg_write,
+  input  logic [4:0]                    reg_word,
+  input  logic [31:0]                   reg_wdata,
+  input  logic [3:0]                    reg_wstrb,
+  output logic [31:0]                   reg_rdata,
 
-  // Channel dump registers
+  // Settings used by the channels
+  output logic                          metric_enable,
+  output logic [3:0]                    prompt_tap,
+
+  // Channel dump registers, read data merged by tile column
   input  logic [NUM_CHANNELS-1:0]       metric_pending,
+  output logic [NUM_CHANNELS-1:0]       metric_select,
   output logic [3:0]                    metric_tap,
-  input  logic [NUM_CHANNELS-1:0][23:0] metric_sum,
-  input  logic [NUM_CHANNELS-1:0][15:0] dump_epoch,
+  input  logic [COLUMNS-1:0][23:0]      metric_sum,
+  input  logic [COLUMNS-1:0][15:0]      metric_epoch,
   output logic [NUM_CHANNELS-1:0]       metric_taken,
 
   // Ratio record to the stream
@@ -37,6 +39,11 @@ module sqm_metric #(
 
   localparam logic [1:0]  TYPE_RATIO   = 2'd1;
   localparam logic [9:0]  LENGTH_RATIO = 10'd7;
+
+  // Word indices of the settings (byte address / 4)
+  localparam int METRIC_CTRL_WORD = 4;
+  localparam int MIN_PROMPT_WORD  = 5;
+  localparam int PAIR_BASE_WORD   = 8;
 
   typedef enum logic [4:0] {
     IDLE,
@@ -58,8 +65,24 @@ module sqm_metric #(
     RELEASE
   } state_t;
 
+  logic [23:0]             min_prompt;
+  logic [4:0]              pair_enable;
+  logic [4:0][3:0]         pair_early;
+  logic [4:0][3:0]         pair_late;
+  logic [4:0][15:0]        diff_expect;
+  logic [4:0][15:0]        diff_thresh;
+  logic [4:0][15:0]        sum_expect;
+  logic [4:0][15:0]        sum_thresh;
+
+  logic [31:0]             write_mask;
+  logic                    hit_ctrl;
+  logic                    hit_min;
+  logic [4:0]              hit_taps;
+  logic [4:0]              hit_diff;
+  logic [4:0]              hit_sum;
+  logic [31:0]             read_value;
+
   state_t                  state;
-  logic [NUM_CHANNELS-1:0] channel_select;
   logic [NUM_CHANNELS-1:0] last_grant;
   logic [3:0]              channel_index;
   logic [15:0]             limited;
@@ -107,6 +130,93 @@ module sqm_metric #(
   logic [20:0]             flags;
 
   // ---------------------------------------------------------------------------
+  // Settings registers
+  // ---------------------------------------------------------------------------
+
+  assign hit_ctrl = reg_sel && reg_word == 5'(METRIC_CTRL_WORD);
+  assign hit_min  = reg_sel && reg_word == 5'(MIN_PROMPT_WORD);
+
+  always_comb begin
+    for (int k = 0; k < 5; k++) begin
+      hit_taps[k] = reg_sel && reg_word == 5'(PAIR_BASE_WORD + 4 * k);
+      hit_diff[k] = reg_sel && reg_word == 5'(PAIR_BASE_WORD + 4 * k + 1);
+      hit_sum[k]  = reg_sel && reg_word == 5'(PAIR_BASE_WORD + 4 * k + 2);
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      write_mask[8 * b +: 8] = {8{reg_wstrb[b]}};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      metric_enable <= 1'b0;
+      prompt_tap    <= '0;
+      min_prompt    <= '0;
+      pair_enable   <= '0;
+      pair_early    <= '0;
+      pair_late     <= '0;
+      diff_expect   <= '0;
+      diff_thresh   <= '0;
+      sum_expect    <= '0;
+      sum_thresh    <= '0;
+    end else if (reg_write) begin
+      if (hit_ctrl && reg_wstrb[0]) begin
+        metric_enable <= reg_wdata[0];
+      end
+      if (hit_ctrl && reg_wstrb[1]) begin
+        prompt_tap <= reg_wdata[11:8];
+      end
+      if (hit_min) begin
+        min_prompt <= (min_prompt & ~write_mask[23:0]) | (reg_wdata[23:0] & write_mask[23:0]);
+      end
+      for (int k = 0; k < 5; k++) begin
+        if (hit_taps[k] && reg_wstrb[0]) begin
+          pair_early[k] <= reg_wdata[3:0];
+        end
+        if (hit_taps[k] && reg_wstrb[1]) begin
+          pair_late[k] <= reg_wdata[11:8];
+        end
+        if (hit_taps[k] && reg_wstrb[3]) begin
+          pair_enable[k] <= reg_wdata[31];
+        end
+        if (hit_diff[k]) begin
+          diff_expect[k] <= (diff_expect[k] & ~write_mask[15:0]) | (reg_wdata[15:0] & write_mask[15:0]);
+          diff_thresh[k] <= (diff_thresh[k] & ~write_mask[31:16]) | (reg_wdata[31:16] & write_mask[31:16]);
+        end
+        if (hit_sum[k]) begin
+          sum_expect[k] <= (sum_expect[k] & ~write_mask[15:0]) | (reg_wdata[15:0] & write_mask[15:0]);
+          sum_thresh[k] <= (sum_thresh[k] & ~write_mask[31:16]) | (reg_wdata[31:16] & write_mask[31:16]);
+        end
+      end
+    end
+  end
+
+  // Read-back
+  always_comb begin
+    read_value = {32{hit_ctrl}} & {20'h00000, prompt_tap, 7'h00, metric_enable};
+    read_value = read_value | ({32{hit_min}} & {8'h00, min_prompt});
+    for (int k = 0; k < 5; k++) begin
+      read_value = read_value |
+                   ({32{hit_taps[k]}} & {pair_enable[k], 19'h00000, pair_late[k], 4'h0, pair_early[k]});
+      read_value = read_value | ({32{hit_diff[k]}} & {diff_thresh[k], diff_expect[k]});
+      read_value = read_value | ({32{hit_sum[k]}} & {sum_thresh[k], sum_expect[k]});
+    end
+  end
+
+  // The register file ORs this into its response without a select, so it
+  // holds zero in every clock but the one after an access to a setting.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reg_rdata <= '0;
+    end else begin
+      reg_rdata <= read_value;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Round robin over pending channels
   // ---------------------------------------------------------------------------
 
@@ -132,7 +242,7 @@ module sqm_metric #(
   always_comb begin
     channel_index = '0;
     for (int c = 0; c < NUM_CHANNELS; c++) begin
-      channel_index = channel_index | (4'(c) & {4{channel_select[c]}});
+      channel_index = channel_index | (4'(c) & {4{metric_select[c]}});
     end
   end
 
@@ -140,12 +250,14 @@ module sqm_metric #(
   // Dump register read
   // ---------------------------------------------------------------------------
 
+  // The channels gate their buses with metric_select, so the column buses
+  // only need an OR.
   always_comb begin
     selected_sum   = '0;
     selected_epoch = '0;
-    for (int c = 0; c < NUM_CHANNELS; c++) begin
-      selected_sum   = selected_sum | (metric_sum[c] & {24{channel_select[c]}});
-      selected_epoch = selected_epoch | (dump_epoch[c] & {16{channel_select[c]}});
+    for (int j = 0; j < COLUMNS; j++) begin
+      selected_sum   = selected_sum | metric_sum[j];
+      selected_epoch = selected_epoch | metric_epoch[j];
     end
   end
 
@@ -216,7 +328,7 @@ module sqm_metric #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state          <= IDLE;
-      channel_select <= '0;
+      metric_select  <= '0;
       last_grant     <= '0;
       limited        <= '0;
       metric_tap     <= '0;
@@ -263,7 +375,7 @@ module sqm_metric #(
               metric_taken <= metric_pending & ~metric_taken;
             end else if (!ratio_pending && metric_pending != '0) begin
               state          <= READ_PROMPT;
-              channel_select <= grant;
+              metric_select  <= grant;
               last_grant     <= grant;
               metric_tap     <= prompt_tap;
               diff_value     <= '0;
@@ -410,7 +522,7 @@ module sqm_metric #(
           end
 
           RELEASE: begin
-            metric_taken  <= channel_select;
+            metric_taken  <= metric_select;
             ratio_pending <= 1'b1;
             state         <= IDLE;
           end

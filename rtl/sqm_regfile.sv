@@ -1,10 +1,11 @@
 // ============================================================================
 // sqm_regfile.sv
-// Global registers, address decode and channel register bus
+// Address decode, global registers and register buses
 // ============================================================================
 
 module sqm_regfile #(
-  parameter int NUM_CHANNELS = 12
+  parameter int NUM_CHANNELS = 12,
+  parameter int COLUMNS      = 4
 ) (
   input  logic                         clk,
   input  logic                         rst_n,
@@ -22,25 +23,19 @@ module sqm_regfile #(
   // Status
   input  logic [15:0]                  sample_skip,
 
-  // Metric settings
-  output logic                         metric_enable,
-  output logic [3:0]                   prompt_tap,
-  output logic [23:0]                  min_prompt,
-  output logic [4:0]                   pair_enable,
-  output logic [4:0][3:0]              pair_early,
-  output logic [4:0][3:0]              pair_late,
-  output logic [4:0][15:0]             diff_expect,
-  output logic [4:0][15:0]             diff_thresh,
-  output logic [4:0][15:0]             sum_expect,
-  output logic [4:0][15:0]             sum_thresh,
+  // Metric register bus, sharing write data and strobes with the channels
+  output logic                         metric_sel,
+  output logic                         metric_write,
+  output logic [4:0]                   metric_word,
+  input  logic [31:0]                  metric_rdata,
 
-  // Channel register bus
+  // Channel register bus, read data merged by tile column
   output logic [NUM_CHANNELS-1:0]      reg_sel,
   output logic                         reg_write,
   output logic [3:0]                   reg_word,
   output logic [31:0]                  reg_wdata,
   output logic [3:0]                   reg_wstrb,
-  input  logic [NUM_CHANNELS-1:0][31:0] reg_rdata
+  input  logic [COLUMNS-1:0][31:0]     reg_rdata
 );
 
   localparam logic [15:0] ID_CODE = 16'h5351;
@@ -56,7 +51,6 @@ module sqm_regfile #(
   localparam logic [3:0] LAST_WRITABLE_WORD = 4'd9;
   localparam logic [3:0] LAST_CHANNEL_WORD  = 4'd13;
 
-  logic [31:0]             write_mask;
   logic                    global_space;
   logic [7:0]              global_index;
   logic                    hit_id;
@@ -66,6 +60,7 @@ module sqm_regfile #(
   logic [4:0]              hit_taps;
   logic [4:0]              hit_diff;
   logic [4:0]              hit_sum;
+  logic                    metric_mapped;
   logic                    global_mapped;
   logic                    global_read_only;
   logic [5:0]              channel_number;
@@ -74,7 +69,6 @@ module sqm_regfile #(
   logic                    channel_read_only;
   logic [NUM_CHANNELS-1:0] channel_onehot;
   logic                    error;
-  logic                    global_write;
   logic [31:0]             global_rdata;
   logic [31:0]             channel_rdata;
 
@@ -103,8 +97,8 @@ module sqm_regfile #(
     end
   end
 
-  assign global_mapped    = hit_id || hit_skip || hit_ctrl || hit_min ||
-                            (|hit_taps) || (|hit_diff) || (|hit_sum);
+  assign metric_mapped    = hit_ctrl || hit_min || (|hit_taps) || (|hit_diff) || (|hit_sum);
+  assign global_mapped    = hit_id || hit_skip || metric_mapped;
   assign global_read_only = hit_id || hit_skip;
 
   // Channel c sits at 0x400 + 0x40 c
@@ -123,105 +117,49 @@ module sqm_regfile #(
   assign error = !(global_mapped || channel_mapped) ||
                  (access_write && (global_read_only || (channel_mapped && channel_read_only)));
 
-  // A hit is always mapped, and the read-only words have no write hit, so
-  // the write enables need not wait for the error decode
-  assign global_write = access && access_write;
-
-  always_comb begin
-    for (int b = 0; b < 4; b++) begin
-      write_mask[8 * b +: 8] = {8{access_wstrb[b]}};
-    end
-  end
-
   // ===========================================================================
-  // Global registers
-  // ===========================================================================
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      metric_enable <= 1'b0;
-      prompt_tap    <= '0;
-      min_prompt    <= '0;
-      pair_enable   <= '0;
-      pair_early    <= '0;
-      pair_late     <= '0;
-      diff_expect   <= '0;
-      diff_thresh   <= '0;
-      sum_expect    <= '0;
-      sum_thresh    <= '0;
-    end else if (global_write) begin
-      if (hit_ctrl && access_wstrb[0]) begin
-        metric_enable <= access_wdata[0];
-      end
-      if (hit_ctrl && access_wstrb[1]) begin
-        prompt_tap <= access_wdata[11:8];
-      end
-      if (hit_min) begin
-        min_prompt <= (min_prompt & ~write_mask[23:0]) | (access_wdata[23:0] & write_mask[23:0]);
-      end
-      for (int k = 0; k < 5; k++) begin
-        if (hit_taps[k] && access_wstrb[0]) begin
-          pair_early[k] <= access_wdata[3:0];
-        end
-        if (hit_taps[k] && access_wstrb[1]) begin
-          pair_late[k] <= access_wdata[11:8];
-        end
-        if (hit_taps[k] && access_wstrb[3]) begin
-          pair_enable[k] <= access_wdata[31];
-        end
-        if (hit_diff[k]) begin
-          diff_expect[k] <= (diff_expect[k] & ~write_mask[15:0]) | (access_wdata[15:0] & write_mask[15:0]);
-          diff_thresh[k] <= (diff_thresh[k] & ~write_mask[31:16]) | (access_wdata[31:16] & write_mask[31:16]);
-        end
-        if (hit_sum[k]) begin
-          sum_expect[k] <= (sum_expect[k] & ~write_mask[15:0]) | (access_wdata[15:0] & write_mask[15:0]);
-          sum_thresh[k] <= (sum_thresh[k] & ~write_mask[31:16]) | (access_wdata[31:16] & write_mask[31:16]);
-        end
-      end
-    end
-  end
-
   // Global read-back
+  // ===========================================================================
+
+  // The metric settings read back through the metric unit
   always_comb begin
     global_rdata = {32{hit_id}} & {ID_CODE, 8'h00, 8'(NUM_CHANNELS)};
     global_rdata = global_rdata | ({32{hit_skip}} & {16'h0000, sample_skip});
-    global_rdata = global_rdata | ({32{hit_ctrl}} & {20'h00000, prompt_tap, 7'h00, metric_enable});
-    global_rdata = global_rdata | ({32{hit_min}} & {8'h00, min_prompt});
-    for (int k = 0; k < 5; k++) begin
-      global_rdata = global_rdata |
-                     ({32{hit_taps[k]}} & {pair_enable[k], 19'h00000, pair_late[k], 4'h0, pair_early[k]});
-      global_rdata = global_rdata | ({32{hit_diff[k]}} & {diff_thresh[k], diff_expect[k]});
-      global_rdata = global_rdata | ({32{hit_sum[k]}} & {sum_thresh[k], sum_expect[k]});
-    end
   end
 
   // ===========================================================================
-  // Channel register bus
+  // Register buses
   // ===========================================================================
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      reg_sel   <= '0;
-      reg_write <= 1'b0;
-      reg_word  <= '0;
-      reg_wdata <= '0;
-      reg_wstrb <= '0;
+      reg_sel      <= '0;
+      reg_write    <= 1'b0;
+      reg_word     <= '0;
+      reg_wdata    <= '0;
+      reg_wstrb    <= '0;
+      metric_sel   <= 1'b0;
+      metric_write <= 1'b0;
+      metric_word  <= '0;
     end else begin
-      reg_sel   <= {NUM_CHANNELS{access && channel_mapped}} & channel_onehot;
-      reg_write <= access && access_write && channel_mapped && !channel_read_only;
+      reg_sel      <= {NUM_CHANNELS{access && channel_mapped}} & channel_onehot;
+      reg_write    <= access && access_write && channel_mapped && !channel_read_only;
+      metric_sel   <= access && metric_mapped;
+      metric_write <= access && access_write && metric_mapped;
       if (access) begin
-        reg_word  <= word;
-        reg_wdata <= access_wdata;
-        reg_wstrb <= access_wstrb;
+        reg_word    <= word;
+        reg_wdata   <= access_wdata;
+        reg_wstrb   <= access_wstrb;
+        metric_word <= global_index[4:0];
       end
     end
   end
 
-  // Channel read-back
+  // Channel read-back, one bus per tile column
   always_comb begin
     channel_rdata = '0;
-    for (int c = 0; c < NUM_CHANNELS; c++) begin
-      channel_rdata = channel_rdata | (reg_rdata[c] & {32{reg_sel[c]}});
+    for (int j = 0; j < COLUMNS; j++) begin
+      channel_rdata = channel_rdata | reg_rdata[j];
     end
   end
 
@@ -252,7 +190,9 @@ module sqm_regfile #(
     end
   end
 
-  assign response_rdata = global_rdata_q | channel_rdata_q;
+  // The metric unit registers its read data at the same edge as
+  // channel_rdata_q, so the response keeps its latency.
+  assign response_rdata = global_rdata_q | channel_rdata_q | metric_rdata;
   assign response_error = error_q;
 
 endmodule

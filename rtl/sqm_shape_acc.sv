@@ -40,7 +40,7 @@ module sqm_shape_acc (
   output logic        bin_pending,
   output logic [15:0] bin_interval,
   output logic        bin_valid,
-  output logic [31:0] bin_data,
+  output logic [25:0] bin_data,
   input  logic        bin_ready
 );
 
@@ -197,7 +197,7 @@ module sqm_shape_acc (
   // a word of another interval is sent as zero
   assign bin_pending = draining;
   assign bin_valid   = (fifo_count != '0);
-  assign bin_data    = (head[31:26] == drain_tag) ? {{6{head[25]}}, head[25:0]} : '0;
+  assign bin_data    = (head[31:26] == drain_tag) ? head[25:0] : '0;
 
   // ==========================================================================
   // Gated clock: scrub, sample windows and port 0

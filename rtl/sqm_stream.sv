@@ -4,30 +4,33 @@
 // ============================================================================
 
 module sqm_stream #(
-  parameter int NUM_CHANNELS = 12
+  parameter int NUM_CHANNELS = 12,
+  parameter int COLUMNS      = 4
 ) (
   input  logic                          clk,
   input  logic                          rst_n,
 
   // Dump records
   input  logic [NUM_CHANNELS-1:0]       dump_pending,
-  input  logic [NUM_CHANNELS-1:0][15:0] dump_epoch,
+  output logic [NUM_CHANNELS-1:0]       dump_select,
   output logic [4:0]                    dump_word,
-  input  logic [NUM_CHANNELS-1:0][31:0] dump_data,
   output logic [NUM_CHANNELS-1:0]       dump_sent,
+
+  // Bin records
+  input  logic [NUM_CHANNELS-1:0]       bin_pending,
+  output logic [NUM_CHANNELS-1:0]       bin_select,
+  output logic [NUM_CHANNELS-1:0]       bin_ready,
+
+  // Channel read buses, merged by tile column
+  input  logic [COLUMNS-1:0][25:0]      record_data,
+  input  logic [COLUMNS-1:0][15:0]      record_number,
+  input  logic [COLUMNS-1:0]            record_valid,
 
   // Ratio record
   input  logic                          ratio_pending,
   output logic [2:0]                    ratio_word,
   input  logic [31:0]                   ratio_data,
   output logic                          ratio_done,
-
-  // Bin records
-  input  logic [NUM_CHANNELS-1:0]       bin_pending,
-  input  logic [NUM_CHANNELS-1:0][15:0] bin_interval,
-  input  logic [NUM_CHANNELS-1:0]       bin_valid,
-  input  logic [NUM_CHANNELS-1:0][31:0] bin_data,
-  output logic [NUM_CHANNELS-1:0]       bin_ready,
 
   // North port
   output logic                          out_valid,
@@ -65,15 +68,13 @@ module sqm_stream #(
   logic [NUM_CHANNELS-1:0] dump_request;
   logic [NUM_CHANNELS-1:0] dump_grant;
   logic [NUM_CHANNELS-1:0] bin_grant;
-  logic [NUM_CHANNELS-1:0] grant;
 
-  logic [15:0]             selected_epoch;
-  logic [15:0]             selected_interval;
-  logic [31:0]             selected_dump;
+  logic [25:0]             selected_data;
+  logic [15:0]             selected_number;
+  logic                    selected_valid;
+  logic [31:0]             selected_word;
   logic [31:0]             fetched_dump;
   logic                    fetched_fresh;
-  logic [31:0]             selected_bin;
-  logic                    selected_bin_valid;
   logic [31:0]             header;
 
   logic                    accept;
@@ -126,15 +127,7 @@ module sqm_stream #(
   assign dump_grant   = round_robin(dump_request, dump_last_grant);
   assign bin_grant    = round_robin(bin_pending, bin_last_grant);
 
-  always_comb begin
-    if (dump_request != '0) begin
-      grant = dump_grant;
-    end else if (ratio_pending) begin
-      grant = '0;
-    end else begin
-      grant = bin_grant;
-    end
-  end
+  assign channel_select = dump_select | bin_select;
 
   always_comb begin
     channel_index = '0;
@@ -151,7 +144,8 @@ module sqm_stream #(
     if (!rst_n) begin
       state           <= IDLE;
       record_type     <= TYPE_DUMP;
-      channel_select  <= '0;
+      dump_select     <= '0;
+      bin_select      <= '0;
       record_length   <= '0;
       word_index      <= '0;
       dump_word       <= '0;
@@ -160,13 +154,16 @@ module sqm_stream #(
     end else begin
       case (state)
         IDLE: begin
-          word_index <= '0;
-          dump_word  <= '0;
+          word_index  <= '0;
+          dump_word   <= '0;
+          dump_select <= '0;
+          bin_select  <= '0;
           if (dump_request != '0) begin
             state           <= HEADER;
             record_type     <= TYPE_DUMP;
             record_length   <= LENGTH_DUMP;
             dump_last_grant <= dump_grant;
+            dump_select     <= dump_grant;
           end else if (ratio_pending) begin
             state         <= HEADER;
             record_type   <= TYPE_RATIO;
@@ -176,8 +173,8 @@ module sqm_stream #(
             record_type    <= TYPE_BIN;
             record_length  <= LENGTH_BIN;
             bin_last_grant <= bin_grant;
+            bin_select     <= bin_grant;
           end
-          channel_select <= grant;
         end
         HEADER: begin
           if (push) begin
@@ -204,29 +201,29 @@ module sqm_stream #(
   assign ratio_word = word_index[2:0];
 
   // ---------------------------------------------------------------------------
-  // Channel selects
+  // Column buses
   // ---------------------------------------------------------------------------
 
+  // The channels gate their buses with dump_select and bin_select, so only
+  // an OR of the columns is left here.
   always_comb begin
-    selected_epoch     = '0;
-    selected_interval  = '0;
-    selected_dump      = '0;
-    selected_bin       = '0;
-    selected_bin_valid = 1'b0;
-    for (int c = 0; c < NUM_CHANNELS; c++) begin
-      selected_epoch     = selected_epoch | (dump_epoch[c] & {16{channel_select[c]}});
-      selected_interval  = selected_interval | (bin_interval[c] & {16{channel_select[c]}});
-      selected_dump      = selected_dump | (dump_data[c] & {32{channel_select[c]}});
-      selected_bin       = selected_bin | (bin_data[c] & {32{channel_select[c]}});
-      selected_bin_valid = selected_bin_valid | (bin_valid[c] & channel_select[c]);
+    selected_data   = '0;
+    selected_number = '0;
+    selected_valid  = 1'b0;
+    for (int j = 0; j < COLUMNS; j++) begin
+      selected_data   = selected_data | record_data[j];
+      selected_number = selected_number | record_number[j];
+      selected_valid  = selected_valid | record_valid[j];
     end
   end
 
+  assign selected_word = {{6{selected_data[25]}}, selected_data};
+
   always_comb begin
     if (record_type == TYPE_DUMP) begin
-      header = {TYPE_DUMP, channel_index, LENGTH_DUMP, selected_epoch};
+      header = {TYPE_DUMP, channel_index, LENGTH_DUMP, selected_number};
     end else begin
-      header = {TYPE_BIN, channel_index, LENGTH_BIN, selected_interval};
+      header = {TYPE_BIN, channel_index, LENGTH_BIN, selected_number};
     end
   end
 
@@ -238,7 +235,7 @@ module sqm_stream #(
       fetched_dump  <= '0;
       fetched_fresh <= 1'b0;
     end else begin
-      fetched_dump  <= selected_dump;
+      fetched_dump  <= selected_word;
       fetched_fresh <= !(push && state == PAYLOAD);
     end
   end
@@ -266,8 +263,8 @@ module sqm_stream #(
           push_data = ratio_data;
         end
         default: begin
-          offer     = selected_bin_valid;
-          push_data = selected_bin;
+          offer     = selected_valid;
+          push_data = selected_word;
         end
       endcase
     end
@@ -277,8 +274,7 @@ module sqm_stream #(
   assign push_last     = state == PAYLOAD && word_index == record_length;
   assign push_dump_end = push_last && record_type == TYPE_DUMP;
   assign ratio_done    = push && push_last && record_type == TYPE_RATIO;
-  assign bin_ready     = {NUM_CHANNELS{state == PAYLOAD && record_type == TYPE_BIN && accept}} &
-                         channel_select;
+  assign bin_ready     = {NUM_CHANNELS{state == PAYLOAD && accept}} & bin_select;
 
   // ---------------------------------------------------------------------------
   // Output register and skid buffer
@@ -350,7 +346,7 @@ module sqm_stream #(
       for (int c = 0; c < NUM_CHANNELS; c++) begin
         dump_sent[c] <= transfer && out_dump_end && out_channel == 4'(c);
       end
-      dump_inflight <= (dump_inflight | ({NUM_CHANNELS{push && push_dump_end}} & channel_select)) &
+      dump_inflight <= (dump_inflight | ({NUM_CHANNELS{push && push_dump_end}} & dump_select)) &
                        ~dump_sent;
     end
   end

@@ -25,7 +25,7 @@ module sqm_tap_bank (
   output logic              dump_pending,
   output logic [15:0]       dump_epoch,
   input  logic [4:0]        dump_word,
-  output logic [31:0]       dump_data,
+  output logic [23:0]       dump_data,
   input  logic              dump_sent,
   // metric unit
   output logic              metric_pending,
@@ -199,19 +199,15 @@ module sqm_tap_bank (
   // --------------------------------------------------------------------------
   // Read selects
   // --------------------------------------------------------------------------
-  logic [23:0] dump_select;
-
   always_comb begin
-    dump_select = '0;
-    metric_sum  = '0;
+    dump_data  = '0;
+    metric_sum = '0;
     for (int t = 0; t < TAPS; t++) begin
-      dump_select = dump_select
-                  | (dump_i[t] & {24{dump_word == 5'(2 * t)}})
-                  | (dump_q[t] & {24{dump_word == 5'(2 * t + 1)}});
-      metric_sum  = metric_sum | (dump_i[t] & {24{metric_tap == 4'(t)}});
+      dump_data  = dump_data
+                 | (dump_i[t] & {24{dump_word == 5'(2 * t)}})
+                 | (dump_q[t] & {24{dump_word == 5'(2 * t + 1)}});
+      metric_sum = metric_sum | (dump_i[t] & {24{metric_tap == 4'(t)}});
     end
   end
-
-  assign dump_data = {{8{dump_select[23]}}, dump_select};
 
 endmodule
