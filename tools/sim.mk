@@ -1,6 +1,6 @@
 # ============================================================================
 # sim.mk
-# Simulator runs of the latency probe and X check
+# Simulator runs of the latency, X and scan checks
 # ============================================================================
 
 # An include placed before the first rule must not take the default goal
@@ -60,5 +60,29 @@ latency:
 
 xcheck:
 	$(call sim_check,xcheck,xcheck_tb,,XCHECK,^XCHECK PASS$$)
+
+# ----------------------------------------------------------------------------
+# Scan shift on the stitched netlist
+# ----------------------------------------------------------------------------
+
+SCAN_NETLIST  ?= build/heze_sqm/5_final.v
+SCAN_CHAINS   ?= build/heze_sqm/scan_chains.json
+SCAN_SEED     ?= 1
+SCAN_ARGS      = --timescale 1ns/1ps +chains=$(CHECKS_DIR)/scan/scan_chains.memh \
+                 +pattern=$(CHECKS_DIR)/scan/scan_pattern.memh \
+                 +shifts=$$(cat $(CHECKS_DIR)/scan/scan_shifts.txt)
+
+# Flops get a unit delay on Q, so that a shift never races a clock edge that
+# arrives through zero-delay tree buffers or clock gates.
+scan-shift: SIM_DEFINES := +define+FUNCTIONAL +define+UNIT_DELAY=\#1
+scan-shift: SIM_RTL     := $(SCAN_NETLIST)
+
+.PHONY: scan-shift
+
+scan-shift:
+	@test -f $(SCAN_NETLIST) || { echo "scan-shift: missing netlist $(SCAN_NETLIST)"; exit 1; }
+	@mkdir -p $(CHECKS_DIR)/scan
+	@$(PYTHON) scripts/scan_pattern.py --seed $(SCAN_SEED) $(SCAN_CHAINS) $(CHECKS_DIR)/scan
+	$(call sim_check,scan,scan_shift_tb,$(SCAN_ARGS),SCAN,^SCAN chain 23 length [0-9]+ ok$$)
 
 .DEFAULT_GOAL := $(SIM_DEFAULT_GOAL)
