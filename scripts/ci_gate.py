@@ -13,8 +13,10 @@ from pathlib import Path
 
 COUNTS = ["unconstrained_endpoints", "unmatched_constraints", "illegal_macros",
           "unconnected_supplies", "unrouted_nets"]
-PENDABLE = {"setup_wns_ns": "setup", "hold_wns_ns": "hold", "router_drc": "router_drc"}
+SLACKS = {"setup_wns_ns": "setup", "hold_wns_ns": "hold"}
+PENDABLE = {"setup", "hold", "router_drc"}
 PREFIX = "flow"
+SUFFIX = "_summary.json"
 
 
 # ----------------------------------------------------------------------------
@@ -35,7 +37,7 @@ def read_pending(path, errors):
         parts = key.split(":")
         if parts[0] != PREFIX:
             continue
-        if len(parts) not in (2, 3) or parts[1] not in PENDABLE.values():
+        if len(parts) not in (2, 3) or parts[1] not in PENDABLE:
             errors.append(f"{path}:{number}: {key} is not a key that may be pending")
             continue
         if not reason.strip():
@@ -63,11 +65,15 @@ def is_number(value):
 
 
 def is_count(value):
-    return isinstance(value, int) and not isinstance(value, bool) and value >= 0
+    return is_number(value) and value >= 0 and float(value).is_integer()
+
+
+def stage_of(path):
+    return path.name[:-len(SUFFIX)]
 
 
 def judge_stage(path, rows, errors, listed):
-    stage = path.name[:-len("_summary.json")]
+    stage = stage_of(path)
     try:
         summary = json.loads(path.read_text())
     except (OSError, ValueError) as error:
@@ -88,15 +94,20 @@ def judge_stage(path, rows, errors, listed):
             errors.append(f"{stage}: {key} {value}")
 
     # Pending when listed
-    for key, check in PENDABLE.items():
+    misses = []
+    for key, check in SLACKS.items():
         value = summary.get(key)
-        valid = is_count(value) if check == "router_drc" else is_number(value)
-        if not valid:
-            errors.append(f"{stage}: {key} is {json.dumps(value)}, not a {'count' if check == 'router_drc' else 'number'}")
-            continue
-        missed = value > 0 if check == "router_drc" else value < 0
-        if not missed:
-            continue
+        if not is_number(value):
+            errors.append(f"{stage}: {key} is {json.dumps(value)}, not a number")
+        elif value < 0:
+            misses.append((key, check, value))
+    value = summary.get("router_drc")
+    if not is_count(value):
+        errors.append(f"{stage}: router_drc is {json.dumps(value)}, not a count")
+    elif value > 0:
+        misses.append(("router_drc", "router_drc", value))
+
+    for key, check, value in misses:
         row = pending_row(rows, check, stage)
         if row:
             listed.append(f"{stage}: {key} {value} (pending as {row['key']})")
@@ -113,28 +124,36 @@ def main():
     parser.add_argument("--reports", type=Path, default=Path("build/heze_sqm/reports"))
     parser.add_argument("--pending", type=Path, default=Path("signoff/pending"))
     parser.add_argument("--stages", nargs="*", default=[],
-                        help="stages whose summary must be present")
+                        help="stages to judge, each of which must have a summary; default all present")
     args = parser.parse_args()
 
     errors = []
     listed = []
     rows = read_pending(args.pending, errors)
 
-    summaries = sorted(args.reports.glob("*_summary.json"))
-    if not summaries:
-        errors.append(f"{args.reports}: no stage summary")
-    present = {path.name[:-len("_summary.json")] for path in summaries}
+    summaries = sorted(args.reports.glob("*" + SUFFIX))
+    present = {stage_of(path) for path in summaries}
     for stage in args.stages:
         if stage not in present:
             errors.append(f"{stage}: summary missing")
+    if args.stages:
+        summaries = [path for path in summaries if stage_of(path) in args.stages]
+        present &= set(args.stages)
+    if not summaries:
+        errors.append(f"{args.reports}: no stage summary to judge")
 
     for path in summaries:
         judge_stage(path, rows, errors, listed)
 
-    # A row that no miss uses must go, as in the sign-off pending list
+    # A row that no miss uses must go, as in the sign-off pending list, unless
+    # its stage was not judged in this run.
     for row in rows:
-        if not row["used"]:
+        if row["used"]:
+            continue
+        if any(fnmatch.fnmatchcase(stage, row["stage"]) for stage in present):
             errors.append(f"{args.pending}:{row['line']}: {row['key']} matches no miss")
+        else:
+            print(f"GATE note: {row['key']} names no stage judged here")
 
     for line in listed:
         print(f"GATE pending {line}")
