@@ -26,6 +26,7 @@
     // reset windows
     bit          core_in_reset;
     int          core_release_edges;
+    longint      core_release_cycle;
     int          core_release_pclk_edges;
     bit          apb_in_reset;
     int          apb_release_pclk_edges;
@@ -85,6 +86,7 @@
       sessions_opened         = 0;
       core_in_reset           = 1'b1;
       core_release_edges      = 0;
+      core_release_cycle      = 0;
       core_release_pclk_edges = 0;
       apb_in_reset            = 1'b1;
       apb_release_pclk_edges  = 0;

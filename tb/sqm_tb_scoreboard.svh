@@ -75,8 +75,10 @@
         core_release_edges = 0;
       end else if (core_in_reset) begin
         core_release_edges++;
-        if (core_release_edges > 2)
-          core_in_reset = 1'b0;
+        if (core_release_edges > 2) begin
+          core_in_reset      = 1'b0;
+          core_release_cycle = cycle;
+        end
       end
       monitor_stream();
       take_sample();

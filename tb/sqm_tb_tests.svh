@@ -11,6 +11,8 @@
 
     function new(virtual sqm_bench_if vif);
       super.new(vif);
+      watching_drains = 1'b0;
+      drain_reads     = 0;
     endfunction
 
     // ========================================================================
@@ -269,6 +271,29 @@
         fail($sformatf("%s: transfer to %h gave pslverr %0d after %0d wait cycles", when, addr, error, waits));
     endtask
 
+    // Every bin memory is scrubbed once after a core reset, and STATUS shows it on every
+    // channel. A read counts while the scrub must still run when the transfer ends.
+    task automatic expect_reset_scrub();
+      logic [31:0] status;
+      int          seen;
+      seen = 0;
+      for (int c = 0; c < num_channels; c++) begin
+        reg_read(channel_addr(c, STATUS), status);
+        if (cycle < core_release_cycle + 480) begin
+          seen++;
+          if (status[3:0] !== 4'b0010)
+            fail($sformatf("channel %0d STATUS %h %0d cycles after core reset, expected a scrub alone",
+                           c, status, cycle - core_release_cycle));
+        end
+      end
+      if (seen < num_channels)
+        fail($sformatf("stimulus: only %0d STATUS reads fell within the scrub after core reset", seen));
+      while (cycle < core_release_cycle + 540)
+        wait_cycles(16);
+      for (int c = 0; c < num_channels; c++)
+        reg_expect(channel_addr(c, STATUS), 32'h0, 32'h0000_000F, "STATUS once the scrub after core reset is over");
+    endtask
+
     task automatic reset_traffic(int first_chip);
       logic [31:0] code_step;
       logic [31:0] carr_step;
@@ -311,6 +336,7 @@
         fail("access at the second pclk edge after core reset did not end at once with pslverr");
       #(1.0) apb_idle();
       apb_release();
+      expect_reset_scrub();
       check_register_map();
 
       step("core reset in mid-traffic, cutting a bin record, with a write waiting");
@@ -355,6 +381,7 @@
       else
         apply_write(MIN_PROMPT_ADDR, 32'h0000_1234);
       apb_release();
+      expect_reset_scrub();
       check_register_map();
       reg_expect(SAMPLE_SKIP_ADDR, 0, 32'hFFFF, "SAMPLE_SKIP after core reset");
 
@@ -696,7 +723,7 @@
       channel_ref  waiting;
       int          start_chips [3] = '{1000, 900, 890};
       int          intervals [3] = '{1, 1, 4};
-      watchdog_ns = 1.5e6;
+      watchdog_ns = 5.0e6;
       sink        = SINK_READY;
       noise_sigma = 0.8;
       code_step   = 32'h7FF0_0000;
@@ -753,7 +780,177 @@
       wait_scrub(2, 2);
       samples_on();
       wait_epochs(2, 2);
+
+      // channels 0 to 2 stand down
+      samples_off();
+      wait_settled();
+      for (int c = 0; c < 3; c++)
+        channel_disable(c);
+      long_traffic();
+      every_code_and_chip();
       finish_test();
+    endtask
+
+    task automatic wait_settled();
+      wait_stream_quiet(60);
+      while (overdue_pending())
+        wait_cycles(64);
+    endtask
+
+    // DUMP_SKIP also counts the copies skipped after the last dump that arrived.
+    task automatic expect_counters(int channel, string when);
+      channel_ref s;
+      int         skipped;
+      s       = current(channel);
+      skipped = s.dumps_skipped + s.epochs - 1 - s.last_dump_epoch;
+      reg_expect(channel_addr(channel, EPOCH), s.epochs, 32'hFFFF, {"EPOCH ", when});
+      reg_expect(channel_addr(channel, DUMP_SKIP), skipped, 32'hFFFF, {"DUMP_SKIP ", when});
+      reg_expect(channel_addr(channel, BIN_DROP), s.bin_drop_read, 32'hFFFF, {"BIN_DROP ", when});
+      reg_expect(channel_addr(channel, STATUS), {10'h0, 6'(s.intervals), 16'h0001}, 32'h003F_000F,
+                 {"STATUS ", when});
+    endtask
+
+    bit watching_drains;
+    int drain_reads;
+
+    // A channel whose bin record is on the stream must show its drain in STATUS. A read counts
+    // when the record was open before the read and still had three words to go after it, which
+    // leaves room for the words that the stream holds once the drain has read the last one.
+    task automatic watch_drain_status();
+      int          channel;
+      int          closed;
+      logic [31:0] status;
+      while (watching_drains) begin
+        if (!(record_open && record_type == TYPE_BIN)) begin
+          wait_cycles(8);
+          continue;
+        end
+        channel = record_channel;
+        closed  = records_done[TYPE_BIN];
+        reg_read(channel_addr(channel, STATUS), status);
+        if (record_open && record_type == TYPE_BIN && record_channel == channel &&
+            records_done[TYPE_BIN] == closed && record_words.size() <= BIN_LENGTH - 2) begin
+          drain_reads++;
+          if (status[2] !== 1'b1)
+            fail($sformatf("channel %0d STATUS %h shows no drain while its bin record is at word %0d",
+                           channel, status, record_words.size() - 1));
+        end
+      end
+    endtask
+
+    localparam logic [31:0] LONG_CODE_STEP = 32'hFFC0_0000;
+    localparam int          LONG_EPOCHS    = 33;
+
+    // All channels share one code timing, so that their epochs end at the same sample and
+    // one stop at an epoch end of channel 0 leaves no channel in the middle of an epoch.
+    task automatic long_traffic();
+      int          scattered [TAPS];
+      int          prn;
+      int          first;
+      logic [31:0] carr_step;
+      channel_ref  s;
+
+      step("every channel past 32 epochs, draining while samples run");
+      satellites  = 0;
+      noise_sigma = 1.0;
+      sink        = SINK_READY;
+      foreach (scattered[t])
+        scattered[t] = stimulus_range(-2048, 2048);
+      for (int c = 0; c < num_channels; c++) begin
+        prn       = (5 * c + 2) % 32 + 1;
+        carr_step = 32'h0345_0000 + 32'(c * 'h0013_5791);
+        channel_setup(c, prn, carr_step, LONG_CODE_STEP, 1012, 'h6000, c % 2 ? scattered : standard_offsets,
+                      2 + c % 2);
+        channel_satellite(prn, 1.2, 1012, 'h6000, LONG_CODE_STEP, carr_step, 11 * c - 40);
+      end
+      for (int c = 0; c < num_channels; c++)
+        channel_enable(c);
+      wait_scrub(0, num_channels - 1);
+
+      // traffic with STATUS watched
+      samples_on();
+      watching_drains = 1'b1;
+      fork
+        watch_drain_status();
+      join_none
+      wait_epochs(0, LONG_EPOCHS - 1);
+      stop_at_epoch_end[0] = 1'b1;
+      wait_source_off();
+      watching_drains = 1'b0;
+      wait_settled();
+      if (drain_reads < 10 * num_channels)
+        fail($sformatf("stimulus: STATUS was read only %0d times under a bin record", drain_reads));
+      note($sformatf("STATUS read %0d times under bin records", drain_reads));
+      for (int c = 0; c < num_channels; c++)
+        expect_counters(c, "after long traffic");
+
+      step("sink stalled across two epoch ends of every channel, with one-epoch intervals");
+      for (int c = 0; c < num_channels; c++)
+        reg_write(channel_addr(c, CH_CTRL), shadow[channel_addr(c, CH_CTRL) >> 2] & ~32'h00FF_0000);
+      wait_settled();
+      first = current(0).epochs;
+      sink  = SINK_STALL;
+      samples_on();
+      wait_epochs(0, first + 2);
+      wait_cycles(400);
+      samples_off();
+      sink = SINK_READY;
+      wait_settled();
+
+      // every counter away from zero
+      for (int c = 0; c < num_channels; c++) begin
+        s = current(c);
+        if (s.bin_drop_read == 0 || s.last_dump_epoch == s.epochs - 1)
+          fail($sformatf("stimulus: the stall left channel %0d without a dropped sample or a skipped dump", c));
+        expect_counters(c, "after the stall");
+      end
+
+      step("every channel enabled again, counters back at zero");
+      for (int c = 0; c < num_channels; c++) begin
+        channel_disable(c);
+        channel_enable(c);
+        reg_expect(channel_addr(c, STATUS), 32'h1, 32'h003F_000D, "STATUS right after enable");
+        for (int offset = EPOCH; offset <= BIN_DROP; offset += 4)
+          reg_expect(channel_addr(c, offset), 32'h0, 32'hFFFF, "counter right after enable");
+      end
+      wait_scrub(0, num_channels - 1);
+    endtask
+
+    // Over the rounds each channel takes every PRN and start chips with each bit both set and
+    // clear, 1023 among them. Low chips give long first epochs, so they are taken by all channels
+    // together in the last rounds, and one of those rounds drains its first interval to show what
+    // the scrub left. The dumps of a round may still wait at the next disable, which sends them.
+    task automatic every_code_and_chip();
+      int high_chips [26] = '{1023, 1022, 1021, 1020, 1019, 1018, 1016, 1015, 1012, 1011, 1008, 1007,
+                              1004, 1001, 1000, 996, 992, 991, 988, 984, 980, 976, 975, 968,
+                              960, 959};
+      int low_chips  [6]  = '{0, 341, 511, 682, 767, 895};
+      int chip;
+      int interval;
+
+      step("every PRN and a spread of start chips on every channel");
+      satellites  = 0;
+      noise_sigma = 2.0;
+      metric_setup(1'b0, PROMPT_TAP, 0);
+      for (int c = 0; c < num_channels; c++)
+        reg_write(channel_addr(c, CODE_FREQ), 32'hFFF0_0000 - 32'(c * 'h0031_0000));
+
+      // rounds
+      for (int round = 0; round < 32; round++) begin
+        interval = round == 28 ? 1 : 256;
+        for (int c = 0; c < num_channels; c++) begin
+          chip = round < 26 ? high_chips[(round + 3 * c) % 26] : low_chips[round - 26] + c;
+          channel_disable(c);
+          reg_write(channel_addr(c, CODE_START), {16'(stimulus_random()), 6'h00, 10'(chip)});
+          reg_write(channel_addr(c, CH_CTRL), {8'h00, 8'(interval - 1), 3'b000, 5'(round + 7 * c), 8'h01});
+        end
+        wait_scrub(0, num_channels - 1);
+        samples_on();
+        for (int c = 0; c < num_channels; c++)
+          wait_epochs(c, 1);
+        samples_off();
+      end
+      wait_settled();
     endtask
 
     // ========================================================================
