@@ -18,6 +18,16 @@ SYNTH_RUN     = $(SYNTH) $(SYNTH_SCRIPT)
 PNR          := laypnr
 PNR_RUN       = $(PNR) -exit
 
+# Options that only this router takes are set in its hooks, which the
+# layout scripts source where they exist.
+export PNR_HOOKS := tools/pnr_hooks.tcl
+
+# ----------------------------------------------------------------------------
+# Clock report
+# ----------------------------------------------------------------------------
+
+CLOCK_REPORT_RUN = $(PNR) -exit
+
 # ----------------------------------------------------------------------------
 # Simulation and equivalence
 # ----------------------------------------------------------------------------
