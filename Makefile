@@ -7,6 +7,7 @@ include tools/tools.mk
 include tools/sim.mk
 
 PYTHON  ?= python3
+PYTHON_EXE ?= python3
 BUILD   ?= build/heze_sqm
 SRAM    := sky130_sram_2kbyte_1rw1r_32x512_8
 
@@ -25,6 +26,9 @@ SRAM_LEF               := $(KIT)/$(SRAM).lef
 SRAM_LIB               := $(KIT)/$(SRAM)_TT_1p8V_25C.lib
 export ADDITIONAL_LEFS := $(SRAM_LEF)
 export LIB_FILES       := $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIB)
+export FAST_LIB_FILES  := $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIB)
+CELL_GDS               := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+SRAM_GDS               := $(SRAM_DIR)/gds/$(SRAM).gds
 
 # ----------------------------------------------------------------------------
 # Design
@@ -40,9 +44,9 @@ export SYNTH_NETLIST   ?= $(BUILD)/synth.v
 LOGS                   := $(BUILD)/logs
 FLOW_COMMON            := flow/settings.tcl flow/common.tcl $(SDC_FILE) $(TECH_LEF) $(SC_LEF) $(LIB_FILES) $(SRAM_LEF)
 
-.PHONY: all kit synth floorplan place check-floorplan early sources clean FORCE
+.PHONY: all kit synth floorplan place scan cts route final gds clock-report picture check-floorplan early sources clean FORCE
 .DELETE_ON_ERROR:
-all: synth place
+all: gds
 
 # ----------------------------------------------------------------------------
 # Run-time kit copies
@@ -90,15 +94,85 @@ $(BUILD)/1_floorplan.odb: $(BUILD)/floorplan.stamp
 # ----------------------------------------------------------------------------
 
 place: $(BUILD)/2_place.odb $(REPORTS_DIR)/2_place_units.rpt
+scan: $(BUILD)/scan_chains.json
 
 $(BUILD)/place.stamp: FORCE $(BUILD)/1_floorplan.odb
-	@$(PYTHON) scripts/stamp.py $@ flow/place.tcl $(FLOW_COMMON) $(BUILD)/1_floorplan.odb
+	@$(PYTHON) scripts/stamp.py $@ flow/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl \
+	    $(FLOW_COMMON) $(BUILD)/1_floorplan.odb
 
-$(BUILD)/2_place.odb: $(BUILD)/place.stamp
+$(BUILD)/2_place.odb $(BUILD)/scan_chains.json &: $(BUILD)/place.stamp
 	$(PNR_RUN) flow/place.tcl > $(LOGS)/2_place.log 2>&1 || (tail -20 $(LOGS)/2_place.log; exit 1)
 
 $(REPORTS_DIR)/2_place_units.rpt: $(BUILD)/2_place.odb
 	$(PYTHON) scripts/paths_by_unit.py --slack-max 0.5 $(REPORTS_DIR)/2_place_paths.json > $@
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+cts: $(BUILD)/3_cts.odb
+
+$(BUILD)/cts.stamp: FORCE $(BUILD)/2_place.odb
+	@$(PYTHON) scripts/stamp.py $@ flow/cts.tcl flow/clock_trunk.tcl flow/clock_balance.tcl \
+	    $(FLOW_COMMON) $(FAST_LIB_FILES) $(PNR_HOOKS) $(BUILD)/2_place.odb
+
+$(BUILD)/3_cts.odb: $(BUILD)/cts.stamp
+	$(PNR_RUN) flow/cts.tcl > $(LOGS)/3_cts.log 2>&1 || (tail -20 $(LOGS)/3_cts.log; exit 1)
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+route: $(BUILD)/4_route.odb
+
+$(BUILD)/route.stamp: FORCE $(BUILD)/3_cts.odb
+	@$(PYTHON) scripts/stamp.py $@ flow/route.tcl $(FLOW_COMMON) $(FAST_LIB_FILES) $(PNR_HOOKS) $(BUILD)/3_cts.odb
+
+$(BUILD)/4_route.odb: $(BUILD)/route.stamp
+	$(PNR_RUN) flow/route.tcl > $(LOGS)/4_route.log 2>&1 || (tail -20 $(LOGS)/4_route.log; exit 1)
+
+# ----------------------------------------------------------------------------
+# Fill and final views
+# ----------------------------------------------------------------------------
+
+final: $(BUILD)/5_final.def
+
+$(BUILD)/final.stamp: FORCE $(BUILD)/4_route.odb
+	@$(PYTHON) scripts/stamp.py $@ flow/final.tcl $(FLOW_COMMON) $(FAST_LIB_FILES) $(BUILD)/4_route.odb
+
+$(BUILD)/5_final.def $(BUILD)/5_final.odb $(BUILD)/5_final.v &: $(BUILD)/final.stamp
+	$(PNR_RUN) flow/final.tcl > $(LOGS)/5_final.log 2>&1 || (tail -20 $(LOGS)/5_final.log; exit 1)
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+
+gds: $(BUILD)/5_final.gds
+
+$(BUILD)/5_final.gds: $(BUILD)/5_final.def scripts/merge_gds.py
+	$(PYTHON_EXE) scripts/merge_gds.py --def $(BUILD)/5_final.def --out $@ \
+	    --lef $(TECH_LEF) $(SC_LEF) $(SRAM_LEF) --gds $(CELL_GDS) $(SRAM_GDS) \
+	    > $(LOGS)/5_gds.log 2>&1 || (tail -20 $(LOGS)/5_gds.log; exit 1)
+
+# ----------------------------------------------------------------------------
+# Clock insertion and skew
+# ----------------------------------------------------------------------------
+
+CLOCK_DB             ?= $(BUILD)/5_final.odb
+CLOCK_INSERTION_MAX  ?= 4.5
+CLOCK_SKEW_MAX       ?= 0.7
+
+clock-report: $(CLOCK_DB)
+	CLOCK_DB=$(CLOCK_DB) CLOCK_INSERTION_MAX=$(CLOCK_INSERTION_MAX) CLOCK_SKEW_MAX=$(CLOCK_SKEW_MAX) \
+	    $(CLOCK_REPORT_RUN) scripts/clock_report.tcl
+
+# ----------------------------------------------------------------------------
+# Layout picture
+# ----------------------------------------------------------------------------
+
+picture: $(BUILD)/5_final.def
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(BUILD)/5_final.def PICTURE=doc/layout.png \
+	    openroad -exit -no_init scripts/layout_picture.tcl
 
 # ----------------------------------------------------------------------------
 # Supply feed points for sign-off
@@ -121,3 +195,4 @@ early: $(BUILD)/2_place.odb
 
 clean:
 	rm -rf $(BUILD)
+include check.mk

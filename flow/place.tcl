@@ -16,6 +16,8 @@ set dbu   [$block getDbUnitsPerMicron]
 
 proc area_of {box} { expr {double([$box getDX]) * [$box getDY] / $::dbu / $::dbu} }
 
+source flow/scan_swap.tcl
+
 # ----------------------------------------------------------------------------
 # Placer density
 # ----------------------------------------------------------------------------
@@ -51,13 +53,16 @@ global_placement -timing_driven -density $place_density -random_seed $place_seed
 foreach group [$block getGroups] { odb::dbGroup_destroy $group }
 foreach region [$block getRegions] { odb::dbRegion_destroy $region }
 
+source flow/scan_stitch.tcl
+
 # ----------------------------------------------------------------------------
 # Electrical repair
 # ----------------------------------------------------------------------------
 
 estimate_parasitics -placement
 buffer_ports
-repair_design
+
+with_test_inputs_free { repair_design }
 
 # ----------------------------------------------------------------------------
 # Detailed placement
@@ -77,9 +82,9 @@ estimate_parasitics -placement
 repair_timing -setup
 # Timing repair leaves slew and load misses on the logic it rebuilds, and
 # their repair slows the reset tree again, so both run twice.
-repair_design
+with_test_inputs_free { repair_design }
 repair_timing -setup
-repair_design
+with_test_inputs_free { repair_design }
 detailed_placement
 check_placement
 
@@ -93,7 +98,9 @@ report_design_area
 report_wns
 report_tns
 report_worst_slack -min
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/2_place_electrical.rpt
+with_test_inputs_free {
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/2_place_electrical.rpt
+}
 report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} > $reports/2_place_paths.rpt
 report_checks -path_delay max -group_path_count 2000 -endpoint_path_count 1 -format end \
     -slack_max 0.0 > $reports/2_place_ends.rpt
@@ -101,3 +108,5 @@ report_checks -path_delay max -group_path_count 2000 -endpoint_path_count 1 -for
     -slack_max 0.5 > $reports/2_place_paths.json
 
 save_stage 2_place
+save_netlist 2_place
+write_summary place

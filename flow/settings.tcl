@@ -13,6 +13,12 @@ set site_name         unithd
 set tap_master        sky130_fd_sc_hd__tapvpwrvgnd_1
 set thread_count      8
 
+# Cells with no logic, left out of the stage netlists
+set physical_cells    {sky130_fd_sc_hd__tapvpwrvgnd_1 sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2
+                       sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__decap_3
+                       sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_8
+                       sky130_fd_sc_hd__decap_12}
+
 # Probe cells carry metal on every layer; lpflow cells need other supplies.
 set dont_use_cells    {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*}
 
@@ -82,6 +88,27 @@ set strap5_pitch      69.0
 set tap_distance      14
 
 # ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+set scan_twins {
+    sky130_fd_sc_hd__dfxtp_1   sky130_fd_sc_hd__sdfxtp_1
+    sky130_fd_sc_hd__dfxtp_2   sky130_fd_sc_hd__sdfxtp_2
+    sky130_fd_sc_hd__dfxtp_4   sky130_fd_sc_hd__sdfxtp_4
+    sky130_fd_sc_hd__dfrtp_1   sky130_fd_sc_hd__sdfrtp_1
+    sky130_fd_sc_hd__dfrtp_2   sky130_fd_sc_hd__sdfrtp_2
+    sky130_fd_sc_hd__dfrtp_4   sky130_fd_sc_hd__sdfrtp_4
+    sky130_fd_sc_hd__dfstp_1   sky130_fd_sc_hd__sdfstp_1
+    sky130_fd_sc_hd__dfstp_2   sky130_fd_sc_hd__sdfstp_2
+    sky130_fd_sc_hd__dfstp_4   sky130_fd_sc_hd__sdfstp_4
+    sky130_fd_sc_hd__edfxtp_1  sky130_fd_sc_hd__sedfxtp_1
+}
+set scan_core_chains      23
+set scan_band_rows        8
+set scan_sync_first_stage {*_sync.stage1*}
+set scan_out_buffer       sky130_fd_sc_hd__buf_2
+
+# ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
 
@@ -89,3 +116,51 @@ set signal_layers     met1-met4
 set clock_layers      met3-met4
 set density_margin    0.10
 set place_seed        1
+
+# ----------------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------------
+
+set clock_gate_rtl       sky130_fd_sc_hd__sdlclkp_1
+set clock_gate_cell      sky130_fd_sc_hd__sdlclkp_4
+set cts_root_buffer      sky130_fd_sc_hd__clkbuf_16
+set trunk_split_buffer   sky130_fd_sc_hd__clkbuf_8
+set trunk_inset          5.0
+set balance_buffer       sky130_fd_sc_hd__clkbuf_4
+set balance_window       0.15
+set balance_rounds       8
+set cts_buffers          {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set cts_cluster_size     24
+set cts_cluster_diameter 60
+set cts_skew_bound       0.3
+
+# Repair aims well past zero. The recovery paths of the core reset and
+# the stream's output paths cross the die, and after routing sign-off
+# found them up to 0.3 ns later than the flow's estimates.
+set setup_margin         0.3
+set hold_margin          0.1
+
+# The kit update bans delay cells, so hold repair uses plain buffers alone.
+# The clock delay buffers are left out with them.
+set hold_dont_use        {sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal* sky130_fd_sc_hd__clkdlybuf4s*}
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+set route_adjustments           {0.45 0.35 0.1 0.1}
+set route_congestion_iterations 100
+set route_end_iteration         64
+set antenna_diode               sky130_fd_sc_hd__diode_2
+set antenna_margin              30
+
+# ----------------------------------------------------------------------------
+# Fill and extraction
+# ----------------------------------------------------------------------------
+
+set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+
+# The kit's extraction rules by corner, the same that sign-off reads
+set extraction_rules [dict create \
+    slow $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre \
+    fast $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre]

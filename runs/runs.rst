@@ -11,26 +11,38 @@ Runs
 ======
 
 Every run that decided something is listed below, with its record. Slack is
-in ns at ss_100C_1v60 with 5% OCV and the uncertainties of the
-specification, on wires estimated from placement and ideal clocks; a
-positive WNS is the worst slack. Area is that of all cells and the SRAMs, in
-um2. Overflow is in tracks, from a global route of the placement outside the
-flow. The DRC count waits for detailed routing.
+in ns with 5% OCV and the uncertainties of the specification, and a
+positive WNS is the worst slack. Up to run 11 it is taken at ss_100C_1v60
+on wires estimated from placement with ideal clocks, and overflow is in
+tracks from a global route of the placement outside the flow. From run 12
+on the layouts are routed, setup is extracted at ss_100C_1v60 and hold at
+ff_n40C_1v95, both with the clock tree, and overflow is that of the flow's
+own global route over the real tracks. Area is that of all cells and the
+SRAMs, in um2, without filler cells.
 
 .. table:: Runs
 
-   ===  ==========================  ========================  ======  =========  =====  ========  =====  =========
-   Run  Record                      Stage reached             WNS     TNS        Hold   Overflow  DRC    Area
-   ===  ==========================  ========================  ======  =========  =====  ========  =====  =========
-   1    ``r01_channel_count.rst``   synthesis, 12 channels    --      --         --     --        --     4,514,092
-   2    ``r02_unit_regions.rst``    placement, free           -1.90   -173.7     0.33   --        --     4,849,997
-   3    ``r02_unit_regions.rst``    placement, regions        -31.17  -111,961   0.58   --        --     5,062,046
-   4    ``r02_unit_regions.rst``    regions, repair           -6.54   -1,250.1   0.06   --        --     4,842,192
-   5    ``r02_unit_regions.rst``    regions steer, repair     -0.34   -1.22      0.18   --        --     4,784,726
-   6    ``r02_unit_regions.rst``    free, repair              0.00    0.00       0.41   --        --     4,750,792
-   7    ``r03_bus_routing.rst``     regions steer, repair     -0.44   -10.19     0.23   151,026   --     4,775,695
-   8    ``r03_bus_routing.rst``     9 channels                0.00    0.00       0.18   66,852    --     3,596,804
-   9    ``r03_bus_routing.rst``     north strip by buses      -1.05   -1.27      0.19   27,139    --     3,583,822
-   10   ``r03_bus_routing.rst``     west column by buses      0.41    0.00       0.24   13,487    --     3,609,881
-   11   ``r04_repair_order.rst``    repair order              0.58    0.00       0.23   7,765     --     3,585,690
-   ===  ==========================  ========================  ======  =========  =====  ========  =====  =========
+   ===  ===============================  ==========================  ======  =========  =====  ========  =====  =========
+   Run  Record                           Stage reached               WNS     TNS        Hold   Overflow  DRC    Area
+   ===  ===============================  ==========================  ======  =========  =====  ========  =====  =========
+   1    ``r01_channel_count.rst``        synthesis, 12 channels      --      --         --     --        --     4,514,092
+   2    ``r02_unit_regions.rst``         placement, free             -1.90   -173.7     0.33   --        --     4,849,997
+   3    ``r02_unit_regions.rst``         placement, regions          -31.17  -111,961   0.58   --        --     5,062,046
+   4    ``r02_unit_regions.rst``         regions, repair             -6.54   -1,250.1   0.06   --        --     4,842,192
+   5    ``r02_unit_regions.rst``         regions steer, repair       -0.34   -1.22      0.18   --        --     4,784,726
+   6    ``r02_unit_regions.rst``         free, repair                0.00    0.00       0.41   --        --     4,750,792
+   7    ``r03_bus_routing.rst``          regions steer, repair       -0.44   -10.19     0.23   151,026   --     4,775,695
+   8    ``r03_bus_routing.rst``          9 channels                  0.00    0.00       0.18   66,852    --     3,596,804
+   9    ``r03_bus_routing.rst``          north strip by buses        -1.05   -1.27      0.19   27,139    --     3,583,822
+   10   ``r03_bus_routing.rst``          west column by buses        0.41    0.00       0.24   13,487    --     3,609,881
+   11   ``r04_repair_order.rst``         repair order                0.58    0.00       0.23   7,765     --     3,585,690
+   12   ``r05_scan_first_route.rst``     routed, builder's tree      -0.94   -7.35      0.08   0         0      3,826,312
+   13   ``r06_clock_trunk.rst``          clock tree trials           --      --         --     --        --     --
+   14   ``r06_clock_trunk.rst``          routed, trunk, new RTL      0.14    0.00       0.10   0         0      --
+   15   ``r06_clock_trunk.rst``          routed, rib repeater        0.13    0.00       0.09   0         0      3,782,484
+   16   ``r06_clock_trunk.rst``          routed, second rib driver   0.15    0.00       0.11   0         0      3,787,926
+   17   ``r07_signoff_readiness.rst``    build folder, sign-off      0.15    0.00       0.11   0         0      3,787,926
+   18   ``r07_signoff_readiness.rst``    test inputs freed           0.02    0.00       0.10   0         0      --
+   19   ``r07_signoff_readiness.rst``    SRAM clock twin buffers     -0.13   -0.28      0.10   0         0      --
+   20   ``r07_signoff_readiness.rst``    segment buffers, kit rules  -0.01   -0.01      0.09   0         0      3,784,303
+   ===  ===============================  ==========================  ======  =========  =====  ========  =====  =========

@@ -6,10 +6,14 @@
 include = ["signoff/heze_sqm.limits.toml", "signoff/heze_sqm.sources.toml"]
 design  = "design.json"
 
+# Layout folder; a frozen copy can be judged with -D layout=FOLDER
+[vars]
+layout = "build/heze_sqm"
+
 [files]
-synth = "build/heze_sqm/synth.v"
-def   = "build/heze_sqm/5_final.def"
-gds   = "build/heze_sqm/5_final.gds"
+synth = "$layout/synth.v"
+def   = "$layout/5_final.def"
+gds   = "$layout/5_final.gds"
 
 # ----------------------------------------------------------------------------
 # Macros
@@ -19,7 +23,7 @@ gds   = "build/heze_sqm/5_final.gds"
 # antenna rules hold on the nets into the SRAMs.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
-lef  = "build/heze_sqm/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lef  = "$layout/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 # ----------------------------------------------------------------------------
 # Modes

@@ -1,0 +1,57 @@
+# ============================================================================
+# check.mk
+# Test command and sign-off of the repository
+# ============================================================================
+
+include tools/eqcheck.mk
+
+SIGNOFF_CONFIG := signoff/heze_sqm.toml
+CHECK_OUT      := build/check
+
+.PHONY: check check-function check-model check-own check-layout check-early check-eco check-gate signoff
+
+check: check-function check-model check-layout check-early check-gate check-own check-eco
+	@echo "CHECK PASS"
+
+# ----------------------------------------------------------------------------
+# Function: lock, design, bench, coverage and mutants by the sign-off command
+# ----------------------------------------------------------------------------
+
+check-function:
+	@mkdir -p $(CHECK_OUT)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CHECK_OUT)/function
+
+# ----------------------------------------------------------------------------
+# Reference model and the gate's own tests
+# ----------------------------------------------------------------------------
+
+check-model:
+	$(PYTHON) -m pytest -q -p no:cacheprovider tests/test_model.py tests/test_ci_gate.py
+
+# ----------------------------------------------------------------------------
+# Layout at full size through detailed routing
+# ----------------------------------------------------------------------------
+
+check-layout: final check-floorplan
+
+check-early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/2_place.def --out $(CHECK_OUT)/early
+
+check-gate: final
+	$(PYTHON) scripts/ci_gate.py --stages place cts route final
+
+# ----------------------------------------------------------------------------
+# Own checks on the last netlist and layout
+# ----------------------------------------------------------------------------
+
+check-own: final latency xcheck equiv-synth equiv-final scan-shift clock-report
+
+check-eco: final
+	$(PYTHON) scripts/eco_headroom.py $(BUILD)/5_final.def
+
+# ----------------------------------------------------------------------------
+# Whole sign-off from a clean checkout, outside CI
+# ----------------------------------------------------------------------------
+
+signoff: gds check-own check-eco
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/heze_sqm

@@ -1,0 +1,204 @@
+# ============================================================================
+# clock_trunk.tcl
+# Core clock spine, ribs and tile taps
+# ============================================================================
+
+set db  [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set trunk_master [$db findMaster $cts_root_buffer]
+set split_master [$db findMaster $trunk_split_buffer]
+
+proc um {value} { expr {round($value * $::dbu)} }
+
+proc trunk_buffer {master name x y input} {
+    set inst [odb::dbInst_create $::block $master $name]
+    $inst setLocation [um $x] [um $y]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $input
+    set output [odb::dbNet_create $::block ${name}_clock]
+    $output setSigType CLOCK
+    [$inst findITerm X] connect $output
+    return $output
+}
+
+proc distance {x0 y0 x1 y1} { expr {abs($x0 - $x1) + abs($y0 - $y1)} }
+
+# ----------------------------------------------------------------------------
+# Geometry
+# ----------------------------------------------------------------------------
+
+# Tile columns and rows follow the SRAMs. A rib runs along the middle of
+# each logic row and of the north strip, and a tile's tap stands at the
+# middle of its logic row.
+set core [$block getCoreArea]
+set core_left   [expr {[$core xMin] / double($dbu)}]
+set core_bottom [expr {[$core yMin] / double($dbu)}]
+set core_right  [expr {[$core xMax] / double($dbu)}]
+set core_top    [expr {[$core yMax] / double($dbu)}]
+
+set sram_tiles {}
+set column_lefts {}
+set row_bottoms {}
+set row_tops {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $sram_master} continue
+    set box [$inst getBBox]
+    lappend column_lefts [expr {[$box xMin] / double($dbu)}]
+    lappend row_bottoms [expr {[$box yMin] / double($dbu)}]
+    lappend row_tops [expr {[$box yMax] / double($dbu)}]
+    dict set sram_tiles [lindex [split [$inst getName] .] 0] [list [$box xMin] [$box yMin]]
+}
+set column_lefts [lsort -real -unique $column_lefts]
+set row_bottoms  [lsort -real -unique $row_bottoms]
+set row_tops     [lsort -real -unique $row_tops]
+
+set tap_columns {}
+foreach left $column_lefts right [concat [lrange $column_lefts 1 end] $core_right] {
+    lappend tap_columns [expr {($left + $right) / 2.0}]
+}
+set rib_rows {}
+set lower $core_bottom
+foreach bottom $row_bottoms top $row_tops {
+    lappend rib_rows [expr {($lower + $bottom - $macro_halo) / 2.0}]
+    set lower [expr {$top + $macro_halo}]
+}
+lappend rib_rows [expr {($lower + $core_top) / 2.0}]
+set spine_x [expr {[lindex $column_lefts 0] - $macro_halo - $trunk_inset}]
+
+# ----------------------------------------------------------------------------
+# Spine and ribs
+# ----------------------------------------------------------------------------
+
+# A millimetre of met4 adds about 12 ps at the slow corner, where a clock
+# buffer costs 0.3 to 0.5 ns, so the trunk has few stages: the root, which
+# drives the whole spine, a rib driver on the spine for each row, and one
+# segment buffer for each tile, halfway between the spine and its tap. A
+# rib driven from the spine alone over three tiles reached 0.88 ns of slew
+# at its far taps, over the 0.75 ns limit, and a repeater for the far tile
+# only made its taps a stage later than the rest. With a segment buffer
+# for every tile each tap is three stages from the pin and no net of the
+# trunk is longer than about 1.2 mm.
+set clock_port [$block findBTerm core_clk]
+set clock_net  [$clock_port getNet]
+lassign [$clock_port getFirstPinLocation] found pin_x pin_y
+set sinks {}
+foreach iterm [$clock_net getITerms] { lappend sinks $iterm }
+
+set root_x [expr {max($pin_x / double($dbu), $core_left)}]
+set spine [trunk_buffer $trunk_master clock_root $root_x $core_bottom $clock_net]
+
+set taps {}
+set row 0
+foreach rib_y $rib_rows {
+    set rib [trunk_buffer $trunk_master clock_rib_$row $spine_x $rib_y $spine]
+    set column 0
+    foreach tap_x $tap_columns {
+        set segment_x [expr {($spine_x + $tap_x) / 2.0}]
+        set segment [trunk_buffer $trunk_master clock_rib_${row}_$column $segment_x \
+            [expr {$rib_y + 2 * $trunk_inset}] $rib]
+        if {$column == 0} {
+            dict set taps west_$row [list [expr {$spine_x + $trunk_inset}] $rib_y $segment]
+        }
+        dict set taps tile_${row}_$column [list $tap_x $rib_y $segment]
+        incr column
+    }
+    incr row
+}
+
+# ----------------------------------------------------------------------------
+# Sinks by tap
+# ----------------------------------------------------------------------------
+
+# A channel's clock gates sit at its own tile's tap, and a port-1 gate,
+# whose SRAM pin faces the logic row above, at the tap of that row. Every
+# register goes to its nearest tap.
+proc tile_of {name} {
+    set prefix [lindex [split $name .] 0]
+    if {![dict exists $::sram_tiles $prefix]} { return "" }
+    lassign [dict get $::sram_tiles $prefix] x y
+    set column [lsearch -real [lmap left $::column_lefts { expr {round($left * $::dbu)} }] $x]
+    set row [lsearch -real [lmap bottom $::row_bottoms { expr {round($bottom * $::dbu)} }] $y]
+    return [list $row $column]
+}
+
+proc drives_port1 {inst} {
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[[$iterm getMTerm] getName] eq "clk1"} { return 1 }
+    }
+    return 0
+}
+
+set tap_gates {}
+set tap_registers {}
+foreach iterm $sinks {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    lassign [$inst getLocation] x y
+    set tap ""
+    if {[$master findMTerm GCLK] ne "NULL"} {
+        set tile [tile_of [$inst getName]]
+        if {$tile ne ""} {
+            lassign $tile row column
+            if {[drives_port1 $inst]} { incr row }
+            set tap tile_${row}_$column
+            lassign [dict get $taps $tap] tap_x tap_y
+            $inst setLocation [um $tap_x] [um [expr {$tap_y + $trunk_inset}]]
+        }
+    }
+    if {$tap eq ""} {
+        set best 0
+        dict for {name entry} $taps {
+            lassign $entry tap_x tap_y
+            set gap [distance [um $tap_x] [um $tap_y] $x $y]
+            if {$tap eq "" || $gap < $best} { set tap $name; set best $gap }
+        }
+    }
+    if {[$master findMTerm GCLK] ne "NULL"} {
+        dict lappend tap_gates $tap $iterm
+    } else {
+        dict lappend tap_registers $tap $iterm
+    }
+    $iterm disconnect
+}
+
+# ----------------------------------------------------------------------------
+# Taps
+# ----------------------------------------------------------------------------
+
+# The gates of a tap hang on its rib. Registers that no gate serves hang on
+# a buffer of their own at the tap, which stands in for the gate delay of
+# their gated neighbours.
+set leaf_roots {}
+set branch_pins {}
+dict for {name entry} $taps {
+    lassign $entry tap_x tap_y rib
+    set gates {}
+    set registers {}
+    if {[dict exists $tap_gates $name]} { set gates [dict get $tap_gates $name] }
+    if {[dict exists $tap_registers $name]} { set registers [dict get $tap_registers $name] }
+    if {![llength $gates] && ![llength $registers]} continue
+
+    foreach iterm $gates {
+        $iterm connect $rib
+        lappend leaf_roots [[[$iterm getInst] findITerm GCLK] getNet]
+        lappend branch_pins $iterm
+    }
+    if {[llength $registers]} {
+        set direct [trunk_buffer $split_master clock_direct_$name $tap_x [expr {$tap_y - $trunk_inset}] $rib]
+        foreach iterm $registers { $iterm connect $direct }
+        lappend leaf_roots $direct
+        lappend branch_pins [[$block findInst clock_direct_$name] findITerm A]
+    }
+    puts [format "clock_trunk: tap %-10s at (%7.1f, %7.1f) um, %2d gates, %5d registers" \
+        $name $tap_x $tap_y [llength $gates] [llength $registers]]
+}
+global_connect
+
+# Spine and ribs get double spacing only, since double width adds
+# capacitance that the rib slew cannot spare.
+create_ndr -name clock_trunk -spacing *2
+foreach net [$block getNets] {
+    if {[$net getName] eq "clock_root_clock" || [string match clock_rib_*_clock [$net getName]]} {
+        assign_ndr -ndr clock_trunk -net [$net getName]
+    }
+}

@@ -1,0 +1,113 @@
+# ============================================================================
+# clock_report.tcl
+# Core clock insertion delay and skew at the slow corner
+# ============================================================================
+
+source flow/settings.tcl
+
+foreach name {CLOCK_DB CLOCK_INSERTION_MAX CLOCK_SKEW_MAX TECH_LEF SC_LEF ADDITIONAL_LEFS LIB_FILES SDC_FILE PLATFORM_DIR} {
+    if {![info exists ::env($name)]} { error "clock_report: $name is not set" }
+}
+if {![file exists $::env(CLOCK_DB)]} { error "clock_report: missing layout $::env(CLOCK_DB)" }
+
+set_thread_count $thread_count
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(ADDITIONAL_LEFS) { read_lef $lef }
+foreach lib $::env(LIB_FILES) { read_liberty $lib }
+read_db $::env(CLOCK_DB)
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+
+# Routed wires are extracted; a layout without them is estimated from its
+# placement, and the report says which.
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getWire] ne "NULL"} { set routed 1; break }
+}
+if {$routed} {
+    set spef [file rootname $::env(CLOCK_DB)]_clock.spef
+    extract_parasitics -ext_model_file [dict get $extraction_rules slow]
+    write_spef $spef
+    read_spef $spef
+    set parasitics extracted
+} else {
+    estimate_parasitics -placement
+    set parasitics estimated
+}
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Sinks
+# ----------------------------------------------------------------------------
+
+# Every edge-triggered register that pclk does not reach is a core_clk
+# sink, SRAM clock pins included, and the clock gates are not. A sink that
+# a broken tree leaves without core_clk fails the report.
+set pclk_sinks {}
+foreach pin [all_registers -clock pclk -edge_triggered -clock_pins] {
+    dict set pclk_sinks [get_full_name $pin] 1
+}
+set clocked {}
+foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
+    dict set clocked [get_full_name $pin] 1
+}
+set sinks {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {![dict exists $pclk_sinks [get_full_name $pin]]} { lappend sinks $pin }
+}
+foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == $sram_master"] -filter "name =~ clk*"] {
+    if {[lsearch -exact $sinks $pin] < 0} { lappend sinks $pin }
+}
+if {[llength $sinks] == 0} { error "clock_report: no core_clk sink found" }
+
+set unclocked {}
+foreach pin $sinks {
+    if {![dict exists $clocked [get_full_name $pin]]} { lappend unclocked [get_full_name $pin] }
+}
+if {[llength $unclocked]} {
+    puts "CLOCK FAIL [llength $unclocked] sinks without core_clk, such as [lindex $unclocked 0]"
+    exit 1
+}
+
+set insertion ""
+set earliest ""
+set latest_pin ""
+set earliest_pin ""
+foreach pin $sinks {
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival]} {
+        error "clock_report: no clock arrival at [get_full_name $pin]"
+    }
+    if {$insertion eq "" || $arrival > $insertion} { set insertion $arrival; set latest_pin $pin }
+    if {$earliest eq "" || $arrival < $earliest} { set earliest $arrival; set earliest_pin $pin }
+}
+set skew [expr {$insertion - $earliest}]
+
+puts [format "clock_report: %d core_clk sinks, %s parasitics, late arrivals with the SDC's derates" \
+    [llength $sinks] $parasitics]
+puts [format "clock_report: latest   %.3f ns at %s" $insertion [get_full_name $latest_pin]]
+puts [format "clock_report: earliest %.3f ns at %s" $earliest [get_full_name $earliest_pin]]
+puts [format "CLOCK insertion_ns %.3f skew_ns %.3f" $insertion $skew]
+
+# ----------------------------------------------------------------------------
+# Verdict
+# ----------------------------------------------------------------------------
+
+set failed 0
+if {$insertion > $::env(CLOCK_INSERTION_MAX)} {
+    puts [format "CLOCK FAIL insertion %.3f ns over %.3f ns" $insertion $::env(CLOCK_INSERTION_MAX)]
+    set failed 1
+}
+if {$skew > $::env(CLOCK_SKEW_MAX)} {
+    puts [format "CLOCK FAIL skew %.3f ns over %.3f ns" $skew $::env(CLOCK_SKEW_MAX)]
+    set failed 1
+}
+if {$failed} { exit 1 }
+puts "CLOCK PASS"
