@@ -86,8 +86,10 @@ ss_100C_1v60 for setup and ff_n40C_1v95 for hold.
    Clock insertion, skew       7.41, 2.34 ns
    ==========================  ================
 
-The setup misses lay on the paths from the channels to the stream unit
-across the die, which the merged read buses of the new RTL remove.
+The setup misses lay on the release of the core reset into the stream
+unit, on the stream's output and skid registers, on a carrier bin register
+and in the metric unit. Runs from 14 on use the new RTL, whose merged read
+buses shorten the paths from the channels to the stream.
 
 5 Not checked
 =============

@@ -98,10 +98,29 @@ The checks of the sign-off command on the same layouts are listed below.
    ===  ==========  ==========  =============  =============  ====================
    17   +0.191      +0.092      315 misses     7 pins over    FAIL
    19   -0.304      +0.101      13 misses      pass           FAIL
-   20   RUN20_SET   RUN20_HOLD  RUN20_ELEC     RUN20_CLK      RUN20_VERDICT
+   20   +0.118      +0.087      pass           pass           PASS
    ===  ==========  ==========  =============  =============  ====================
 
-RUN20_TEXT
+On run 20 the three checks passed, and the command ended with
+``SIGNOFF PARTIAL`` since the other checks were not asked for:
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 517 s
+   PASS  slack        45 of 45 items passed, 520 s
+   PASS  clocks       16 of 16 items passed, 928 s
+   figures: period_ns=9.615 setup_slack_ns=0.11806 hold_slack_ns=0.086548
+
+The flow's own final slack of run 20 (-0.009 ns, from ``dump_ready`` to
+``u_stream.out_data[4]``) lies 0.13 ns below sign-off's, from a different
+extraction of the same layout. The layout gate therefore sees a setup miss
+at the final stage, which must stand in the pending list until more
+margin removes it.
+
+The trunk of run 20 meets the limits but not the plan. Its insertion
+delay of 4.44 ns leaves 0.06 ns to the limit of 4.5 ns, and the 6% that the
+kit update adds to the spine and rib stages would take it to about
+4.70 ns. The insertion delay is therefore open for the kit-update ECO.
 
 The picture ``doc/layout.png`` was drawn from the final DEF of run 20 by
 ``make picture``.
