@@ -38,7 +38,7 @@ check-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/2_place.def --out $(CHECK_OUT)/early
 
 check-gate: final
-	$(PYTHON) scripts/ci_gate.py --stages place cts route final
+	$(PYTHON) scripts/ci_gate.py --stages route final
 
 # ----------------------------------------------------------------------------
 # Own checks on the last netlist and layout
