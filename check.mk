@@ -3,7 +3,7 @@
 # Test command and sign-off of the repository
 # ============================================================================
 
-include tools/eqcheck.mk
+include tools/equiv.mk
 
 SIGNOFF_CONFIG := signoff/heze_sqm.toml
 CHECK_OUT      := build/check
