@@ -33,6 +33,8 @@ check-model:
 # ----------------------------------------------------------------------------
 
 check-layout: final check-floorplan
+	@cmp -s $(BUILD)/power_sources.toml signoff/heze_sqm.sources.toml || \
+	    { echo "feed points differ from the layout's: run make sources"; exit 1; }
 
 check-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/2_place.def --out $(CHECK_OUT)/early
