@@ -795,30 +795,32 @@ tile array, which is reviewed before layout.
 The figures that follow from synthesis are collected below. The estimates
 take the planned outline, 84,000 cells of 16 um2 with N = 12 and 5,800
 shared cells, which leaves 6,517 cells to a channel. The last column is
-filled from the first synthesis at RTL freeze, and the entries marked
-*pending* are not yet known.
+filled from the synthesis of the frozen RTL (commit 308eba0) and the
+floorplan and scan stitch of layout run 20. The die is 2,928.4 x 2,094.4 um
+(6.133 mm2) around that core, at 56.0% utilization and an aspect ratio of
+1.400.
 
 .. table:: Figures at RTL freeze
 
    ========================================  ==========  =============  ============
    Quantity                                  Symbol      Estimate       RTL freeze
    ========================================  ==========  =============  ============
-   Channels                                  N           12             *pending*
-   Cells of one channel                      C           6,517          *pending*
-   Shared cells                              S           5,800          *pending*
-   Total cells                                           84,000         *pending*
-   Standard-cell area, mm2                   A_std       1.344          *pending*
-   SRAM area, mm2                            N x A_sram  3.414          *pending*
-   Core area, mm2                            A_core      8.50           *pending*
-   Core width, um                            W           3,449          *pending*
-   Core height, um                           H           2,464          *pending*
-   West column width, um                     w_west      80             *pending*
-   Channel width, um                         g           159            *pending*
-   North strip height, um                    h_north     40             *pending*
-   Logic row height, um                      h_logic     371            *pending*
-   Tile density                              d_tile      0.33           *pending*
-   Core-clock flops per chain (0 to 22)                                 *pending*
-   pclk flops (chain 23)                                                *pending*
+   Channels                                  N           12             9
+   Cells of one channel                      C           6,517          8,509
+   Shared cells                              S           5,800          6,558
+   Total cells                                           84,000         83,139
+   Standard-cell area, mm2                   A_std       1.344          0.843
+   SRAM area, mm2                            N x A_sram  3.414          2.561
+   Core area, mm2                            A_core      8.50           6.078
+   Core width, um                            W           3,449          2,917.3
+   Core height, um                           H           2,464          2,083.5
+   West column width, um                     w_west      80             80.0
+   Channel width, um                         g           159            262.7
+   North strip height, um                    h_north     40             84.1
+   Logic row height, um                      h_logic     371            229.9
+   Tile density                              d_tile      0.33           0.40
+   Core-clock flops per chain (0 to 22)                                 806 to 807
+   pclk flops (chain 23)                                                89
    ========================================  ==========  =============  ============
 
 10 Power grid

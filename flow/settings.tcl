@@ -32,8 +32,8 @@ set core_margin_x     5.52
 set core_margin_y     5.44
 
 # Standard-cell area in um2 that sizes the outline; empty takes it from the
-# netlist, and it is set to the synthesized figure at RTL freeze.
-set frozen_cell_area  ""
+# netlist. It holds the synthesized figure of the RTL frozen at 308eba0.
+set frozen_cell_area  843147
 
 set tile_rows         3
 set macro_halo        10.0

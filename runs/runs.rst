@@ -45,4 +45,5 @@ SRAMs, in um2, without filler cells.
    18   ``r07_signoff_readiness.rst``    test inputs freed           0.02    0.00       0.10   0         0      --
    19   ``r07_signoff_readiness.rst``    SRAM clock twin buffers     -0.13   -0.28      0.10   0         0      --
    20   ``r07_signoff_readiness.rst``    segment buffers, kit rules  -0.01   -0.01      0.09   0         0      3,784,303
+   21   ``r08_signoff.rst``              whole sign-off of run 20    0.12    0.00       0.09   0         0      3,784,303
    ===  ===============================  ==========================  ======  =========  =====  ========  =====  =========
