@@ -196,3 +196,4 @@ early: $(BUILD)/2_place.odb
 clean:
 	rm -rf $(BUILD)
 include check.mk
+include kit_update.mk

@@ -10,7 +10,7 @@ CHECK_OUT      := build/check
 
 .PHONY: check check-function check-model check-own check-layout check-early check-eco check-gate signoff
 
-check: check-function check-model check-layout check-early check-gate check-own check-eco
+check: check-function check-model check-kit-update check-layout check-early check-gate check-own check-eco
 	@echo "CHECK PASS"
 
 # ----------------------------------------------------------------------------

@@ -15,13 +15,14 @@ BANNED = {
     "o2111ai":  re.compile(r"^sky130_fd_sc_hd__o2111ai_\d+$"),
     "dlygate":  re.compile(r"^sky130_fd_sc_hd__dlygate\w*$"),
     "dlymetal": re.compile(r"^sky130_fd_sc_hd__dlymetal\w*$"),
+    "clkdlybuf4s": re.compile(r"^sky130_fd_sc_hd__clkdlybuf4s\w*$"),
 }
 
 # Cells added for one banned instance: a mux4 becomes three mux2, an
 # and-or of five inputs two smaller gates, a delay cell up to four buffers.
 # Each added cell is taken to displace one placed neighbour, so an instance
 # costs one removal, its additions and as many moves.
-ADDED = {"mux4": 3, "a2111oi": 2, "o2111ai": 2, "dlygate": 4, "dlymetal": 4}
+ADDED = {"mux4": 3, "a2111oi": 2, "o2111ai": 2, "dlygate": 4, "dlymetal": 4, "clkdlybuf4s": 4}
 
 # Physical-only cells, left out of both counts
 PHYSICAL = re.compile(r"^sky130_fd_sc_hd__(fill|decap|tapvpwrvgnd|tap)\w*$|^sky130_ef_sc_hd__(fill|decap)\w*$")
