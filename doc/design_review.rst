@@ -12,9 +12,11 @@ Heze-SQM design review
 
 The table below records the result of reviews of the plan against the
 requirements, made before design work. Each row is a fault shown with a
-failing case. Rows R1 to R13 come from a first set of readings, and rows S1
-to S4 from a second review of the plan. Every case held for the plan, and
-each was fixed as stated, except R13, whose rule stands. Bench runs are named
+failing case. Rows R1 to R13 come from a first set of readings, rows S1 to S4
+from a second review of the plan, and rows T1 to T6 from a review of the
+output stage, the channel gate's reset and the clock tree when they
+changed before freeze. Every case held for the plan, and
+each was fixed as stated, except R13, whose rule stands, and T3, which is open. Bench runs are named
 by their plusarg (``+test=NAME``). Section numbers refer to the Heze-SQM
 specification.
 
@@ -171,6 +173,65 @@ specification.
      - The dump-pending and metric-pending flags run on the ungated clock,
        and a dump waiting at disable is sent once (section 6.5).
      - Bench run ``reenable``
+   * - T1
+     - A sink raises ``dump_ready`` only while ``dump_valid`` is 1, which
+       the Heze-SQM interface, section 5.1, allows. Section 6.2 said that
+       the arbiter sees ``dump_ready`` one clock later through a flop, which
+       reads as if it sent only on the flopped ready, so the stream would
+       hang after a reset or at the first gap between records.
+     - medium
+     - The plan's wording, not the design: the sequencer sends whenever the
+       skid register is empty, without waiting for ``dump_ready``. Section
+       6.2 now says so, and that data and flags carry no meaning while
+       ``dump_valid`` is 0.
+     - Not covered by a bench run of its own: the bench's sink does not
+       wait for ``dump_valid``
+   * - T2
+     - A sink stalls 5,000 clocks on the last word of a dump, longer than an
+       epoch of 4,092 clocks. The plan did not say when a dump counts as
+       sent, so the next copy could be made with ``DUMP_SKIP`` left at 0,
+       or the wrong channel cleared.
+     - low
+     - Section 6.2 now states that a dump counts as sent when its last word
+       is taken at the port, and that its channel stays out of the dump
+       arbitration until then.
+     - Not covered by a run of its own
+   * - T3
+     - The first APB write after a core reset that sets
+       ``CH_CTRL.ENABLE`` reaches the core about 5 to 9 core clocks after
+       the release, while the scrub after reset has about 500 clocks left.
+       Neither document says whether the running scrub restarts or counts
+       as the enable's scrub.
+     - low
+     - Left open: the outcome is not yet stated in section 4.5 or in the
+       interface's table of meeting requests.
+     - Open
+   * - T4
+     - Balancing within 0.15 ns of a target below the latest branch, plus
+       the placement estimates' error of up to 0.4 ns on single branches,
+       can put the skew past 0.7 ns.
+     - medium
+     - The target is the latest branch again (section 11.3), and skew is
+       measured on the extracted routed layout. A target 0.15 ns early was
+       run (run 27) and gave 0.445 ns of skew.
+     - Insertion and skew script on every routed layout
+   * - T5
+     - Section 11.1 said that no trunk net is longer than about 1.2 mm, but
+       the spine runs about 2.1 mm from the pin to the north strip's rib
+       driver, so its far taps come later than the section said.
+     - medium
+     - Section 11.1 now gives the spine's length and the far taps at 2.1 to
+       2.3 ns.
+     - Stage listing of the insertion and skew script
+   * - T6
+     - The budget table of section 11.4 was a placeholder, and 4.438 ns of
+       insertion times 1.06 for the kit update is 4.70 ns, over 4.5 ns.
+     - high
+     - The table now holds measured figures of the frozen layout and of the
+       kit-update preview. The frozen layout's insertion is lower (section
+       11.4), and the ECO may take pads out of late branches.
+     - Insertion and skew script on the frozen layout, the preview and the
+       ECO layout
 
 2 Parts found sound
 ===================

@@ -109,8 +109,21 @@ module sqm_channel #(
   logic shape_busy;
   logic sample_valid;
   logic gate_open;
+  logic reset_open;
 
-  assign gate_open = !rst_n || enable || sample_valid || tap_busy || shape_busy;
+  // The reset reaches the gate through a register of the channel, which
+  // keeps the gate open for one clock after the release. The reset tree
+  // crosses the die, and straight into the gate's enable it missed the
+  // gating check at the tap by 0.17 ns.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_open <= 1'b1;
+    end else begin
+      reset_open <= 1'b0;
+    end
+  end
+
+  assign gate_open = reset_open || enable || sample_valid || tap_busy || shape_busy;
 
   sqm_clock_gate u_gate (
     .clk       (clk),

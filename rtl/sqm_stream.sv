@@ -94,6 +94,11 @@ module sqm_stream #(
   logic [3:0]              out_channel;
   logic                    transfer;
   logic                    out_free;
+  logic [31:0]             next_data;
+  logic                    next_first;
+  logic                    next_last;
+  logic                    next_dump_end;
+  logic [3:0]              next_channel;
 
   // ---------------------------------------------------------------------------
   // Round robin
@@ -285,6 +290,26 @@ module sqm_stream #(
   assign transfer = out_valid && out_ready;
   assign out_free = !out_valid || transfer;
 
+  // The word for the output register is chosen without out_ready, so the
+  // port drives nothing but the enable. Words loaded while out_valid stays 0
+  // are never seen, and the skid register takes every pushed word, since it
+  // is read only when the output register was full.
+  always_comb begin
+    if (skid_valid) begin
+      next_data     = skid_data;
+      next_first    = skid_first;
+      next_last     = skid_last;
+      next_dump_end = skid_dump_end;
+      next_channel  = skid_channel;
+    end else begin
+      next_data     = push_data;
+      next_first    = state == HEADER;
+      next_last     = push_last;
+      next_dump_end = push_dump_end;
+      next_channel  = channel_index;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid  <= 1'b0;
@@ -299,30 +324,27 @@ module sqm_stream #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      out_data      <= '0;
-      out_first     <= 1'b0;
-      out_last      <= 1'b0;
-      out_dump_end  <= 1'b0;
-      out_channel   <= '0;
+      out_data     <= '0;
+      out_first    <= 1'b0;
+      out_last     <= 1'b0;
+      out_dump_end <= 1'b0;
+      out_channel  <= '0;
+    end else if (out_free) begin
+      out_data     <= next_data;
+      out_first    <= next_first;
+      out_last     <= next_last;
+      out_dump_end <= next_dump_end;
+      out_channel  <= next_channel;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       skid_data     <= '0;
       skid_first    <= 1'b0;
       skid_last     <= 1'b0;
       skid_dump_end <= 1'b0;
       skid_channel  <= '0;
-    end else if (out_free) begin
-      if (skid_valid) begin
-        out_data     <= skid_data;
-        out_first    <= skid_first;
-        out_last     <= skid_last;
-        out_dump_end <= skid_dump_end;
-        out_channel  <= skid_channel;
-      end else if (push) begin
-        out_data     <= push_data;
-        out_first    <= state == HEADER;
-        out_last     <= push_last;
-        out_dump_end <= push_dump_end;
-        out_channel  <= channel_index;
-      end
     end else if (push) begin
       skid_data     <= push_data;
       skid_first    <= state == HEADER;
