@@ -1,0 +1,340 @@
+.. ===========================================================================
+.. integration.rst
+.. Hand-off views and chip integration of Heze-SQM
+.. ===========================================================================
+
+==========================
+Heze-SQM integration notes
+==========================
+
+1 Design
+========
+
+Heze-SQM is handed to chip integration as one hard block, ``heze_sqm``, on
+sky130hd. The die is 2,928.36 x 2,094.40 um. Signal pins lie on met2 and
+met3 at the die edge, and the supplies are met5 straps that cross the whole
+block. The block holds nine ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros and
+routes its signals up to met4.
+
+Two revisions are handed off with the same set of views: the frozen design
+and its kit-update ECO revision. The ECO starts from the frozen routed
+layout and keeps its macros and clock root in place (Heze-SQM
+specification, section 13). The figures in these notes are read from the
+views of the frozen layout.
+
+2 Views
+=======
+
+The views are written into the ``views`` folder of each layout folder,
+``build/heze_sqm/views`` for the frozen design and
+``build/heze_sqm_eco/views`` for the ECO revision. They are listed below.
+
+.. table:: Views
+
+   ==========================  ==================================  ==============================================
+   View                        File                                Content
+   ==========================  ==================================  ==============================================
+   Layout                      ``heze_sqm.gds``                    Final layout with cells and SRAMs merged
+   Abstract                    ``heze_sqm.lef``                    Outline, pins on their layers, and every used
+                                                                   layer blocked over the outline
+   Netlist                     ``heze_sqm.v``                      Final netlist without filler, tap and decap
+                                                                   cells
+   Netlist with supplies       ``heze_sqm.pwr.v``                  Final netlist with ``VPWR`` and ``VGND`` on
+                                                                   every cell, filler, tap and decap cells
+                                                                   included
+   Timing models               ``heze_sqm.CORNER.lib``             Liberty model of the block at each corner
+   Parasitics                  ``heze_sqm.CORNER.spef``            Extracted RC at each corner
+   Constraints                 ``heze_sqm.func.sdc``,              Constraints of each mode as read on the final
+                               ``heze_sqm.shift.sdc``              layout
+   ==========================  ==================================  ==============================================
+
+CORNER is one of ``ss_100C_1v60``, ``tt_025C_1v80`` and ``ff_n40C_1v95``.
+
+3 Pins
+======
+
+3.1 Signal pins
+---------------
+
+Each interface has one edge of the block (Heze-SQM specification, section
+2.5). Pins on the north and south edges are met2 rectangles of 0.14 x 0.485
+um, and pins on the east and west edges are met3 rectangles of 0.80 x 0.30
+um, each flush with the die edge. The pin placer ordered the pins inside
+each edge's region to shorten the wires, so bus bits do not follow their
+index. The abstract gives every position.
+
+The pins are listed below by edge, in their order along it. Positions are
+pin centres along the edge, in um from the southwest corner of the die.
+
+.. table:: Signal pins by edge
+
+   =====  =====  ==========================================================  ====  ========  ========
+   Edge   Layer  Ports, in order                                             Pins  From      To
+   =====  =====  ==========================================================  ====  ========  ========
+   South  met2   ``core_rst_n``, ``core_clk``                                2     48.07     64.63
+   South  met2   ``presetn``, ``pclk``                                       2     65.55     66.47
+   South  met2   ``apb_paddr[11:2]``, ``apb_penable``, ``apb_prdata``,       83    126.27    201.71
+                 ``apb_pready``, ``apb_psel``, ``apb_pslverr``,
+                 ``apb_pstrb``, ``apb_pwdata``, ``apb_pwrite``
+   South  met2   ``apb_paddr[1:0]``, ``apb_pprot``                           5     763.83    768.43
+   North  met2   ``dump_data``, ``dump_ready``, ``dump_valid``,              36    2,068.39  2,210.07
+                 ``dump_first``, ``dump_last``
+   East   met3   ``scan_out``, ``scan_in[5:0]``, ``scan_in[23:10]``          44    1.70      60.18
+   East   met3   ``test_mode``, ``scan_en``                                  2     768.74    870.74
+   East   met3   ``scan_in[9:6]``                                            4     2,087.94  2,092.02
+   West   met3   ``smp_valid``, ``smp_q``, ``smp_i``                         9     216.58    1,055.70
+   =====  =====  ==========================================================  ====  ========  ========
+
+That is 92 pins on the south edge, 36 on the north, 50 on the east and 9
+on the west, 187 in all. ``core_clk`` sits next to the root of the core
+clock tree in the southwest corner. ``apb_paddr[1:0]`` and ``apb_pprot``
+connect to nothing inside the block, so they have no timing arc and no net
+in the parasitics.
+
+3.2 Supply pins
+---------------
+
+``VPWR`` and ``VGND`` are pins on met5. Each is a set of horizontal straps
+that run from the west edge to the east edge of the die. The straps are
+listed below.
+
+.. table:: Supply straps
+
+   ========  =====  ======  ==========  ==========  =================  =================
+   Net       Layer  Straps  Width (um)  Pitch (um)  First centre y     Last centre y
+   ========  =====  ======  ==========  ==========  =================  =================
+   ``VPWR``  met5   30      3.2         69.0        27.14 um           2,028.14 um
+   ``VGND``  met5   30      3.2         69.0        51.24 um           2,052.24 um
+   ========  =====  ======  ==========  ==========  =================  =================
+
+Inside the block the met5 straps drop onto met4 straps of 1.6 um at a 55.2
+um pitch, which join the met1 rails of 0.48 um, and onto the ``vccd1`` and
+``vssd1`` pins of every SRAM. The chip's met5 straps must join each strap
+at its east and west ends. These ends are the feed points of the block's IR
+analysis, which holds the static drop to 3% per rail (48 mV at 1.60 V)
+from them. The chip's own drop up to the feed points comes on top. The
+abstract blocks met5 over the whole outline, so no chip strap can cross the
+block.
+
+4 Clocks
+========
+
+4.1 Clock ports
+---------------
+
+The block has two clocks, asynchronous to each other. They are listed
+below by mode.
+
+.. table:: Clock ports
+
+   ============  ============  ==============  ===========================================
+   Port          func          shift           Tree
+   ============  ============  ==============  ===========================================
+   ``core_clk``  104 MHz       25 MHz          Spine, ribs and leaf trees over the whole
+                 (9.615 ns)    (40 ns)         die, SRAM clock pins included
+   ``pclk``      50 MHz        25 MHz          Leaf tree of the APB side only
+                 (20 ns)       (40 ns)
+   ============  ============  ==============  ===========================================
+
+4.2 Insertion delay and skew
+----------------------------
+
+At the chip level ``core_clk`` is balanced between this block and the
+tracking channels. The chip's tree must therefore reach the ``core_clk``
+pin earlier than the channels' clock pins by the block's insertion delay,
+less the channels' own. The insertion and skew script measured the block's
+tree on the frozen layout, at ss_100C_1v60 with the slow-corner parasitics
+of the views and the specification's 5% late derate, from the ``core_clk``
+pin to every core-clock register and SRAM clock pin. Its figures are given
+below.
+
+.. table:: Core clock tree of the frozen layout
+
+   ===========================  =========  ==========
+   Figure                       Measured   Limit
+   ===========================  =========  ==========
+   Insertion delay (latest)     4.587 ns   4.5 ns
+   Earliest sink                4.185 ns
+   Skew                         0.401 ns   0.7 ns
+   Sinks                        18,564
+   ===========================  =========  ==========
+
+On the frozen layout the insertion delay lies 0.087 ns over the limit. The
+ECO revision must recover it, so its figures will differ.
+
+The timing models carry the tree's latency at each corner, without
+derate, as ``min_clock_tree_path`` and ``max_clock_tree_path`` on each
+clock pin. Their rising-edge values are listed below.
+
+.. table:: Clock latency in the timing models (rising edge, ns)
+
+   ==============  ================  ================  ===========  ===========
+   Corner          ``core_clk`` min  ``core_clk`` max  ``pclk``     ``pclk``
+                                                       min          max
+   ==============  ================  ================  ===========  ===========
+   ss_100C_1v60    3.930             4.314             0.676        0.692
+   tt_025C_1v80    2.169             2.422             0.387        0.397
+   ff_n40C_1v95    1.434             1.600             0.266        0.274
+   ==============  ================  ================  ===========  ===========
+
+5 Resets and modes
+==================
+
+5.1 Resets
+----------
+
+Each clock has an active-low reset, which the chip may assert at any time
+and release without regard to the clock. The behaviour at the ports is
+given in the Heze-SQM interface, section 8, and summarized below.
+
+.. table:: Resets
+
+   ==============  ==========================  ===================================================
+   Port            Released through            Behaviour at the ports while asserted and for two
+                                               clocks after release
+   ==============  ==========================  ===================================================
+   ``core_rst_n``  Two-stage synchronizer on   ``dump_valid`` is 0 and a record being sent is cut
+                   ``core_clk``                short. Samples are ignored. APB transfers complete
+                                               at once with ``apb_pslverr`` and no effect, up to
+                                               the second ``pclk`` edge after release. Every SRAM
+                                               is scrubbed after release (512 core clocks).
+   ``presetn``     Two-stage synchronizer on   ``apb_pready`` and ``apb_pslverr`` are 0 and no
+                   ``pclk``                    transfer is taken. The core keeps running.
+   ==============  ==========================  ===================================================
+
+The constraints bound each reset from its port to its synchronizers by
+4.8 ns in ``func`` and 20 ns in ``shift``, with no hold check. In test mode
+the synchronizers are bypassed and each reset reaches its flip-flops
+straight from the port.
+
+5.2 Modes
+---------
+
+The two modes are set by static inputs, as listed below.
+
+.. table:: Modes
+
+   =========  =============  ===========  ==================================================
+   Mode       ``test_mode``  ``scan_en``  Use
+   =========  =============  ===========  ==================================================
+   ``func``   0              0            Operation, and scan capture at the functional
+                                          clocks
+   ``shift``  1              1            Scan shift at 25 MHz on both clocks
+   =========  =============  ===========  ==================================================
+
+Both inputs must be held at 0 in operation. In test mode both SRAM chip
+selects are held inactive and the clock gates pass the clock while
+``scan_en`` is 1. Chains 0 to 22 are on ``core_clk`` and chain 23 on
+``pclk``. ``scan_out`` carries the chain ends in both modes and is to be
+left unread in operation.
+
+6 Timing models
+===============
+
+6.1 Corners
+-----------
+
+Each corner's model and parasitics are written in a session of their own,
+with only that corner's Liberty loaded. The inputs of each corner are
+listed below.
+
+.. table:: Corners of the views
+
+   ==============  ==========================  =======================  ====================
+   Corner          Cell Liberty                SRAM Liberty             Extraction rules
+   ==============  ==========================  =======================  ====================
+   ss_100C_1v60    ``ss_100C_1v60``            ``TT_1p8V_25C``          maximum
+   tt_025C_1v80    ``tt_025C_1v80``            ``TT_1p8V_25C``          nominal
+   ff_n40C_1v95    ``ff_n40C_1v95``            ``TT_1p8V_25C``          minimum
+   ==============  ==========================  =======================  ====================
+
+The frozen design is extracted with the kit's rules and the ECO revision
+with the scaled rules of its own ``kit`` folder. Both take the cut
+resistances from the kit's technology LEF, as sign-off does. Each model
+states its corner in ``nom_voltage``, ``nom_temperature`` and
+``operating_conditions``, and names ``VPWR`` and ``VGND`` as supply pins.
+
+6.2 Caveats
+-----------
+
+The SRAM has a typical Liberty view only, and every corner's model rests
+on it wherever a path or the clock tree touches an SRAM. Sign-off derates
+the SRAM by 10%, which is not in the models, so figures that involve it
+are estimates at the slow and fast corners.
+
+The models are written from the ``func`` constraints without their
+driving cell on ``core_clk`` and ``pclk``. The timing model counts a clock
+pin's driving cell into every arc, which would add the block's assumed
+clock driver to the chip's own. The models are therefore characterized
+with an ideal edge at the clock pins. Data inputs keep the
+``sky130_fd_sc_hd__buf_4`` driving cell of the constraints.
+
+The clocks are propagated through the block's tree when the models are
+written, so every arc contains the block's latency. A chip-level run must
+not add it again as an ideal latency on the block's clock pins. The models
+hold no on-chip variation derate, and the chip applies its own. Only the
+``func`` mode is modelled. Shift timing at the chip level uses the netlist,
+the parasitics and ``heze_sqm.shift.sdc``.
+
+The port budgets of the mode files count from the clock arrival at one
+register near the mean arrival of each clock, which ``-reference_pin``
+names. The register follows the extracted layout. In the frozen layout's
+files it is ``g_channel[5].u_channel.u_shape.refresh_word[3]$_DFFE_PN0P_``
+for ``core_clk`` and ``u_apb_bridge.request_addr[11]$_DFFE_PP_`` for
+``pclk``.
+
+7 Rebuilding the views
+======================
+
+The views are made by the targets below, from the repository root. Each
+view is rebuilt only when the content of one of its inputs has changed.
+
+.. table:: Targets
+
+   ======================================  ===================================================
+   Target                                  Result
+   ======================================  ===================================================
+   ``make views``                          Every view of ``build/heze_sqm``
+   ``make views VIEW_LAYOUT=DIR``          Every view of the layout folder DIR, such as
+                                           ``build/heze_sqm_eco``
+   ``make check-views``                    The views, then the view check on them
+   ======================================  ===================================================
+
+The extraction rules are taken from ``DIR/kit/rules.max.calibre`` and its
+nominal and minimum companions when the layout folder has them, and from
+the kit otherwise. ``VIEW_RULES`` names another rule set by its common
+prefix. Each session runs on four threads, and ``make -j2`` runs two at a
+time.
+
+The view check fails when a view is missing or empty, when a pin or port
+differs from the final netlist in name or direction, when a corner's model
+gives another voltage or temperature than its name, when a faster corner's
+clock-to-output at 10 fF is not smaller, when the abstract's size is not
+the die's, when a connected port has no net in the parasitics, or when a
+mode file lacks a clock or names a pin that the netlist does not have. A
+small set of bad views is checked first and must fail with the findings
+listed for it.
+
+The views of the frozen layout are listed below with their size and the
+time of the session that wrote them. The sessions ran two at a time on the
+shared machine. Each corner's session writes its model and its parasitics,
+and the abstract's session also writes the netlist with supplies.
+
+.. table:: Views of the frozen layout
+
+   ==========================  ===============================  ========  =======
+   View                        File                             Size      Session
+   ==========================  ===============================  ========  =======
+   Layout                      ``heze_sqm.gds``                 188.4 MB  copy
+   Netlist                     ``heze_sqm.v``                   26.7 MB   copy
+   Abstract                    ``heze_sqm.lef``                 37 kB     45 s
+   Netlist with supplies       ``heze_sqm.pwr.v``               70.0 MB
+   Model, ss_100C_1v60         ``heze_sqm.ss_100C_1v60.lib``    149 kB    187 s
+   Parasitics, ss_100C_1v60    ``heze_sqm.ss_100C_1v60.spef``   161.5 MB
+   Model, tt_025C_1v80         ``heze_sqm.tt_025C_1v80.lib``    149 kB    197 s
+   Parasitics, tt_025C_1v80    ``heze_sqm.tt_025C_1v80.spef``   159.7 MB
+   Model, ff_n40C_1v95         ``heze_sqm.ff_n40C_1v95.lib``    149 kB    167 s
+   Parasitics, ff_n40C_1v95    ``heze_sqm.ff_n40C_1v95.spef``   158.3 MB
+   Constraints, ``func``       ``heze_sqm.func.sdc``            86 kB     177 s
+   Constraints, ``shift``      ``heze_sqm.shift.sdc``           86 kB     180 s
+   ==========================  ===============================  ========  =======
