@@ -68,7 +68,8 @@
       "+test=stall",
       "+test=reenable",
       "+test=apb",
-      "+test=samples"
+      "+test=samples",
+      "+test=refresh"
     ]
   },
   "spec": "doc/specification.rst",

@@ -47,6 +47,10 @@
     bit          stop_at_epoch_end    [MAX_CHANNELS];
     bit          stop_at_interval_end [MAX_CHANNELS];
 
+    // refresh pointer of each channel, which only a core reset clears
+    int          refresh_count [MAX_CHANNELS];
+    int          half_gap_channel;
+
     int          satellites;
     logic [CODE_LENGTH-1:0] sat_code [MAX_SATELLITES];
     real         sat_amplitude  [MAX_SATELLITES];
@@ -95,6 +99,7 @@
       random_gaps             = 1'b0;
       gap_countdown           = 0;
       buffer_next             = 0;
+      half_gap_channel        = -1;
       satellites              = 0;
       noise_sigma             = 0.0;
       sink                    = SINK_READY;
@@ -112,6 +117,7 @@
       for (int c = 0; c < MAX_CHANNELS; c++) begin
         stop_at_epoch_end[c]    = 1'b0;
         stop_at_interval_end[c] = 1'b0;
+        refresh_count[c]        = 0;
       end
     endfunction
 

@@ -301,6 +301,7 @@ package sqm_tb_pkg;
     int     epochs;
     int     open_epochs;
     int     intervals;
+    bit     last_binned;
 
     // reference results, by epoch and by interval
     tap_sums_t dump_i [$];
@@ -353,6 +354,7 @@ package sqm_tb_pkg;
       this.epochs           = 0;
       this.open_epochs      = 0;
       this.intervals        = 0;
+      this.last_binned      = 1'b0;
       this.last_dump_epoch  = -1;
       this.last_ratio_epoch = -1;
       this.dumps_received   = 0;
@@ -403,7 +405,8 @@ package sqm_tb_pkg;
         later   = wrap_chip(chip + 1);
         bin     = half - 64;
       end
-      if (code[earlier] != code[later]) begin
+      last_binned = code[earlier] != code[later];
+      if (last_binned) begin
         polarity = int'(code[later]);
         sign     = sign_negative ? -1 : 1;
         index    = samples;

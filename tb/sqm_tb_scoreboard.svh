@@ -90,13 +90,15 @@
     function void core_reset_model();
       foreach (shadow[w])
         shadow[w] = '0;
-      for (int c = 0; c < MAX_CHANNELS; c++)
+      for (int c = 0; c < MAX_CHANNELS; c++) begin
+        refresh_count[c] = 0;
         foreach (sessions[c][n]) begin
           if (!sessions[c][n].stopped)
             sessions[c][n].cut_by_reset = 1'b1;
           sessions[c][n].stopped = 1'b1;
           sessions[c][n].running = 1'b0;
         end
+      end
       have_accepted      = 1'b0;
       sample_skips       = 0;
       record_cut_allowed = record_open;
@@ -293,6 +295,16 @@
                    s.samples - 1, interval_end ? ", interval ends" : "");
         if (interval_end)
           interval_ended(s);
+
+        // A sample that is not binned lends its window to the refresh pointer, whose top bit
+        // picks the memory half. Each time the pointer enters the other half, the chosen
+        // channel's next sample comes a clock late, so a top bit that followed the clock's
+        // parity would stay in one half.
+        if (!s.last_binned) begin
+          refresh_count[c]++;
+          if (c == half_gap_channel && refresh_count[c] % 128 == 0)
+            gap_countdown++;
+        end
         if ((epoch_end && stop_at_epoch_end[c]) || (interval_end && stop_at_interval_end[c])) begin
           stop_at_epoch_end[c]    = 1'b0;
           stop_at_interval_end[c] = 1'b0;

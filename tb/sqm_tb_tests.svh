@@ -48,6 +48,7 @@
         "reenable": test_reenable();
         "apb":      test_apb();
         "samples":  test_samples();
+        "refresh":  test_refresh();
         default:    fail($sformatf("unknown test %s", test_name));
       endcase
       finish_bench();
@@ -313,6 +314,11 @@
       samples_on();
     endtask
 
+    // The request synchronizer leaves core reset as busy, so the first access after the window
+    // also waits for the core's acknowledge to fall. The bench fixes the phase of both clocks,
+    // so the count is exact.
+    localparam int FIRST_ACCESS_WAITS = 7;
+
     task automatic test_resets();
       logic [31:0] value;
       bit          error;
@@ -380,6 +386,8 @@
                        waits));
       else
         apply_write(MIN_PROMPT_ADDR, 32'h0000_1234);
+      if (waits != FIRST_ACCESS_WAITS)
+        fail($sformatf("first access after core reset waited %0d cycles, expected %0d", waits, FIRST_ACCESS_WAITS));
       apb_release();
       expect_reset_scrub();
       check_register_map();
@@ -1158,6 +1166,61 @@
         wait_cycles(1000);
       sample_gap = 4;
       finish_test();
+    endtask
+
+    // ========================================================================
+    // refresh
+    // ========================================================================
+
+    localparam logic [31:0] REFRESH_CODE_STEP = 32'hFFFF_8000;
+    localparam int          REFRESH_EPOCHS    = 65;
+    localparam int          REFRESH_CHANNELS  = 2;
+
+    // The code phase slips one bin per epoch, so the bins of the first interval get no sample
+    // for the next 64 intervals and only the refresh keeps their tags from aliasing. The drain
+    // of interval 64 must send them as zero. The channels share one code timing, so their
+    // refresh pointers move together and one gap pattern serves them all.
+    task automatic test_refresh();
+      channel_ref s;
+      int         stale [2];
+      int         sum;
+      bit         later;
+      watchdog_ns = 3.5e6;
+      sink        = SINK_READY;
+      noise_sigma = 1.0;
+      metric_setup(1'b0, PROMPT_TAP, 0);
+      for (int c = 0; c < REFRESH_CHANNELS; c++)
+        channel_setup(c, 14, 32'h0321_0000 + 32'(c * 'h0040_0000), REFRESH_CODE_STEP, 0, 'h51FF, standard_offsets, 1);
+      channel_satellite(14, 1.5, 0, 'h51FF, REFRESH_CODE_STEP, 32'h0321_0000, 0);
+      for (int c = 0; c < REFRESH_CHANNELS; c++)
+        channel_enable(c);
+      wait_scrub(0, REFRESH_CHANNELS - 1);
+
+      step("one-epoch intervals past the 6-bit tag, with the refresh pointer's halves set by the gaps");
+      half_gap_channel = 0;
+      samples_on();
+      wait_epochs(0, REFRESH_EPOCHS);
+      half_gap_channel = -1;
+      finish_test();
+
+      // words of interval 0 that no later sample reaches, in each half
+      s     = current(0);
+      stale = '{0, 0};
+      for (int a = 0; a < BIN_WORDS; a++) begin
+        sum   = 0;
+        later = 1'b0;
+        foreach (s.word_sample[a][p]) begin
+          if (s.word_sample[a][p] <= s.interval_end_sample[0])
+            sum += s.word_value[a][p];
+          else
+            later = 1'b1;
+        end
+        if (sum != 0 && !later)
+          stale[a / 256]++;
+      end
+      note($sformatf("words left to the refresh after interval 0: %0d rising, %0d falling", stale[0], stale[1]));
+      if (stale[0] == 0 || stale[1] == 0 || s.bin_records.size() < REFRESH_EPOCHS)
+        fail("stimulus: no word of each half was left to the refresh for 64 intervals");
     endtask
 
   endclass

@@ -1,0 +1,35 @@
+// ============================================================================
+// cells.v
+// Proof views of the SRAM macro and clock gate
+// ============================================================================
+
+// The macro stays a box, so its pins become ports of the miter.
+(* blackbox *)
+module sky130_sram_2kbyte_1rw1r_32x512_8 (
+  input         clk0,
+  input         csb0,
+  input         web0,
+  input  [3:0]  wmask0,
+  input  [8:0]  addr0,
+  input  [31:0] din0,
+  output [31:0] dout0,
+  input         clk1,
+  input         csb1,
+  input  [8:0]  addr1,
+  output [31:0] dout1
+);
+endmodule
+
+// Latch open while the clock is low, as in the kit's gate.
+module sky130_fd_sc_hd__sdlclkp_1 (
+  input  CLK,
+  input  GATE,
+  input  SCE,
+  output GCLK
+);
+  reg enable;
+
+  always @* if (!CLK) enable = GATE | SCE;
+
+  assign GCLK = CLK & enable;
+endmodule
