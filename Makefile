@@ -44,7 +44,7 @@ export SYNTH_NETLIST   ?= $(BUILD)/synth.v
 LOGS                   := $(BUILD)/logs
 FLOW_COMMON            := flow/settings.tcl flow/common.tcl $(SDC_FILE) $(TECH_LEF) $(SC_LEF) $(LIB_FILES) $(SRAM_LEF)
 
-.PHONY: all kit synth floorplan place scan cts route final gds clock-report picture check-floorplan early sources clean FORCE
+.PHONY: all kit synth floorplan place scan cts route trim final gds clock-report picture check-floorplan early sources clean FORCE
 .DELETE_ON_ERROR:
 all: gds
 
@@ -132,16 +132,66 @@ $(BUILD)/4_route.odb: $(BUILD)/route.stamp
 	$(PNR_RUN) flow/route.tcl > $(LOGS)/4_route.log 2>&1 || (tail -20 $(LOGS)/4_route.log; exit 1)
 
 # ----------------------------------------------------------------------------
+# Clock trim on the routed layout
+# ----------------------------------------------------------------------------
+
+trim: $(BUILD)/4_trim.odb
+
+$(BUILD)/trim.stamp: FORCE $(BUILD)/4_route_slow.spef $(BUILD)/4_route_fast.spef
+	@$(PYTHON) scripts/stamp.py $@ flow/clock_trim.tcl $(FLOW_COMMON) $(FAST_LIB_FILES) $(BUILD)/4_route.odb \
+	    $(BUILD)/4_route_slow.spef $(BUILD)/4_route_fast.spef
+
+$(BUILD)/4_trim.odb: $(BUILD)/trim.stamp
+	$(PNR_RUN) flow/clock_trim.tcl > $(LOGS)/4_trim.log 2>&1 || (tail -20 $(LOGS)/4_trim.log; exit 1)
+
+# ----------------------------------------------------------------------------
 # Fill and final views
 # ----------------------------------------------------------------------------
 
-final: $(BUILD)/5_final.def
+final: $(REPORTS_DIR)/final_summary.json
 
-$(BUILD)/final.stamp: FORCE $(BUILD)/4_route.odb
-	@$(PYTHON) scripts/stamp.py $@ flow/final.tcl $(FLOW_COMMON) $(FAST_LIB_FILES) $(BUILD)/4_route.odb
+$(BUILD)/final.stamp: FORCE $(BUILD)/4_trim.odb
+	@$(PYTHON) scripts/stamp.py $@ flow/final.tcl $(FLOW_COMMON) $(FAST_LIB_FILES) $(BUILD)/4_trim.odb
 
 $(BUILD)/5_final.def $(BUILD)/5_final.odb $(BUILD)/5_final.v &: $(BUILD)/final.stamp
 	$(PNR_RUN) flow/final.tcl > $(LOGS)/5_final.log 2>&1 || (tail -20 $(LOGS)/5_final.log; exit 1)
+
+# ----------------------------------------------------------------------------
+# Extraction and final timing
+# ----------------------------------------------------------------------------
+
+# The open extractor with the kit's rules and cut resistances, as sign-off
+# extracts: slow with the maximum rules, fast with the minimum.
+EXTRACT_RUN    = openroad -no_splash -exit
+KIT_TECH_LEF  := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+RULES_DIR     ?= $(PDK_ROOT)/sky130A/libs.tech/openlane
+RULES_slow    ?= $(RULES_DIR)/rules.openrcx.sky130A.max.calibre
+RULES_fast    ?= $(RULES_DIR)/rules.openrcx.sky130A.min.calibre
+
+.PRECIOUS: $(BUILD)/extract_%.stamp $(BUILD)/5_final_%.spef $(BUILD)/extract_route_%.stamp $(BUILD)/4_route_%.spef
+
+$(BUILD)/extract_%.stamp: FORCE $(BUILD)/5_final.def
+	@$(PYTHON) scripts/stamp.py $@ flow/extract.tcl flow/settings.tcl $(KIT_TECH_LEF) $(RULES_$*) $(BUILD)/5_final.def
+
+$(BUILD)/5_final_%.spef: $(BUILD)/extract_%.stamp
+	EXTRACT_DEF=$(BUILD)/5_final.def EXTRACT_RULES=$(RULES_$*) EXTRACT_SPEF=$@ KIT_TECH_LEF=$(KIT_TECH_LEF) \
+	    $(EXTRACT_RUN) flow/extract.tcl > $(LOGS)/5_extract_$*.log 2>&1 || (tail -20 $(LOGS)/5_extract_$*.log; exit 1)
+
+
+# The routed layout before the clock trim, extracted alike
+$(BUILD)/extract_route_%.stamp: FORCE $(BUILD)/4_route.odb
+	@$(PYTHON) scripts/stamp.py $@ flow/extract.tcl flow/settings.tcl $(KIT_TECH_LEF) $(RULES_$*) $(BUILD)/4_route.def
+
+$(BUILD)/4_route_%.spef: $(BUILD)/extract_route_%.stamp
+	EXTRACT_DEF=$(BUILD)/4_route.def EXTRACT_RULES=$(RULES_$*) EXTRACT_SPEF=$@ KIT_TECH_LEF=$(KIT_TECH_LEF) \
+	    $(EXTRACT_RUN) flow/extract.tcl > $(LOGS)/4_extract_$*.log 2>&1 || (tail -20 $(LOGS)/4_extract_$*.log; exit 1)
+
+$(BUILD)/final_timing.stamp: FORCE $(BUILD)/5_final_slow.spef $(BUILD)/5_final_fast.spef
+	@$(PYTHON) scripts/stamp.py $@ flow/final_timing.tcl $(FLOW_COMMON) $(FAST_LIB_FILES) \
+	    $(BUILD)/5_final_slow.spef $(BUILD)/5_final_fast.spef
+
+$(REPORTS_DIR)/final_summary.json: $(BUILD)/final_timing.stamp
+	$(PNR_RUN) flow/final_timing.tcl > $(LOGS)/5_final_timing.log 2>&1 || (tail -20 $(LOGS)/5_final_timing.log; exit 1)
 
 # ----------------------------------------------------------------------------
 # GDS
@@ -162,8 +212,10 @@ CLOCK_DB             ?= $(BUILD)/5_final.odb
 CLOCK_INSERTION_MAX  ?= 4.5
 CLOCK_SKEW_MAX       ?= 0.7
 
-clock-report: $(CLOCK_DB)
-	CLOCK_DB=$(CLOCK_DB) CLOCK_INSERTION_MAX=$(CLOCK_INSERTION_MAX) CLOCK_SKEW_MAX=$(CLOCK_SKEW_MAX) \
+CLOCK_SPEF           ?= $(BUILD)/5_final_slow.spef
+
+clock-report: $(CLOCK_DB) $(CLOCK_SPEF)
+	CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_INSERTION_MAX=$(CLOCK_INSERTION_MAX) CLOCK_SKEW_MAX=$(CLOCK_SKEW_MAX) \
 	    $(CLOCK_REPORT_RUN) scripts/clock_report.tcl
 
 # ----------------------------------------------------------------------------
@@ -197,3 +249,5 @@ clean:
 	rm -rf $(BUILD)
 include check.mk
 include kit_update.mk
+include eco.mk
+include views.mk

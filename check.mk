@@ -10,7 +10,7 @@ CHECK_OUT      := build/check
 
 .PHONY: check check-function check-model check-own check-layout check-early check-eco check-gate signoff
 
-check: check-function check-model check-kit-update check-layout check-early check-gate check-own check-eco
+check: check-function check-model check-kit-update check-views-case check-layout check-early check-gate check-own check-eco
 	@echo "CHECK PASS"
 
 # ----------------------------------------------------------------------------
@@ -26,7 +26,7 @@ check-function:
 # ----------------------------------------------------------------------------
 
 check-model:
-	$(PYTHON) -m pytest -q -p no:cacheprovider tests/test_model.py tests/test_ci_gate.py
+	$(PYTHON) -m pytest -q -p no:cacheprovider tests/test_model.py tests/test_ci_gate.py tests/test_eco_checks.py
 
 # ----------------------------------------------------------------------------
 # Layout at full size through detailed routing
@@ -55,5 +55,10 @@ check-eco: final
 # Whole sign-off from a clean checkout, outside CI
 # ----------------------------------------------------------------------------
 
-signoff: gds check-own check-eco
+# Both revisions from a clean checkout: the frozen layout and its own checks,
+# the kit-update ECO and its checks, the hand-off views of both, then the
+# two whole sign-off runs.
+signoff: gds check-own check-eco check-eco-own views check-views
+	$(MAKE) --no-print-directory views check-views VIEW_LAYOUT=$(ECO_LAYOUT)
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/heze_sqm
+	signoff run signoff/heze_sqm_eco.toml --out build/signoff/heze_sqm_eco

@@ -55,34 +55,41 @@ foreach iterm $branch_pins {
 # Padding
 # ----------------------------------------------------------------------------
 
-# A branch whose mean arrival lies more than the window before the latest
-# branch of the bare tree gets pads behind its gate or split buffer, where
-# the edge is sharp. A pad adds roughly 0.2 to 0.4 ns, so each round pads
-# for 0.4 ns and the rounds close the rest. The target stays the first
-# latest mean, so that a branch that overshoots is not chased.
+# A branch whose mean arrival lies more than the window before the target
+# gets one pad behind its gate or split buffer per round, where the edge is
+# sharp. The target lies a little before the latest branch of the bare
+# tree. A pad adds 0.2 to 0.35 ns, and several pads at once had overshot
+# the latest branch by 0.2 ns. The target stays where the first round put
+# it, so that a branch that overshoots is not chased.
 estimate_parasitics -placement
 set_propagated_clock [all_clocks]
 set pad_count 0
 for {set round 0} {$round < $balance_rounds} {incr round} {
     set means {}
     dict for {output sinks} $branches { dict set means $output [mean_arrival $sinks] }
-    set latest [tcl::mathfunc::max {*}[dict values $means]]
-    set earliest [tcl::mathfunc::min {*}[dict values $means]]
-    if {$round == 0} { set target $latest }
-    puts [format "clock_balance: round %d, branch means %.3f to %.3f ns" $round $earliest $latest]
+    set ordered [lsort -stride 2 -index 1 -real -decreasing $means]
+    lassign [lrange $ordered 0 1] latest_net latest
+    set earliest [lindex $ordered end]
+    if {$round == 0} {
+        set target [expr {$latest - $balance_target_offset}]
+        set report [open $::env(REPORTS_DIR)/3_cts_branches.rpt w]
+        foreach {output mean} $ordered {
+            puts $report [format "%7.3f %5d %s" $mean [llength [dict get $branches $output]] [$output getName]]
+        }
+        close $report
+    }
+    puts [format "clock_balance: round %d, branch means %.3f to %.3f ns, latest %s" \
+        $round $earliest $latest [$latest_net getName]]
 
     set padded 0
     dict for {output mean} $means {
-        set gap [expr {$target - $mean}]
-        if {$gap <= $balance_window} continue
+        if {$target - $mean <= $balance_window} continue
         set driver [$output getFirstOutput]
         lassign [[$driver getInst] getLocation] x y
-        set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-        for {set index 0} {$index < max(1, int($gap / 0.4))} {incr index} {
-            insert_buffer -buffer_cell $balance_buffer -net [get_nets [$output getName]] \
-                -location $location -buffer_name clock_pad_$pad_count -net_name clock_pad_$pad_count
-            incr pad_count
-        }
+        insert_buffer -buffer_cell $balance_buffer -net [get_nets [$output getName]] \
+            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+            -buffer_name clock_pad_$pad_count -net_name clock_pad_$pad_count
+        incr pad_count
         incr padded
     }
     if {!$padded} break

@@ -165,11 +165,62 @@ foreach iterm $sinks {
 # Taps
 # ----------------------------------------------------------------------------
 
+# Sinks sorted west to east and cut into runs of at most branch_sinks_max,
+# so that no leaf tree needs a fourth level.
+proc sink_runs {iterms} {
+    set located {}
+    foreach iterm $iterms {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend located [list $x $iterm]
+    }
+    set located [lsort -integer -index 0 $located]
+    set count [expr {int(ceil([llength $located] / double($::branch_sinks_max)))}]
+    set size [expr {int(ceil([llength $located] / double(max(1, $count))))}]
+    set runs {}
+    for {set first 0} {$first < [llength $located]} {incr first $size} {
+        lappend runs [lmap entry [lrange $located $first [expr {$first + $size - 1}]] { lindex $entry 1 }]
+    }
+    return $runs
+}
+
+# A gate with more sinks than that is cloned beside itself, and each clone
+# takes one run of its sinks. The clones share the gate's inputs, so each
+# register still sees the same enable.
+set clone_count 0
+proc clone_gate {iterm} {
+    set gate [$iterm getInst]
+    set output [[$gate findITerm GCLK] getNet]
+    set sinks {}
+    foreach sink [$output getITerms] { if {[$sink isInputSignal]} { lappend sinks $sink } }
+    set runs [sink_runs $sinks]
+    set clock_pins [list $iterm]
+    foreach run [lrange $runs 1 end] {
+        set clone [odb::dbInst_create $::block [$gate getMaster] clock_gate_clone_[incr ::clone_count]]
+        lassign [$gate getLocation] x y
+        $clone setLocation $x [expr {$y + [um $::trunk_inset]}]
+        $clone setPlacementStatus PLACED
+        foreach input [$gate getITerms] {
+            if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
+            [$clone findITerm [[$input getMTerm] getName]] connect [$input getNet]
+        }
+        set net [odb::dbNet_create $::block clock_gate_clone_${::clone_count}_clock]
+        $net setSigType CLOCK
+        [$clone findITerm GCLK] connect $net
+        foreach sink $run {
+            $sink disconnect
+            $sink connect $net
+        }
+        lappend clock_pins [$clone findITerm CLK]
+    }
+    return $clock_pins
+}
+
 # The gates of a tap hang on its rib. Registers that no gate serves hang on
-# a buffer of their own at the tap, which stands in for the gate delay of
+# buffers of their own at the tap, which stand in for the gate delay of
 # their gated neighbours.
 set leaf_roots {}
 set branch_pins {}
+set direct_count 0
 dict for {name entry} $taps {
     lassign $entry tap_x tap_y rib
     set gates {}
@@ -180,23 +231,32 @@ dict for {name entry} $taps {
 
     foreach iterm $gates {
         $iterm connect $rib
-        lappend leaf_roots [[[$iterm getInst] findITerm GCLK] getNet]
-        lappend branch_pins $iterm
+        foreach clock_pin [clone_gate $iterm] {
+            lappend leaf_roots [[[$clock_pin getInst] findITerm GCLK] getNet]
+            lappend branch_pins $clock_pin
+        }
     }
-    if {[llength $registers]} {
-        set direct [trunk_buffer $split_master clock_direct_$name $tap_x [expr {$tap_y - $trunk_inset}] $rib]
-        foreach iterm $registers { $iterm connect $direct }
+    set index 0
+    foreach run [sink_runs $registers] {
+        set buffer_name clock_direct_$name
+        if {$index > 0} { append buffer_name _$index }
+        set direct [trunk_buffer $split_master $buffer_name [expr {$tap_x + 2 * $index * $trunk_inset}] \
+            [expr {$tap_y - $trunk_inset}] $rib]
+        foreach iterm $run { $iterm connect $direct }
         lappend leaf_roots $direct
-        lappend branch_pins [[$block findInst clock_direct_$name] findITerm A]
+        lappend branch_pins [[$block findInst $buffer_name] findITerm A]
+        incr index
     }
-    puts [format "clock_trunk: tap %-10s at (%7.1f, %7.1f) um, %2d gates, %5d registers" \
-        $name $tap_x $tap_y [llength $gates] [llength $registers]]
+    puts [format "clock_trunk: tap %-10s at (%7.1f, %7.1f) um, %2d gates, %5d registers, %d direct buffers" \
+        $name $tap_x $tap_y [llength $gates] [llength $registers] $index]
 }
+puts "clock_trunk: $clone_count gate clones"
 global_connect
 
-# Spine and ribs get double spacing only, since double width adds
-# capacitance that the rib slew cannot spare.
-create_ndr -name clock_trunk -spacing *2
+# Spine and ribs get double width and spacing. With single width the far
+# end of the spine came 0.2 ns after its driver, and once every tile had
+# its segment buffer the rib slew could spare the added capacitance.
+create_ndr -name clock_trunk -width *2 -spacing *2
 foreach net [$block getNets] {
     if {[$net getName] eq "clock_root_clock" || [string match clock_rib_*_clock [$net getName]]} {
         assign_ndr -ndr clock_trunk -net [$net getName]

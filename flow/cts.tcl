@@ -56,7 +56,7 @@ foreach inst [$block getInsts] {
 
 source flow/clock_trunk.tcl
 
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters $padded_masters -left 1 -right 1
 lappend leaf_roots [[$block findBTerm pclk] getNet]
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
     -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \

@@ -68,7 +68,7 @@ with_test_inputs_free { repair_design }
 # Detailed placement
 # ----------------------------------------------------------------------------
 
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters $padded_masters -left 1 -right 1
 detailed_placement
 improve_placement
 

@@ -27,7 +27,7 @@ if {[info exists ::env(PNR_HOOKS)] && [file exists $::env(PNR_HOOKS)]} { source 
 foreach layer {met1 met2 met3 met4} adjustment $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters $padded_masters -left 1 -right 1
 global_route -congestion_iterations $route_congestion_iterations \
     -congestion_report_file $::env(REPORTS_DIR)/4_route_congestion.rpt {*}$route_options
 

@@ -19,6 +19,11 @@ set physical_cells    {sky130_fd_sc_hd__tapvpwrvgnd_1 sky130_fd_sc_hd__fill_1 sk
                        sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_8
                        sky130_fd_sc_hd__decap_12}
 
+# These cells break npc.2 beside some neighbours (conb_1 beside o21ai_0
+# and and3_1, and2_0 beside clkbuf_1), so every legalization keeps one
+# site free on each side of them.
+set padded_masters    {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0}
+
 # Probe cells carry metal on every layer; lpflow cells need other supplies.
 set dont_use_cells    {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*}
 
@@ -126,18 +131,31 @@ set clock_gate_cell      sky130_fd_sc_hd__sdlclkp_4
 set cts_root_buffer      sky130_fd_sc_hd__clkbuf_16
 set trunk_split_buffer   sky130_fd_sc_hd__clkbuf_8
 set trunk_inset          5.0
-set balance_buffer       sky130_fd_sc_hd__clkbuf_4
+# A leaf tree over more sinks than this took a fourth level (0.4 ns) below
+# its gate, so larger branches are split among gate clones. At 320 the
+# latest bare branch came 0.26 ns earlier, but the stream's port paths
+# lost 0.5 ns of setup to the new skew.
+set branch_sinks_max     480
+set balance_buffer       sky130_fd_sc_hd__clkbuf_8
 set balance_window       0.15
-set balance_rounds       8
+# Branches are padded up to this much before the latest branch of the bare
+# tree. A target 0.15 ns early cut the insertion delay by 0.1 ns but raised
+# the skew to 0.45 ns, and paths between branches lost 0.5 ns of setup.
+set balance_target_offset 0.0
+set balance_rounds       12
+
+# After routing, pads come out of branches later than this, on the kit's
+# extraction at the slow corner.
+set clock_trim_target    4.40
+set clock_trim_rounds    4
 set cts_buffers          {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
-set cts_cluster_size     24
-set cts_cluster_diameter 60
+set cts_cluster_size     40
+set cts_cluster_diameter 100
 set cts_skew_bound       0.3
 
-# Repair aims well past zero. The recovery paths of the core reset and
-# the stream's output paths cross the die, and after routing sign-off
-# found them up to 0.3 ns later than the flow's estimates.
-set setup_margin         0.3
+# Repair aims past the 0.4 ns that the frozen design keeps for the kit
+# update's added wire capacitance.
+set setup_margin         0.5
 set hold_margin          0.1
 
 # The kit update bans delay cells, so hold repair uses plain buffers alone.

@@ -28,9 +28,17 @@ set routed 0
 foreach net [[ord::get_db_block] getNets] {
     if {[$net getWire] ne "NULL"} { set routed 1; break }
 }
-if {$routed} {
+set rules [dict get $extraction_rules slow]
+if {[info exists ::env(CLOCK_RULES)] && $::env(CLOCK_RULES) ne ""} { set rules $::env(CLOCK_RULES) }
+if {$routed && [info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
+    if {![file exists $::env(CLOCK_SPEF)]} { error "clock_report: missing parasitics $::env(CLOCK_SPEF)" }
+    read_spef $::env(CLOCK_SPEF)
+    set rules "as in $::env(CLOCK_SPEF)"
+    set parasitics extracted
+} elseif {$routed} {
+    if {![file exists $rules]} { error "clock_report: missing extraction rules $rules" }
     set spef [file rootname $::env(CLOCK_DB)]_clock.spef
-    extract_parasitics -ext_model_file [dict get $extraction_rules slow]
+    extract_parasitics -ext_model_file $rules
     write_spef $spef
     read_spef $spef
     set parasitics extracted
@@ -92,9 +100,44 @@ set skew [expr {$insertion - $earliest}]
 
 puts [format "clock_report: %d core_clk sinks, %s parasitics, late arrivals with the SDC's derates" \
     [llength $sinks] $parasitics]
+if {$routed} { puts "clock_report: extraction rules $rules" }
 puts [format "clock_report: latest   %.3f ns at %s" $insertion [get_full_name $latest_pin]]
 puts [format "clock_report: earliest %.3f ns at %s" $earliest [get_full_name $earliest_pin]]
 puts [format "CLOCK insertion_ns %.3f skew_ns %.3f" $insertion $skew]
+
+# ----------------------------------------------------------------------------
+# Stages of the latest and the earliest branch
+# ----------------------------------------------------------------------------
+
+# Each line is a pin on the way from the port, with its late arrival and,
+# for a driver, the fanout of its net.
+proc pin_line {pin {fanout ""}} {
+    set cell [string map {sky130_fd_sc_hd__ {}} [get_property [get_cells -of_objects $pin] ref_name]]
+    set text [format "  %7.3f  %-22s %s" [get_property $pin arrival_max_rise] $cell [get_full_name $pin]]
+    if {$fanout ne ""} { append text ", fanout $fanout" }
+    return $text
+}
+
+proc clock_stages {pin} {
+    set lines {}
+    while {$pin ne ""} {
+        lappend lines [pin_line $pin]
+        set net [get_nets -of_objects $pin]
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {[llength $driver] != 1} break
+        lappend lines [pin_line $driver [llength [get_pins -of_objects $net -filter "direction == input"]]]
+        set pin ""
+        foreach input [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"] {
+            if {[lindex [split [get_full_name $input] /] end] in {A CLK}} { set pin $input }
+        }
+    }
+    puts "  arrival  cell                   pin"
+    foreach line [lreverse $lines] { puts $line }
+}
+puts "clock_report: stages to the latest sink"
+clock_stages $latest_pin
+puts "clock_report: stages to the earliest sink"
+clock_stages $earliest_pin
 
 # ----------------------------------------------------------------------------
 # Verdict
