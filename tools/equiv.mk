@@ -64,8 +64,10 @@ equiv-synth:
 	$(call equiv_run,synth,$(EQUIV_SYNTH),,)
 
 # Scan is compared in functional mode: both test inputs are held at 0, and
-# the chain outputs, tied low in the RTL, are taken off both designs.
-EQUIV_HOLD := 'constants:       {scan_en: 0, test_mode: 0}'
+# the chain outputs, tied low in the RTL, are taken off both designs. The
+# layout clones the channels' clock gates, so a register may take a copy of
+# its gate.
+EQUIV_HOLD := 'constants:       {scan_en: 0, test_mode: 0}' 'cloned_gates:    allow'
 
 equiv-final:
 	$(call equiv_run,final,$(EQUIV_FINAL),scan_out,$(EQUIV_HOLD))
