@@ -122,5 +122,54 @@ for {set round 0} {$round < $clock_rounds} {incr round} {
 }
 puts "eco: clock, [llength $clock_removed] repeaters removed"
 
+# ----------------------------------------------------------------------------
+# Tree roots beside their gates
+# ----------------------------------------------------------------------------
+
+# A leaf tree's root buffer stands at the middle of its sinks, up to 250 um
+# from the gate at the tap, and a clock gate drives that wire far more
+# slowly than the root buffer does. Every branch later than a target below
+# the pads' target has its root buffer moved beside the gate or buffer that
+# drives it. Moved only on the branches late after the pads, the next
+# branches set an insertion delay 26 ps over the limit after extraction;
+# moved on every branch over 4.25 ns, they made hold repair add 3,665
+# buffers, for a changed share of 4.2%.
+proc tree_root {net} {
+    set root ""
+    while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        if {[string match clkbuf_0_* [$inst getName]]} { set root $inst; break }
+        set input [clock_input $inst]
+        if {$input eq "NULL"} break
+        set net [$input getNet]
+    }
+    return $root
+}
+
+set roots_moved {}
+set late_nets [dict create]
+foreach pin [core_clock_sinks] {
+    if {[get_property $pin arrival_max_rise] > $clock_root_target} {
+        set net [[$block findITerm [get_full_name $pin]] getNet]
+        dict set late_nets [$net getName] $net
+    }
+}
+set roots [dict create]
+dict for {name net} $late_nets {
+    set root [tree_root $net]
+    if {$root ne ""} { dict set roots [$root getName] $root }
+}
+dict for {name root} $roots {
+    set driver [[[$root findITerm A] getNet] getFirstOutput]
+    if {$driver eq "NULL"} continue
+    lassign [[$driver getInst] getLocation] x y
+    $root setLocation [expr {$x + [[[$driver getInst] getMaster] getWidth]}] $y
+    lappend roots_moved $name
+    puts "eco: clock, $name moved beside [[$driver getInst] getName]"
+}
+puts "eco: clock, [llength $roots_moved] tree roots moved"
+
 # Port budgets follow the mean clock arrival, which has moved.
 eco_timing

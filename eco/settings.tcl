@@ -44,6 +44,7 @@ set eco_drives {1 2 4}
 set clock_port             core_clk
 set clock_root_instance    clock_root
 set clock_insertion_target 4.40
+set clock_root_target      4.35
 set clock_rounds           4
 set clock_sizes            {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4
                             sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}

@@ -1,6 +1,6 @@
 # ============================================================================
 # clock_trim.tcl
-# Pads taken out of late clock branches after routing
+# Late clock pads and slew misses mended after routing
 # ============================================================================
 
 source flow/settings.tcl
@@ -105,14 +105,115 @@ for {set round 0} {$round < $clock_trim_rounds} {incr round} {
 
 # The merged nets keep their old parasitics until the final extraction,
 # which the hold figure below shares. Hold has not needed repair here.
+# Removed pads take their nets with them, so the changes below are counted
+# against the places and pins from after the trim.
 puts [format "clock_trim: %d pads removed, setup %.3f ns, hold %.3f ns" [llength $touched] \
     [worst_slack -max -corner slow] [worst_slack -min -corner fast]]
 
 # ----------------------------------------------------------------------------
-# Routing of the merged nets
+# Slew and load
+# ----------------------------------------------------------------------------
+
+# Sign-off found one pin at 0.758 ns of slew against 0.75 on run 29, which
+# the flow's final extraction showed too. The driver of each net whose slew
+# on the extracted wires comes near the limit is swapped for the next size
+# of its cell, or, where it is at its largest, the late pin's cell for the
+# next smaller one. Buffering the net instead (run 30) added 1.2 ns on a
+# path that then missed setup. Only the resized cells are legalized; every
+# other cell is locked, so that no routed pin moves.
+proc cell_places {} {
+    set places {}
+    foreach inst [$::block getInsts] {
+        dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+    return $places
+}
+proc net_pins {} {
+    set pins {}
+    foreach net [$::block getNets] {
+        if {[$net isSpecial]} continue
+        dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] {
+            string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+        }]]
+    }
+    return $pins
+}
+
+# The next drive strength of the same cell up or down, or none
+proc next_size {master direction} {
+    if {![regexp {^(.*)_([0-9]+)$} $master -> family size]} { return "" }
+    set sizes {}
+    foreach cell [get_lib_cells -quiet */${family}_*] {
+        set name [get_name $cell]
+        if {![regexp "^${family}_(\[0-9\]+)\$" $name -> other]} continue
+        if {($direction eq "up" && $other > $size) || ($direction eq "down" && $other < $size)} { lappend sizes $other }
+    }
+    if {![llength $sizes]} { return "" }
+    set sizes [lsort -integer -unique $sizes]
+    if {$direction eq "up"} { return ${family}_[lindex $sizes 0] }
+    return ${family}_[lindex $sizes end]
+}
+
+set places_before [cell_places]
+set pins_before [net_pins]
+
+# The router moves neighbouring wires when it routes the merged nets, so
+# misses are looked for against a tighter limit than the design's.
+set_max_transition $route_fix_slew [current_design]
+with_output_to_variable text { with_test_inputs_free { report_check_types -max_slew -violators } }
+set resized {}
+foreach line [split $text \n] {
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
+    set net [get_nets -of_objects [get_pins $name]]
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} continue
+    # A driver at its largest size leaves the late pin's own cell to be
+    # made smaller, which takes load off the net.
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    set master [next_size [[$inst getMaster] getName] up]
+    if {$master eq ""} {
+        set inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins $name]]]
+        set master [next_size [[$inst getMaster] getName] down]
+    }
+    if {$master eq "" || [dict exists $resized [$inst getName]]} continue
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    dict set resized [$inst getName] $master
+    puts "clock_trim: [$inst getName] to $master for the slew at $name"
+}
+
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $places_before $name]} continue
+    if {[dict get $places_before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
+set_placement_padding -masters $padded_masters -left 1 -right 1
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+
+# Nets whose pins changed, and the nets of every cell that moved
+set changed_cells {}
+dict for {name place} [cell_places] {
+    if {![dict exists $places_before $name] || [dict get $places_before $name] ne $place} { lappend changed_cells $name }
+}
+foreach name $changed_cells {
+    foreach iterm [[$block findInst $name] getITerms] {
+        if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} { lappend touched [$iterm getNet] }
+    }
+}
+dict for {name pins} [net_pins] {
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} { lappend touched [$block findNet $name] }
+}
+puts [format "clock_trim: %d cells added, resized or moved for slew and load" [llength $changed_cells]]
+
+# ----------------------------------------------------------------------------
+# Routing of the changed nets
 # ----------------------------------------------------------------------------
 
 foreach net [lsort -unique $touched] {
+    if {[$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }

@@ -148,6 +148,7 @@ set balance_rounds       12
 # extraction at the slow corner.
 set clock_trim_target    4.40
 set clock_trim_rounds    4
+set route_fix_slew       0.72
 set cts_buffers          {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set cts_cluster_size     40
 set cts_cluster_diameter 100
