@@ -1,0 +1,15 @@
+name,figure,value
+heze_sqm,bench_samples_per_kcycle,250
+heze_sqm,cell_area_um2,1.17185e+06
+heze_sqm,core_area_um2,6.07829e+06
+heze_sqm,die_area_um2,6.13316e+06
+heze_sqm,excepted_endpoints,12534
+heze_sqm,exceptions,16
+heze_sqm,hold_slack_ns,0.072771
+heze_sqm,max_delays_ns,34.415
+heze_sqm,period_ns,9.615
+heze_sqm,power_mw,177.079
+heze_sqm,setup_slack_ns,0.215453
+heze_sqm,synth_cells,83181
+heze_sqm,timed_endpoints,90672
+heze_sqm,wire_length_um,6.05296e+06
