@@ -148,19 +148,20 @@ of the views and the specification's 5% late derate, from the ``core_clk``
 pin to every core-clock register and SRAM clock pin. Its figures are given
 below.
 
-.. table:: Core clock tree of the frozen layout
+.. table:: Core clock tree of both revisions
 
-   ===========================  =========  ==========
-   Figure                       Measured   Limit
-   ===========================  =========  ==========
-   Insertion delay (latest)     4.587 ns   4.5 ns
-   Earliest sink                4.185 ns
-   Skew                         0.401 ns   0.7 ns
-   Sinks                        18,564
-   ===========================  =========  ==========
+   ===========================  =============  ===============  ==========
+   Figure                       Frozen layout  ECO revision     Limit
+   ===========================  =============  ===============  ==========
+   Insertion delay (latest)     4.400 ns       4.405 ns         4.5 ns
+   Earliest sink                4.169 ns       4.052 ns
+   Skew                         0.231 ns       0.352 ns         0.7 ns
+   Sinks                        18,573         18,573
+   ===========================  =============  ===============  ==========
 
-On the frozen layout the insertion delay lies 0.087 ns over the limit. The
-ECO revision must recover it, so its figures will differ.
+The frozen layout is measured with the kit's extraction rules and the ECO
+revision with the kit update's, which add 15% to the wire capacitance of
+met1 and met2 and 10% to that of met3 and met4.
 
 The timing models carry the tree's latency at each corner, without
 derate, as ``min_clock_tree_path`` and ``max_clock_tree_path`` on each
@@ -172,9 +173,9 @@ clock pin. Their rising-edge values are listed below.
    Corner          ``core_clk`` min  ``core_clk`` max  ``pclk``     ``pclk``
                                                        min          max
    ==============  ================  ================  ===========  ===========
-   ss_100C_1v60    3.930             4.314             0.676        0.692
-   tt_025C_1v80    2.169             2.422             0.387        0.397
-   ff_n40C_1v95    1.434             1.600             0.266        0.274
+   ss_100C_1v60    3.915             4.135             0.549        0.558
+   tt_025C_1v80    2.149             2.289             0.313        0.320
+   ff_n40C_1v95    1.412             1.512             0.217        0.221
    ==============  ================  ================  ===========  ===========
 
 5 Resets and modes
@@ -279,8 +280,8 @@ the parasitics and ``heze_sqm.shift.sdc``.
 The port budgets of the mode files count from the clock arrival at one
 register near the mean arrival of each clock, which ``-reference_pin``
 names. The register follows the extracted layout. In the frozen layout's
-files it is ``g_channel[5].u_channel.u_shape.refresh_word[3]$_DFFE_PN0P_``
-for ``core_clk`` and ``u_apb_bridge.request_addr[11]$_DFFE_PP_`` for
+files it is ``g_channel[5].u_channel.u_taps.dump_q[17]$_DFF_P_``
+for ``core_clk`` and ``u_apb_bridge.apb_prdata[28]$_DFFE_PP_`` for
 ``pclk``.
 
 7 Rebuilding the views
@@ -315,26 +316,26 @@ mode file lacks a clock or names a pin that the netlist does not have. A
 small set of bad views is checked first and must fail with the findings
 listed for it.
 
-The views of the frozen layout are listed below with their size and the
-time of the session that wrote them. The sessions ran two at a time on the
-shared machine. Each corner's session writes its model and its parasitics,
-and the abstract's session also writes the netlist with supplies.
+The views of the frozen layout (run 31) are listed below with their size.
+Each corner's session writes its model and its parasitics, and the
+abstract's session also writes the netlist with supplies. On four threads,
+two sessions at a time, the whole set took about ten minutes.
 
 .. table:: Views of the frozen layout
 
-   ==========================  ===============================  ========  =======
-   View                        File                             Size      Session
-   ==========================  ===============================  ========  =======
-   Layout                      ``heze_sqm.gds``                 188.4 MB  copy
-   Netlist                     ``heze_sqm.v``                   26.7 MB   copy
-   Abstract                    ``heze_sqm.lef``                 37 kB     45 s
-   Netlist with supplies       ``heze_sqm.pwr.v``               70.0 MB
-   Model, ss_100C_1v60         ``heze_sqm.ss_100C_1v60.lib``    149 kB    187 s
-   Parasitics, ss_100C_1v60    ``heze_sqm.ss_100C_1v60.spef``   161.5 MB
-   Model, tt_025C_1v80         ``heze_sqm.tt_025C_1v80.lib``    149 kB    197 s
-   Parasitics, tt_025C_1v80    ``heze_sqm.tt_025C_1v80.spef``   159.7 MB
-   Model, ff_n40C_1v95         ``heze_sqm.ff_n40C_1v95.lib``    149 kB    167 s
-   Parasitics, ff_n40C_1v95    ``heze_sqm.ff_n40C_1v95.spef``   158.3 MB
-   Constraints, ``func``       ``heze_sqm.func.sdc``            86 kB     177 s
-   Constraints, ``shift``      ``heze_sqm.shift.sdc``           86 kB     180 s
-   ==========================  ===============================  ========  =======
+   ==========================  ===============================  ========
+   View                        File                             Size
+   ==========================  ===============================  ========
+   Layout                      ``heze_sqm.gds``                 186.8 MB
+   Netlist                     ``heze_sqm.v``                   26.3 MB
+   Abstract                    ``heze_sqm.lef``                 37 kB
+   Netlist with supplies       ``heze_sqm.pwr.v``               69.3 MB
+   Model, ss_100C_1v60         ``heze_sqm.ss_100C_1v60.lib``    149 kB
+   Parasitics, ss_100C_1v60    ``heze_sqm.ss_100C_1v60.spef``   156.1 MB
+   Model, tt_025C_1v80         ``heze_sqm.tt_025C_1v80.lib``    149 kB
+   Parasitics, tt_025C_1v80    ``heze_sqm.tt_025C_1v80.spef``   154.5 MB
+   Model, ff_n40C_1v95         ``heze_sqm.ff_n40C_1v95.lib``    149 kB
+   Parasitics, ff_n40C_1v95    ``heze_sqm.ff_n40C_1v95.spef``   153.1 MB
+   Constraints, ``func``       ``heze_sqm.func.sdc``            83 kB
+   Constraints, ``shift``      ``heze_sqm.shift.sdc``           83 kB
+   ==========================  ===============================  ========

@@ -511,11 +511,22 @@ the Heze-SQM interface, section 5.2.
 ----------------
 
 The north output register drives ``dump_valid``, ``dump_data``,
-``dump_first`` and ``dump_last``. A skid register stands behind it.
-``dump_ready`` drives only the load enables of these two stages, and the
-arbiter sees it one clock later through a flop. The skid register takes the
-word that the arbiter sent in a clock in which the sink stalled. The path
-from the port to the load enables has the 4.1 ns of section 2.5.
+``dump_first`` and ``dump_last``. A skid register stands behind it. The
+sequencer sends a word whenever the skid register is empty, without waiting
+for ``dump_ready``, so the output register fills while ``dump_valid`` is 0.
+``dump_ready`` drives only the load enables of the two stages, and the
+sequencer sees it one clock later, through the skid register's valid flag.
+The word for the output register is chosen without ``dump_ready``, so the
+register loads on every clock in which it is free. While ``dump_valid`` is 0
+its data and flags carry no meaning. The skid register takes every word
+that is sent, and is read only when it was sent in a clock in which the
+sink stalled. The path from the port to the load enables has the 4.1 ns of
+section 2.5.
+
+A dump record counts as sent when its last word is taken at the port. Until
+then its channel stays out of the dump arbitration, so a record that waits
+in the output stages through a long stall is neither sent twice nor counted
+as skipped.
 
 6.3 Load
 --------
@@ -633,7 +644,11 @@ clear multiplexer, the add and the wire to the pins.
 
 Port 0's clock comes from the channel's clock gate, which is open while the
 channel is enabled or scrubbing. Port 1's clock has a separate gate, open
-from the start of a drain to one clock after its last read.
+from the start of a drain to one clock after its last read. The channel gate
+is also open during core reset and for one clock after its release, through
+a register of the channel that the reset sets. The reset tree crosses the
+die, and taken straight into the gate's enable it missed the gating check
+at the tile's tap.
 
 The macro's Liberty charges 13.8 pJ on every edge of each port's clock,
 whatever the chip select, which is 2.87 mW for a running port clock at
@@ -854,40 +869,98 @@ at 2.49 mA per cut.
 11 Clock tree
 =============
 
-The core clock enters at the southwest corner. A buffered spine runs north
-from the pin along the east side of the west column, and one rib runs east
-along each logic row and along the north strip. Each rib drives one tap
-point per tile. Spine and ribs are routed on met4 and met3 at double width
-and double spacing, with ``clkbuf_16`` repeaters about 1 mm apart. The tree
-builder makes the leaf trees below the taps. Each channel's clock gate
-(``sdlclkp``) sits at its tile's tap point, and each port-1 gate at the tap
-of the row above.
+11.1 Trunk
+----------
 
-The farthest sink is the port-1 clock pin of the top-right SRAM. At the
-planned outline it lies about 5.7 mm of wire from the pin (2.4 mm of spine
-and 3.2 mm of rib). Nearer taps are padded only into the skew window, not
-to the farthest sink's delay. A tree rooted at the centre would first need
-about 3 mm of wire from the corner to reach its root.
+The core clock enters at the southwest corner. A ``clkbuf_16`` at the pin
+drives the spine, which runs north along the east side of the west column.
+A rib driver (``clkbuf_16``) on the spine serves each logic row and the north
+strip, and a segment buffer (``clkbuf_16``) halfway between the spine and
+each tile's tap drives that tap. Every tap is therefore three buffers from
+the pin. The spine is one net of about 2.1 mm, from the pin to the north
+strip's rib driver, and the ribs and segments are about 1.2 mm each. Spine,
+ribs and segments are routed on met3 and met4 at double width and double
+spacing.
+
+A trunk stage is set by its wire. A ``clkbuf_16`` driving such a net takes
+0.55 to 0.8 ns at the slow corner, and the far end of the spine comes about
+0.2 ns after its near end. A tap in the far column is therefore reached
+about 2.1 to 2.3 ns after the pin, and a tap near the spine about 0.3 ns
+earlier.
+
+11.2 Taps and leaf trees
+------------------------
+
+Each channel's clock gates (``sdlclkp_4``) stand at its tile's tap, and its
+port-1 gate at the tap of the row above. A gate whose registers number more
+than 320 is cloned beside itself, and each clone takes a run of the
+registers from west to east, so that no leaf tree needs a fourth level. The
+clones share the gate's inputs, so every register sees the same enable.
+Registers that no gate serves hang on ``clkbuf_8`` buffers at the nearest
+tap, split the same way, which stand in for the gate delay. The tree
+builder makes a leaf tree below each gate, clone and buffer, with clusters of
+up to 40 sinks within 100 um.
+
+11.3 Balance
+------------
+
+Branches are balanced with ``clkbuf_8`` pads behind their gate or buffer,
+one pad a round, until each branch's mean arrival lies within 0.15 ns of
+the latest branch of the bare tree. One pad adds 0.2 to 0.35 ns, and several
+at once had overshot the latest branch. The pads are placed from placement
+estimates, which put single branches up to 0.4 ns early or late against the
+extracted layout. A target 0.15 ns before the latest branch cut the
+insertion delay by 0.1 ns but cost 0.5 ns of setup on paths between
+branches, so the target is the latest branch itself. The SRAM pins that
+share a gate with registers are hung on a copy of the nearest leaf buffer.
+
+11.4 Budget
+-----------
 
 The kit update adds 10% to the wire capacitance of met3 and met4, which
-slows each spine and rib stage by about 6%, because wire is the larger part
-of such a stage's load. Applying 6% to the whole tree bounds the effect.
-The resulting budget at the slow corner is given below.
+slows each trunk stage by about 6%, because wire is the larger part of such
+a stage's load. Applying 6% to the whole tree bounds the effect. The stages
+of the latest and the earliest sink of the frozen layout (run 31 of the run
+table, the kit's extraction, slow corner) are given below.
+
+.. table:: Clock stages of the frozen layout, arrival in ns
+
+   =====================  =========================  =========================
+   Stage                  Latest sink                Earliest sink
+   =====================  =========================  =========================
+   Root                   0.605                      0.605
+   Rib driver             1.348 (row 0)              1.404 (row 1)
+   Segment buffer         2.076 (far column)         2.137 (far column)
+   Gate or buffer         2.575 (gate clone)         2.621 (direct buffer)
+   Pads                   3.320 (3 pads)             2.975 (1 pad)
+   Leaf tree, 3 levels    4.400                      4.169
+   =====================  =========================  =========================
+
+The budget at the slow corner is given below against the measured figures.
+The frozen layout is measured with the kit's extraction, and the preview and
+the ECO layout with the kit update's.
 
 .. table:: Clock budget
 
-   ==================  =======  ====================  =========  ========
-   Figure              Planned  After the kit update  Limit      Margin
-   ==================  =======  ====================  =========  ========
-   Insertion delay     4.0 ns   4.24 ns               4.5 ns     0.26 ns
-   Skew                0.5 ns   0.53 ns               0.7 ns     0.17 ns
-   ==================  =======  ====================  =========  ========
+   ==================  =======  ==============  ==================  ==========  =========
+   Figure              Planned  Frozen layout   Frozen, kit update  ECO layout  Limit
+   ==================  =======  ==============  ==================  ==========  =========
+   Insertion delay     4.0 ns   4.400 ns        4.604 ns            4.405 ns    4.5 ns
+   Skew                0.5 ns   0.231 ns        0.265 ns            0.352 ns    0.7 ns
+   ==================  =======  ==============  ==================  ==========  =========
+
+The frozen layout misses the planned insertion delay by 0.4 ns, and the kit
+update takes it over the limit, as the plan's 6% had foreseen (4.7%
+measured). The ECO takes the pads out of the late branches and moves the
+late trees' root buffers beside their gates (section 13.7), which brings it
+back under the limit.
 
 Insertion delay is measured from the ``core_clk`` port to the clock pin of
 every core-clock flop and SRAM port, at ss_100C_1v60 with extracted
-parasitics, and skew is the spread of those delays. The insertion and skew
-script measures both on every routed layout and on the ECO database. The
-pclk tree serves the APB side only and is not bound by these limits.
+parasitics and the derates of the constraints, and skew is the spread of
+those delays. The insertion and skew script measures both on every routed
+layout and on the ECO database. The pclk tree serves the APB side only and
+is not bound by these limits.
 
 12 Test
 =======
@@ -916,7 +989,7 @@ unknown after reset.
 The frozen design is built with the installed kit. Synthesis may use every
 cell, and only hold repair is steered to buffers. After first sign-off the
 kit update bans the mux4, a2111oi and o2111ai families and all delay cells
-(dlygate, dlymetal). It raises wire capacitance by 15% on met1 and met2 and
+(dlygate, dlymetal, and the clock delay buffers clkdlybuf4s). It raises wire capacitance by 15% on met1 and met2 and
 by 10% on met3 and met4. A script derives the don't-use list, the scaled
 extraction rules and the layer RC from the installed kit at build time.
 
@@ -956,6 +1029,185 @@ The frozen design keeps at least 0.4 ns of setup slack at the slow corner.
 That is about the slowdown of a full-period path whose delay is one third
 wire when the wire capacitance rises by 10 to 15%. It also keeps the clock
 margins of section 11 and logic rows at or below 65% local density.
+
+13.3 Kit-update files
+---------------------
+
+The kit update is applied at build time by ``scripts/kit_update.py``. It
+reads the installed kit, the platform's layer RC script and its technology
+LEF, and writes the files below to ``build/heze_sqm_eco/kit``. Make reruns
+it when the script or any input changes in content. An input that cannot be
+read in full stops the script with a message, and no file is then written.
+
+.. table:: Kit-update files
+
+   =====================  ====================================================
+   File                   Content
+   =====================  ====================================================
+   ``dont_use.txt``       Banned cells, one name a line
+   ``dont_use.tcl``       The same list as the Tcl variable ``kit_update_dont_use``
+   ``rules.max.calibre``  Extraction rules of the slow corner, scaled
+   ``rules.nom.calibre``  Extraction rules of the typical corner, scaled
+   ``rules.min.calibre``  Extraction rules of the fast corner, scaled
+   ``layer_rc.tcl``       Layer RC for estimates before routing, scaled
+   ``kit_update.json``    Inputs with their SHA-256, factors and counts
+   =====================  ====================================================
+
+13.4 Banned cells
+-----------------
+
+The banned cells are found from the cell groups of the typical Liberty. The
+slow and fast Liberty must hold the same 428 cells. A cell is banned when
+its name falls in one of the families below, and a family with no cell
+fails the script. The non-inverting ``a2111o`` and ``o2111a`` cells and the
+``mux2`` cells stay in use.
+
+.. table:: Banned families
+
+   =================  ===================  =====
+   Family             Names                Cells
+   =================  ===================  =====
+   mux4               ``mux4_*``           3
+   a2111oi            ``a2111oi_*``        4
+   o2111ai            ``o2111ai_*``        3
+   dlygate            ``dlygate*``         3
+   dlymetal           ``dlymetal*``        3
+   clkdlybuf4s        ``clkdlybuf4s*``     8
+   Total                                   24
+   =================  ===================  =====
+
+The clock delay buffers (``clkdlybuf4s15``, ``18``, ``25`` and ``50``, in
+sizes 1 and 2) are counted as delay cells and banned. The Liberty gives no
+attribute that marks a delay cell, so the decision rests on function and
+delay. Like the dlygate and dlymetal cells, they are plain buffers (output
+function ``A``). At the typical corner, with the smallest slew and load,
+their rise delay is 0.14 to 0.45 ns, against 0.05 ns for ``buf_1`` and
+``clkbuf_1`` and 0.16 to 0.50 ns for ``dlygate4sd1_1`` to
+``dlygate4sd3_1``. Hold repair of the frozen flow already leaves them out,
+and the frozen design contains none, so the ECO budget of section 13.2 is
+unchanged. The script fails if a member of a delay family is not a plain
+buffer in the Liberty.
+
+13.5 Wire capacitance
+---------------------
+
+The extraction rules list the routing layers in the order of the technology
+LEF, so li1 is layer 1, met1 to met4 are layers 2 to 5 and met5 is layer 6.
+For each layer they hold tables by context, and each row gives, per micron
+of wire, the distance to the neighbour on the same layer, the coupling
+capacitance to that neighbour, the capacitance to ground (fringe) and the
+resistance. Every table is counted for the wire of the layer that it is
+listed under. The scaled files keep every line of the kit's file and
+replace only the scaled numbers.
+
+The terms of layers 2 to 5 are treated as listed below.
+
+.. table:: Terms of the extraction rules
+
+   ========================  ==========================================  =====================
+   Table                     Wire of the listed layer                    Scaled columns
+   ========================  ==========================================  =====================
+   ``OVER n``                above layer n, nothing above it             coupling, fringe
+   ``UNDER n``               below layer n                               coupling, fringe
+   ``OVER n UNDER m``        between layers n and m                      coupling, fringe
+   ``DIAGUNDER n``           beside a wire on layer n above, offset      coupling, fringe
+   ``RESOVER n``             resistance by neighbour distances           none
+   ========================  ==========================================  =====================
+
+The factors by layer are given below.
+
+.. table:: Capacitance factors
+
+   ======  =====  ======
+   Layer   Rules  Factor
+   ======  =====  ======
+   li1     1      1.00
+   met1    2      1.15
+   met2    3      1.15
+   met3    4      1.10
+   met4    5      1.10
+   met5    6      1.00
+   ======  =====  ======
+
+A wire's capacitance to the layers above and below is lumped to ground in
+its own OVER, UNDER and OVERUNDER rows. A met2 wire over a met1 wire counts
+its part in its OVER row and the met1 wire counts its own in its UNDER row,
+so each rises by its own layer's factor. Coupling to a neighbour on the same
+layer joins two wires of one layer, which take the same factor. Every wire
+on met1 to met4 therefore rises by exactly the stated share in these terms.
+
+The diagonal coupling is the exception. It joins a wire to a wire on a
+higher layer that is offset sideways, is written as a coupling capacitor
+between the two nets, and is listed only under the lower layer. It takes the
+lower layer's factor, so a met3 or met4 net beside met1 or met2 wires rises
+a little more than 10%, and a coupling between a met2 and a met3 wire rises
+by 15%. The diagonal terms of li1 stay at 1.00, which matters little because
+routed wires use li1 only at pin vias.
+
+The resistance column, the RESOVER tables, the via resistances, li1 and met5
+are unchanged. Pin capacitance comes from the Liberty and is not scaled, so
+the load that timing sees on a net rises by less than its wire capacitance.
+
+``layer_rc.tcl`` is the platform's layer RC with the capacitance per micron
+of met1 to met4 multiplied by the same factors. Its resistances, vias and
+``set_wire_rc`` layers are those of the platform.
+
+13.6 Use in the flow and sign-off
+---------------------------------
+
+The ECO's layout scripts source ``layer_rc.tcl`` where the frozen flow
+sources the platform's layer RC, add ``kit_update_dont_use`` to the
+don't-use list of every step that can insert or resize cells, and extract
+with ``rules.max.calibre`` at the slow corner and ``rules.min.calibre`` at
+the fast corner. The ECO's sign-off configuration gives each corner its
+scaled rules as its own extraction rules (slow ``rules.max.calibre``,
+typical ``rules.nom.calibre``, fast ``rules.min.calibre``). The ECO headroom
+count bans the same families as ``dont_use.txt``.
+
+A preview extracts the frozen routed layout with the kit's slow-corner rules
+and with ``rules.max.calibre``. It compares the total capacitance of the
+five longest nets that lie at least nine tenths on met1 and met2 and of the
+five longest that lie at least nine tenths on met3 and met4. Each ratio must
+lie within 0.015 of 1.15 or 1.10. The totals of the SPEF hold wire and
+coupling capacitance without pins, so the margin covers the short lengths
+on other layers and the diagonal terms.
+
+13.7 ECO stage
+--------------
+
+The ECO is a scripted stage (``eco/``) on a copy of the frozen routed
+database. It reads the frozen layout's parasitics from the open extractor
+with the scaled rules, as sign-off extracts them, and estimates the nets
+that it changes from the scaled layer RC until the final extraction. Its
+steps are listed below.
+
+.. table:: ECO steps
+
+   ===========  ===============================================================
+   Step         Action
+   ===========  ===============================================================
+   replace      Each banned instance becomes allowed cells of the same
+                function at its site: a mux4 three mux2, an a2111oi an a211o
+                and a nor2, an o2111ai an o211a and a nand2, a delay cell a
+                buffer. The last cell drives the original output net.
+   clock        Branches later than 4.40 ns at the slow corner give back the
+                pad nearest their gate, up to four rounds, and the trees
+                later than 4.35 ns then get their root buffer beside the
+                gate that drives it. The clock root and the port's net are
+                not touched.
+   repair       Slew and load with a 10% margin, setup with 0.25 ns, hold
+                with plain buffers, under the scaled RC and the don't-use list
+   legalize     Every unchanged cell is locked, so that only new and resized
+                cells move
+   route        The nets whose pins changed or moved lose their wires and are
+                routed again, and one antenna round follows if needed
+   final        Fill, views, and the counts of changed cells
+   ===========  ===============================================================
+
+The own checks of the ECO layout (no banned instance, the changed share,
+macros and clock root in place, insertion and skew under the scaled
+extraction, equivalence with the RTL and the scan shift simulation) and its
+sign-off configuration, ``heze_sqm_eco``, follow the stage.
 
 14 Sign-off
 ===========
