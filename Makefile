@@ -173,18 +173,29 @@ RULES_fast    ?= $(RULES_DIR)/rules.openrcx.sky130A.min.calibre
 $(BUILD)/extract_%.stamp: FORCE $(BUILD)/5_final.def
 	@$(PYTHON) scripts/stamp.py $@ flow/extract.tcl flow/settings.tcl $(KIT_TECH_LEF) $(RULES_$*) $(BUILD)/5_final.def
 
-$(BUILD)/5_final_%.spef: $(BUILD)/extract_%.stamp
-	EXTRACT_DEF=$(BUILD)/5_final.def EXTRACT_RULES=$(RULES_$*) EXTRACT_SPEF=$@ KIT_TECH_LEF=$(KIT_TECH_LEF) \
-	    $(EXTRACT_RUN) flow/extract.tcl > $(LOGS)/5_extract_$*.log 2>&1 || (tail -20 $(LOGS)/5_extract_$*.log; exit 1)
+# Both corners of a layout are extracted side by side, one thread each.
+# $(1) layout stage name
+define extract_corners
+	@pids=""; for corner in slow fast; do \
+	    rules=$(RULES_slow); [ $$corner = fast ] && rules=$(RULES_fast); \
+	    EXTRACT_DEF=$(BUILD)/$(1).def EXTRACT_RULES=$$rules EXTRACT_SPEF=$(BUILD)/$(1)_$$corner.spef \
+	    KIT_TECH_LEF=$(KIT_TECH_LEF) $(EXTRACT_RUN) flow/extract.tcl > $(LOGS)/$(1)_extract_$$corner.log 2>&1 & \
+	    pids="$$pids $$!"; \
+	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	if [ $$status -ne 0 ]; then tail -n 20 $(LOGS)/$(1)_extract_*.log; rm -f $(BUILD)/$(1)_slow.spef $(BUILD)/$(1)_fast.spef; exit 1; fi
+	@echo "extracted $(BUILD)/$(1) at the slow and the fast corner"
+endef
+
+$(BUILD)/5_final_slow.spef $(BUILD)/5_final_fast.spef &: $(BUILD)/extract_slow.stamp $(BUILD)/extract_fast.stamp
+	$(call extract_corners,5_final)
 
 
 # The routed layout before the clock trim, extracted alike
 $(BUILD)/extract_route_%.stamp: FORCE $(BUILD)/4_route.odb
 	@$(PYTHON) scripts/stamp.py $@ flow/extract.tcl flow/settings.tcl $(KIT_TECH_LEF) $(RULES_$*) $(BUILD)/4_route.def
 
-$(BUILD)/4_route_%.spef: $(BUILD)/extract_route_%.stamp
-	EXTRACT_DEF=$(BUILD)/4_route.def EXTRACT_RULES=$(RULES_$*) EXTRACT_SPEF=$@ KIT_TECH_LEF=$(KIT_TECH_LEF) \
-	    $(EXTRACT_RUN) flow/extract.tcl > $(LOGS)/4_extract_$*.log 2>&1 || (tail -20 $(LOGS)/4_extract_$*.log; exit 1)
+$(BUILD)/4_route_slow.spef $(BUILD)/4_route_fast.spef &: $(BUILD)/extract_route_slow.stamp $(BUILD)/extract_route_fast.stamp
+	$(call extract_corners,4_route)
 
 $(BUILD)/final_timing.stamp: FORCE $(BUILD)/5_final_slow.spef $(BUILD)/5_final_fast.spef
 	@$(PYTHON) scripts/stamp.py $@ flow/final_timing.tcl $(FLOW_COMMON) $(FAST_LIB_FILES) \
