@@ -17,7 +17,9 @@ on wires estimated from placement with ideal clocks, and overflow is in
 tracks from a global route of the placement outside the flow. From run 12
 on the layouts are routed, setup is extracted at ss_100C_1v60 and hold at
 ff_n40C_1v95, both with the clock tree, and overflow is that of the flow's
-own global route over the real tracks. Area is that of all cells and the
+own global route over the real tracks. Up to run 22 the flow's final slack
+comes from the router's own extraction, and from run 23 on from the open
+extractor, as sign-off extracts. Area is that of all cells and the
 SRAMs, in um2, without filler cells.
 
 .. table:: Runs
@@ -46,4 +48,18 @@ SRAMs, in um2, without filler cells.
    19   ``r07_signoff_readiness.rst``    SRAM clock twin buffers     -0.13   -0.28      0.10   0         0      --
    20   ``r07_signoff_readiness.rst``    segment buffers, kit rules  -0.01   -0.01      0.09   0         0      3,784,303
    21   ``r08_signoff.rst``              whole sign-off of run 20    0.12    0.00       0.09   0         0      3,784,303
+   22   ``r09_closure.rst``              clock tree trials           --      --         --     --        --     --
+   23   ``r09_closure.rst``              clones, open extraction     -0.19   -0.85      0.09   0         0      3,775,770
+   24   ``r09_closure.rst``              stream stage region         -1.55   -26.65     0.07   0         0      3,795,042
+   25   ``r09_closure.rst``              region dropped, window      0.29    0.00       0.07   0         0      3,788,342
+   26   ``r09_closure.rst``              trims of run 25             --      --         --     --        --     --
+   27   ``r09_closure.rst``              target before latest        -0.22   -3.59      0.08   0         0      3,780,893
+   28   ``r09_closure.rst``              clones at 320 sinks         -0.13   -1.30      0.09   0         0      3,789,847
+   29   ``r09_closure.rst``              run 25 and clock trim       0.21    0.00       0.07   0         0      3,788,150
+   30   ``r09_closure.rst``              slew by buffers             -0.01   -0.01      0.07   0         0      --
+   31   ``r09_closure.rst``              slew by sizing, frozen      0.21    0.00       0.07   0         0      3,788,141
+   32   ``r11_eco.rst``                  kit-update ECO of run 31    0.13    0.00       0.06   0         0      3,798,084
+   33   ``r10_signoff.rst``              whole sign-off of run 31    0.22    0.00       0.07   0         0      3,788,141
+   34   ``r11_eco.rst``                  preview of run 31, update   0.01    0.00       0.07   --        --     --
+   35   ``r11_eco.rst``                  whole sign-off of run 32    0.13    0.00       0.05   0         0      3,798,084
    ===  ===============================  ==========================  ======  =========  =====  ========  =====  =========

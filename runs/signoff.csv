@@ -13,3 +13,17 @@ heze_sqm,setup_slack_ns,0.215453
 heze_sqm,synth_cells,83181
 heze_sqm,timed_endpoints,90672
 heze_sqm,wire_length_um,6.05296e+06
+heze_sqm_eco,bench_samples_per_kcycle,250
+heze_sqm_eco,cell_area_um2,1.1818e+06
+heze_sqm_eco,core_area_um2,6.07829e+06
+heze_sqm_eco,die_area_um2,6.13316e+06
+heze_sqm_eco,excepted_endpoints,12534
+heze_sqm_eco,exceptions,16
+heze_sqm_eco,hold_slack_ns,0.054814
+heze_sqm_eco,max_delays_ns,34.415
+heze_sqm_eco,period_ns,9.615
+heze_sqm_eco,power_mw,179.307
+heze_sqm_eco,setup_slack_ns,0.129075
+heze_sqm_eco,synth_cells,83181
+heze_sqm_eco,timed_endpoints,90672
+heze_sqm_eco,wire_length_um,6.07179e+06
