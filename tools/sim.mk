@@ -1,6 +1,6 @@
 # ============================================================================
 # sim.mk
-# Simulator runs of the latency, X and scan checks
+# Simulator runs of the latency, X, scrub restart and scan checks
 # ============================================================================
 
 # An include placed before the first rule must not take the default goal
@@ -53,13 +53,16 @@ define sim_check
 	fi
 endef
 
-.PHONY: latency xcheck
+.PHONY: latency xcheck scrub
 
 latency:
 	$(call sim_check,latency,latency_tb,+limit=$(LATENCY_LIMIT),LATENCY,^LATENCY max_edges [0-9]+$$)
 
 xcheck:
 	$(call sim_check,xcheck,xcheck_tb,,XCHECK,^XCHECK PASS$$)
+
+scrub:
+	$(call sim_check,scrub,scrub_restart_tb,,SCRUB,^SCRUB restart 2 cases$$)
 
 # ----------------------------------------------------------------------------
 # Scan shift on the stitched netlist
