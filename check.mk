@@ -46,7 +46,7 @@ check-gate: final
 # Own checks on the last netlist and layout
 # ----------------------------------------------------------------------------
 
-check-own: final latency xcheck equiv-synth equiv-final scan-shift clock-report
+check-own: final latency xcheck scrub equiv-synth equiv-final scan-shift clock-report
 
 check-eco: final
 	$(PYTHON) scripts/eco_headroom.py $(BUILD)/5_final.def

@@ -16,7 +16,7 @@ failing case. Rows R1 to R13 come from a first set of readings, rows S1 to S4
 from a second review of the plan, and rows T1 to T6 from a review of the
 output stage, the channel gate's reset and the clock tree when they
 changed before freeze. Every case held for the plan, and
-each was fixed as stated, except R13, whose rule stands, and T3, which is open. Bench runs are named
+each was fixed as stated, except R13, whose rule stands. Bench runs are named
 by their plusarg (``+test=NAME``). Section numbers refer to the Heze-SQM
 specification.
 
@@ -203,9 +203,10 @@ specification.
        Neither document says whether the running scrub restarts or counts
        as the enable's scrub.
      - low
-     - Left open: the outcome is not yet stated in section 4.5 or in the
-       interface's table of meeting requests.
-     - Open
+     - The running scrub stops and the enable's scrub restarts at word 0
+       and writes all 512 words; section 4.5 and the interface's
+       enable section and table of meeting requests now say so.
+     - Scrub restart check (``make scrub``), early and mid-scrub enable
    * - T4
      - Balancing within 0.15 ns of a target below the latest branch, plus
        the placement estimates' error of up to 0.4 ns on single branches,

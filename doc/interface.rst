@@ -196,7 +196,9 @@ Writing ``CH_CTRL.ENABLE`` from 0 to 1 clears the channel's counters, its
 epoch and interval numbers and its tap sums, loads the NCOs, and starts a
 scrub of its bin memory, which takes 512 clocks. Samples are ignored until
 the scrub ends. When a drain of the channel is running, the scrub waits for
-it to finish.
+it to finish. An enable that arrives while the scrub after core reset still
+runs stops that scrub and starts its own at word 0, so the channel takes its
+first sample 512 clocks or more after the enable in every case.
 
 Writing ``CH_CTRL.ENABLE`` to 0 stops the channel. Samples already accepted
 finish their bin updates, and no later sample is taken. The open interval
@@ -450,6 +452,8 @@ part of the interface.
    Refresh and update                           They never meet: the refresh takes only windows of samples
                                                 that are not binned.
    Enable while the channel's drain runs        The scrub waits for the drain, which finishes and is sent.
+   Enable while the scrub after core reset      That scrub stops, and the enable's scrub starts again at word
+   runs                                         0 and takes all 512 clocks; SCRUBBING stays 1 until it ends.
    Disable while a dump record waits            The record is sent once.
    Dump copy while the last dump is unsent      The copy is skipped and DUMP_SKIP counted; the data sign is
                                                 still stored.

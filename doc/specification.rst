@@ -379,6 +379,14 @@ After a core reset, and each time a channel is enabled, a scrub writes all
 512 words with a zero sum and tag 63, the tag of the interval before the
 first. It takes 512 clocks on port 0, and samples are ignored meanwhile.
 
+A channel enabled while the scrub after core reset still runs does not count
+that scrub as its own: the enable's start stops it and restarts the scrub at
+word 0, which then writes all 512 words. The first APB write after the
+release reaches the core some 15 clocks after it, when the scrub after reset
+has about 500 clocks left, so the restart costs at most 512 clocks once after
+reset and keeps one rule for every enable: a whole scrub lies between the
+enable and the first binned sample.
+
 When a channel is enabled while its drain runs, the scrub waits until the
 drain has finished. A scrub under a running drain would overwrite the words
 that the drain has yet to read, with a tag that can match the drained
