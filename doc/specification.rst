@@ -377,7 +377,8 @@ samples, so no tag ages meanwhile.
 
 After a core reset, and each time a channel is enabled, a scrub writes all
 512 words with a zero sum and tag 63, the tag of the interval before the
-first. It takes 512 clocks on port 0, and samples are ignored meanwhile.
+first. It writes the words in address order, from 0 to 511, one a clock on
+port 0, and samples are ignored meanwhile.
 
 A channel enabled while the scrub after core reset still runs does not count
 that scrub as its own: the enable's start stops it and restarts the scrub at

@@ -1,6 +1,7 @@
 // ============================================================================
 // scrub_restart_tb.sv
-// Enable during the scrub after reset: the scrub restarts at word 0
+// Scrub after reset in every channel, and an enable during it: the scrub
+// restarts at word 0
 // ============================================================================
 
 `timescale 1ns/1ps
@@ -219,6 +220,53 @@ module scrub_restart_tb;
   end
 
   // ==========================================================================
+  // Port 0 of channels 1 to 8, which stay disabled
+  // ==========================================================================
+
+  // Each runs one scrub after reset, from word 0 to 511 in address order,
+  // and has no other port-0 access.
+  localparam int CHANNELS = 9;
+
+  int idle_runs     [CHANNELS];
+  int idle_complete [CHANNELS];
+  int idle_first    [CHANNELS];
+  int idle_last     [CHANNELS];
+  int idle_next     [CHANNELS];
+  int idle_other    [CHANNELS];
+
+  for (genvar k = 1; k < CHANNELS; k++) begin : g_idle
+    always @(posedge dut.g_channel[k].u_channel.u_sram.u_macro.clk0) begin
+      logic        csb0;
+      logic        web0;
+      logic [8:0]  addr0;
+      logic [31:0] din0;
+
+      csb0  = dut.g_channel[k].u_channel.u_sram.u_macro.csb0;
+      web0  = dut.g_channel[k].u_channel.u_sram.u_macro.web0;
+      addr0 = dut.g_channel[k].u_channel.u_sram.u_macro.addr0;
+      din0  = dut.g_channel[k].u_channel.u_sram.u_macro.din0;
+
+      if (core_rst_n === 1'b1 && csb0 === 1'b0) begin
+        if (web0 === 1'b0 && din0 === SCRUB_WORD && addr0 == 9'd0) begin
+          idle_runs[k]++;
+          idle_first[k] = edge_count();
+          idle_last[k]  = edge_count();
+          idle_next[k]  = 1;
+        end else if (web0 === 1'b0 && din0 === SCRUB_WORD && idle_runs[k] > 0
+                     && int'(addr0) == idle_next[k]
+                     && idle_last[k] == edge_count() - 1) begin
+          idle_last[k] = edge_count();
+          idle_next[k]++;
+          if (addr0 == 9'd511)
+            idle_complete[k]++;
+        end else begin
+          idle_other[k]++;
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
   // Samples every fourth clock, from the release on
   // ==========================================================================
 
@@ -262,6 +310,14 @@ module scrub_restart_tb;
     other_accesses   = 0;
     first_other_edge = -1;
     start_edge       = -1;
+    for (int k = 0; k < CHANNELS; k++) begin
+      idle_runs[k]     = 0;
+      idle_complete[k] = 0;
+      idle_first[k]    = -1;
+      idle_last[k]     = -1;
+      idle_next[k]     = 0;
+      idle_other[k]    = 0;
+    end
     release_time     = $realtime;
     core_rst_n       = 1'b1;
     presetn          = 1'b1;
@@ -286,6 +342,16 @@ module scrub_restart_tb;
     repeat (64) @(posedge core_clk);
     sampling = 1'b0;
     repeat (8) @(posedge core_clk);
+
+    // Channels 1 to 8: one whole scrub after reset, in address order
+    $display("SCRUB %s idle channels %0d whole scrubs %0d other accesses %0d",
+             name, CHANNELS - 1, idle_complete.sum() - idle_complete[0], idle_other.sum() - idle_other[0]);
+    for (int k = 1; k < CHANNELS; k++) begin
+      if (idle_runs[k] != 1 || idle_complete[k] != 1 || idle_other[k] != 0
+          || idle_first[k] < 1 || idle_first[k] > RESTART_EDGES)
+        fail($sformatf("%s: channel %0d had %0d scrub runs, %0d whole, %0d other accesses, first write at edge %0d",
+                       name, k, idle_runs[k], idle_complete[k], idle_other[k], idle_first[k]));
+    end
 
     // Verdict
     if (start_edge < 0) begin
