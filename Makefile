@@ -237,6 +237,14 @@ picture: $(BUILD)/5_final.def
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(BUILD)/5_final.def PICTURE=doc/layout.png \
 	    openroad -exit -no_init scripts/layout_picture.tcl
 
+# The trunk patterns match the spine, rib and segment nets of flow/clock_trunk.tcl.
+.PHONY: clock-picture
+clock-picture: doc/clock_tree.png
+
+doc/clock_tree.png: $(BUILD)/5_final.def scripts/clock_picture.py $(TECH_LEF) $(SRAM_DIR)/lef/$(SRAM).lef
+	$(PYTHON) scripts/clock_picture.py --def $(BUILD)/5_final.def --lef $(TECH_LEF) $(SRAM_DIR)/lef/$(SRAM).lef \
+	    --trunk clock_root_clock --trunk 'clock_rib_*_clock' --out $@
+
 # ----------------------------------------------------------------------------
 # Supply feed points for sign-off
 # ----------------------------------------------------------------------------

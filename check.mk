@@ -26,7 +26,9 @@ check-function:
 # ----------------------------------------------------------------------------
 
 check-model:
-	$(PYTHON) -m pytest -q -p no:cacheprovider tests/test_model.py tests/test_ci_gate.py tests/test_eco_checks.py
+	CLOCK_PICTURE_LEFS="$(TECH_LEF) $(SRAM_DIR)/lef/$(SRAM).lef" \
+	    $(PYTHON) -m pytest -q -p no:cacheprovider tests/test_model.py tests/test_ci_gate.py tests/test_eco_checks.py \
+	    tests/test_clock_picture.py
 
 # ----------------------------------------------------------------------------
 # Layout at full size through detailed routing

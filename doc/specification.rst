@@ -971,6 +971,43 @@ those delays. The insertion and skew script measures both on every routed
 layout and on the ECO database. The pclk tree serves the APB side only and
 is not bound by these limits.
 
+11.5 Routed tree
+----------------
+
+The routed clock nets of the frozen layout (run 31) are drawn below from
+its DEF by ``make clock-picture``. Every net marked as a clock net in the
+DEF is drawn, 1,978 in all, which are the core_clk and pclk trees. The
+script fails when a clock net cannot be read or leaves no wire in the
+picture. It also sums the length of every routed segment along its centre
+line, with vias not counted, and the results are given below. The trunk is
+the spine, the four ribs and the twelve segment nets.
+
+.. table:: Routed clock wire of the frozen layout, in um
+
+   ======  ========  =========  =========
+   Layer   Trunk     Rest       Total
+   ======  ========  =========  =========
+   met1       308.6   90,897.5   91,206.0
+   met2       263.8  102,585.5  102,849.3
+   met3    14,227.9   73,361.3   87,589.1
+   met4     3,126.5   43,052.8   46,179.3
+   All     17,926.7  309,897.0  327,823.8
+   ======  ========  =========  =========
+
+The spine (``clock_root_clock``) measures 2,132 um, the ribs 1,220 to
+1,332 um and the segment nets 512 to 1,345 um. The trunk's met1 and met2
+wire is made of 270 pieces, most of them a few um long. The longest are met1
+runs of 143 um and 62 um on two segment nets of the north strip
+(``clock_rib_3_0_clock`` and ``clock_rib_3_2_clock``). No clock wire is
+routed on li1 or met5.
+
+.. figure:: clock_tree.png
+   :width: 600
+
+   Clock nets of the frozen layout, run 31. The trunk is drawn thick and
+   the leaf wiring light, by layer: met1 blue, met2 magenta, met3 green and
+   met4 orange. The outlines are the die and the nine SRAM macros.
+
 12 Test
 =======
 
