@@ -20,16 +20,13 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
 );
 endmodule
 
-// Latch open while the clock is low, as in the kit's gate.
+// In the edge model a clock net marks an edge. The kit's latch holds the
+// enable that stood before the rising edge, which is the enable of the step.
 module sky130_fd_sc_hd__sdlclkp_1 (
   input  CLK,
   input  GATE,
   input  SCE,
   output GCLK
 );
-  reg enable;
-
-  always @* if (!CLK) enable = GATE | SCE;
-
-  assign GCLK = CLK & enable;
+  assign GCLK = CLK & (GATE | SCE);
 endmodule

@@ -16,23 +16,36 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parents[2]
 HERE = Path(__file__).resolve().parent
 
-# Register correspondence merges the two copies where they agree, and PDR
-# decides the rest.
-ABC_SCRIPT = ("read_aiger {aig}; &get; &scl; &put; &get; &scorr; &put; "
-              "&get; &scl; &put; print_stats; pdr -T {budget}; print_status")
+# Register correspondence merges the two copies where they agree. A short
+# BMC run looks for a shallow counterexample, which PDR can take long to
+# reach on a large miter, and PDR decides the rest.
+BMC_SCRIPT = ("read_aiger {aig}; &get; &scl; &put; &get; &scorr; &put; "
+              "&get; &scl; &put; print_stats; write_aiger {reduced}; "
+              "bmc3 -F 30 -T 300; print_status")
+PDR_SCRIPT = "read_aiger {reduced}; pdr -T {budget}; print_status"
+
+OPTIONS = ("keep", "loose", "lemma")
 
 
 def read_list(path):
-    """Lines of 'number register', with # comments."""
+    """Lines of 'number register [keep=...] [loose=...] [lemma=...]', with # comments."""
     entries = []
     for number, line in enumerate(path.read_text().splitlines(), 1):
         line = line.split("#", 1)[0].strip()
         if not line:
             continue
         fields = line.split()
-        if len(fields) != 2:
+        if len(fields) < 2:
             raise SystemExit(f"PROOF FAIL {path}:{number}: expected 'number register', got '{line}'")
-        entries.append((fields[0], fields[1]))
+        options = {}
+        for field in fields[2:]:
+            key, _, value = field.partition("=")
+            if key not in OPTIONS or not value or key in options:
+                raise SystemExit(f"PROOF FAIL {path}:{number}: bad option '{field}'")
+            options[key] = value
+        if "lemma" in options and not (ROOT / options["lemma"]).is_file():
+            raise SystemExit(f"PROOF FAIL {path}:{number}: no lemma file {options['lemma']}")
+        entries.append((fields[0], fields[1], options))
     if not entries:
         raise SystemExit(f"PROOF FAIL {path}: no mutant listed")
     return entries
@@ -42,18 +55,33 @@ def verdict(log):
     if re.search(r"Property proved", log):
         return "proved"
     if re.search(r"was asserted in frame \d+", log):
-        return "differs"
+        return "counterexample"
     return "undecided"
 
 
-def prove(name, wire, folder, budget):
+def abc(script, folder, env, limit):
+    try:
+        check = subprocess.run(["yosys-abc", "-c", script], cwd=folder, env=env,
+                               capture_output=True, text=True, timeout=limit)
+        return check.stdout + check.stderr
+    except subprocess.TimeoutExpired as stop:
+        return (stop.stdout or b"").decode() + "\nstopped at the time limit\n"
+
+
+def prove(name, wire, options, folder, budget):
     folder.mkdir(parents=True, exist_ok=True)
     design = json.loads((ROOT / "design.json").read_text())
+    lemma = options.get("lemma")
     env = dict(os.environ,
                MUTANT_RTL=" ".join(str(ROOT / f) for f in design["files"]),
+               MUTANT_TOP=design["top"],
                MUTANT_WIRE=wire,
                MUTANT_DIR=str(folder),
                MUTANT_CELLS=str(HERE / "cells.v"),
+               MUTANT_EDGES=str(HERE / "edges.v"),
+               MUTANT_KEEP=" ".join(options.get("keep", "").split(",")),
+               MUTANT_LOOSE=" ".join(options.get("loose", "").split(",")),
+               MUTANT_LEMMA=str(ROOT / lemma) if lemma else "",
                TMPDIR="/tmp")
     start = time.time()
 
@@ -65,15 +93,19 @@ def prove(name, wire, folder, budget):
         print(f"PROOF FAIL {name}: miter not built, see {folder / 'build.log'}")
         return False
 
-    script = ABC_SCRIPT.format(aig=folder / "miter.aig", budget=budget)
-    try:
-        check = subprocess.run(["yosys-abc", "-c", script], cwd=folder, env=env,
-                               capture_output=True, text=True, timeout=budget + 600)
-        log = check.stdout + check.stderr
-    except subprocess.TimeoutExpired as stop:
-        log = (stop.stdout or b"").decode() + "\nstopped at the time limit\n"
-    (folder / "abc.log").write_text(log)
+    reduced = folder / "reduced.aig"
+    reduced.unlink(missing_ok=True)
+    log = abc(BMC_SCRIPT.format(aig=folder / "miter.aig", reduced=reduced), folder, env, 3600)
+    (folder / "bmc.log").write_text(log)
     result = verdict(log)
+    if result != "counterexample":
+        if reduced.is_file():
+            log = abc(PDR_SCRIPT.format(reduced=reduced, budget=budget), folder, env, budget + 600)
+            result = verdict(log)
+        else:
+            log = "no reduced miter\n"
+            result = "undecided"
+        (folder / "abc.log").write_text(log)
     seconds = time.time() - start
     print(f"PROOF {name} {register.group(1)} {result} in {seconds:.0f} s")
     return result == "proved"
@@ -81,13 +113,14 @@ def prove(name, wire, folder, budget):
 
 def main():
     parser = argparse.ArgumentParser(description="Prove that lost resets change no output.")
-    parser.add_argument("list", type=Path, help="file of 'number register' lines")
+    parser.add_argument("list", type=Path, help="file of 'number register [option=value]' lines")
     parser.add_argument("--out", type=Path, default=ROOT / "build/mutants", help="work folder")
-    parser.add_argument("--budget", type=int, default=1200, help="seconds for each PDR run")
+    parser.add_argument("--budget", type=int, default=1800, help="seconds for each PDR run")
     args = parser.parse_args()
 
     entries = read_list(args.list)
-    results = [prove(number, wire, args.out / number, args.budget) for number, wire in entries]
+    results = [prove(number, wire, options, args.out / number, args.budget)
+               for number, wire, options in entries]
     passed = sum(results)
     print(f"{passed} passed, {len(results) - passed} failed")
     sys.exit(0 if all(results) else 1)
