@@ -62,4 +62,6 @@ SRAMs, in um2, without filler cells.
    33   ``r10_signoff.rst``              whole sign-off of run 31    0.22    0.00       0.07   0         0      3,788,141
    34   ``r11_eco.rst``                  preview of run 31, update   0.01    0.00       0.07   --        --     --
    35   ``r11_eco.rst``                  whole sign-off of run 32    0.13    0.00       0.05   0         0      3,798,084
+   36   ``r12_release.rst``              release run of run 31       0.22    0.00       0.07   0         0      3,788,141
+   37   ``r12_release.rst``              release run of run 32       0.13    0.00       0.05   0         0      3,798,084
    ===  ===============================  ==========================  ======  =========  =====  ========  =====  =========
