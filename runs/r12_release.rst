@@ -107,3 +107,30 @@ CI command also built on a clean clone of commit 460fbbf, and the ECO
 DEF that of run 32 (SHA-256 ``6a30682bad189569...``). The commits made
 while the runs went on changed only documents, own checks, the mutant
 proofs and the clock picture, none of which the sign-off command reads.
+
+5 Rebuild
+=========
+
+On a clean clone of commit b5bd841, the tagged one, the CI command built
+the frozen layout and then the parts of ``make signoff`` that come before
+its two whole sign-off runs ran in one sequence: the GDS, the own checks,
+the ECO with its own checks, and the views of both revisions with their
+check. They passed in 50 minutes. The ECO DEF came out with the SHA-256 of
+run 32, and the own checks gave the figures of runs 31 and 32, as listed
+below.
+
+.. table:: Own checks on the clean clone
+
+   ==========================  ==========================  ==========================
+   Check                       Frozen layout               ECO revision
+   ==========================  ==========================  ==========================
+   Insertion delay and skew    4.400 ns, 0.231 ns          4.405 ns, 0.352 ns
+   Changed cells               --                          3,000 of 107,050, 2.802%
+   Banned-cell instances       63 (0.059%)                 0
+   Equivalence with the RTL    proved                      proved
+   Scan shift                  24 chains pass              24 chains pass
+   Views                       12 views, 187 ports, pass   12 views, 187 ports, pass
+   ==========================  ==========================  ==========================
+
+``make signoff`` itself, with both whole sign-off runs, has not been run in
+one call.
