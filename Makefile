@@ -1,15 +1,38 @@
 # ============================================================================
 # Makefile
-# Synthesis and layout of heze_sqm
+# Synthesis and layout of the Heze-SQM levels
 # ============================================================================
-
-include tools/tools.mk
-include tools/sim.mk
 
 PYTHON  ?= python3
 PYTHON_EXE ?= python3
-BUILD   ?= build/heze_sqm
+LEVEL   ?= heze_sqm
+BUILD   ?= build/$(LEVEL)
 SRAM    := sky130_sram_2kbyte_1rw1r_32x512_8
+
+# ----------------------------------------------------------------------------
+# Level
+# ----------------------------------------------------------------------------
+
+# heze_sqm is the released nine-channel layout. The twelve-channel
+# heze_sqm12 is built on the updated kit: its cell ban, layer RC and
+# extraction rules come from the kit update, written into its own kit folder.
+DESIGN_FILE            := design.json
+LEVEL_INPUTS           :=
+UNIT_COUNT_ARGS        :=
+ifeq ($(LEVEL),heze_sqm12)
+DESIGN_FILE            := designs/heze_sqm12.json
+export LEVEL_SETTINGS  := flow/heze_sqm12.tcl
+export KIT_UPDATE_DIR  := $(BUILD)/kit
+LEVEL_INPUTS           := $(LEVEL_SETTINGS) $(KIT_UPDATE_DIR)/dont_use.tcl $(KIT_UPDATE_DIR)/layer_rc.tcl
+RULES_slow             := $(KIT_UPDATE_DIR)/rules.max.calibre
+RULES_fast             := $(KIT_UPDATE_DIR)/rules.min.calibre
+UNIT_COUNT_ARGS        := --prefix u_core. --target 108700 --banned-limit 0
+else ifneq ($(LEVEL),heze_sqm)
+$(error unknown LEVEL $(LEVEL); the levels are heze_sqm and heze_sqm12)
+endif
+
+include tools/tools.mk
+include tools/sim.mk
 
 # ----------------------------------------------------------------------------
 # Kit
@@ -34,15 +57,16 @@ SRAM_GDS               := $(SRAM_DIR)/gds/$(SRAM).gds
 # Design
 # ----------------------------------------------------------------------------
 
-export DESIGN_NAME     := heze_sqm
-export VERILOG_FILES   := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+export DESIGN_NAME     := $(LEVEL)
+export VERILOG_FILES   := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
 export SDC_FILE        := constraints/func.sdc
 export RESULTS_DIR     := $(BUILD)
 export REPORTS_DIR     := $(BUILD)/reports
 export SYNTH_NETLIST   ?= $(BUILD)/synth.v
 
 LOGS                   := $(BUILD)/logs
-FLOW_COMMON            := flow/settings.tcl flow/common.tcl $(SDC_FILE) $(TECH_LEF) $(SC_LEF) $(LIB_FILES) $(SRAM_LEF)
+FLOW_COMMON            := flow/settings.tcl flow/common.tcl $(SDC_FILE) $(TECH_LEF) $(SC_LEF) $(LIB_FILES) $(SRAM_LEF) \
+                          $(LEVEL_INPUTS)
 
 .PHONY: all kit synth floorplan place scan cts route trim final gds clock-report picture check-floorplan early sources clean FORCE
 .DELETE_ON_ERROR:
@@ -66,15 +90,16 @@ $(SRAM_LEF) $(SRAM_LIB) &: $(KIT)/kit.stamp
 
 synth: $(BUILD)/synth.v $(REPORTS_DIR)/synth_units.rpt
 
-$(BUILD)/synth.stamp: FORCE $(SRAM_LIB)
-	@$(PYTHON) scripts/stamp.py $@ $(SYNTH_SCRIPT) flow/settings.tcl design.json $(VERILOG_FILES) $(SDC_FILE) $(LIB_FILES) $(TECH_LEF)
+$(BUILD)/synth.stamp: FORCE $(SRAM_LIB) $(LEVEL_INPUTS)
+	@$(PYTHON) scripts/stamp.py $@ $(SYNTH_SCRIPT) flow/settings.tcl $(DESIGN_FILE) $(VERILOG_FILES) $(SDC_FILE) $(LIB_FILES) \
+	    $(TECH_LEF) $(LEVEL_INPUTS)
 
 $(BUILD)/synth.v: $(BUILD)/synth.stamp
 	@mkdir -p $(LOGS) $(REPORTS_DIR)
 	$(SYNTH_RUN) > $(LOGS)/synth.log 2>&1 || (tail -20 $(LOGS)/synth.log; exit 1)
 
 $(REPORTS_DIR)/synth_units.rpt: $(BUILD)/synth.v
-	$(PYTHON) scripts/unit_counts.py $(BUILD)/synth.v > $@ || (cat $@; exit 1)
+	$(PYTHON) scripts/unit_counts.py $(UNIT_COUNT_ARGS) $(BUILD)/synth.v > $@ || (cat $@; exit 1)
 
 # ----------------------------------------------------------------------------
 # Floorplan
@@ -97,7 +122,7 @@ place: $(BUILD)/2_place.odb $(REPORTS_DIR)/2_place_units.rpt
 scan: $(BUILD)/scan_chains.json
 
 $(BUILD)/place.stamp: FORCE $(BUILD)/1_floorplan.odb
-	@$(PYTHON) scripts/stamp.py $@ flow/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl \
+	@$(PYTHON) scripts/stamp.py $@ flow/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/reset_trunk.tcl \
 	    $(FLOW_COMMON) $(BUILD)/1_floorplan.odb
 
 $(BUILD)/2_place.odb $(BUILD)/scan_chains.json &: $(BUILD)/place.stamp
@@ -113,7 +138,7 @@ $(REPORTS_DIR)/2_place_units.rpt: $(BUILD)/2_place.odb
 cts: $(BUILD)/3_cts.odb
 
 $(BUILD)/cts.stamp: FORCE $(BUILD)/2_place.odb
-	@$(PYTHON) scripts/stamp.py $@ flow/cts.tcl flow/clock_trunk.tcl flow/clock_balance.tcl \
+	@$(PYTHON) scripts/stamp.py $@ flow/cts.tcl flow/clock_trunk.tcl flow/clock_leaves.tcl flow/clock_balance.tcl \
 	    $(FLOW_COMMON) $(FAST_LIB_FILES) $(PNR_HOOKS) $(BUILD)/2_place.odb
 
 $(BUILD)/3_cts.odb: $(BUILD)/cts.stamp
@@ -171,7 +196,7 @@ RULES_fast    ?= $(RULES_DIR)/rules.openrcx.sky130A.min.calibre
 .PRECIOUS: $(BUILD)/extract_%.stamp $(BUILD)/5_final_%.spef $(BUILD)/extract_route_%.stamp $(BUILD)/4_route_%.spef
 
 $(BUILD)/extract_%.stamp: FORCE $(BUILD)/5_final.def
-	@$(PYTHON) scripts/stamp.py $@ flow/extract.tcl flow/settings.tcl $(KIT_TECH_LEF) $(RULES_$*) $(BUILD)/5_final.def
+	@$(PYTHON) scripts/stamp.py $@ flow/extract.tcl flow/settings.tcl $(KIT_TECH_LEF) $(RULES_$*) $(BUILD)/5_final.def $(LEVEL_INPUTS)
 
 # Both corners of a layout are extracted side by side, one thread each.
 # $(1) layout stage name
@@ -192,7 +217,7 @@ $(BUILD)/5_final_slow.spef $(BUILD)/5_final_fast.spef &: $(BUILD)/extract_slow.s
 
 # The routed layout before the clock trim, extracted alike
 $(BUILD)/extract_route_%.stamp: FORCE $(BUILD)/4_route.odb
-	@$(PYTHON) scripts/stamp.py $@ flow/extract.tcl flow/settings.tcl $(KIT_TECH_LEF) $(RULES_$*) $(BUILD)/4_route.def
+	@$(PYTHON) scripts/stamp.py $@ flow/extract.tcl flow/settings.tcl $(KIT_TECH_LEF) $(RULES_$*) $(BUILD)/4_route.def $(LEVEL_INPUTS)
 
 $(BUILD)/4_route_slow.spef $(BUILD)/4_route_fast.spef &: $(BUILD)/extract_route_slow.stamp $(BUILD)/extract_route_fast.stamp
 	$(call extract_corners,4_route)
@@ -250,7 +275,7 @@ doc/clock_tree.png: $(BUILD)/5_final.def scripts/clock_picture.py $(TECH_LEF) $(
 # ----------------------------------------------------------------------------
 
 sources: $(BUILD)/1_floorplan.odb
-	cp $(BUILD)/power_sources.toml signoff/heze_sqm.sources.toml
+	cp $(BUILD)/power_sources.toml signoff/$(LEVEL).sources.toml
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -262,7 +287,7 @@ check-floorplan: $(BUILD)/2_place.odb
 	    --lef $(TECH_LEF) $(SC_LEF) $(SRAM_LEF)
 
 early: $(BUILD)/2_place.odb
-	signoff run signoff/heze_sqm.toml --early $(BUILD)/2_place.def
+	signoff run signoff/$(LEVEL).toml --early $(BUILD)/2_place.def
 
 clean:
 	rm -rf $(BUILD)

@@ -46,7 +46,7 @@ foreach inst [$block getInsts] {
     lappend column_lefts [expr {[$box xMin] / double($dbu)}]
     lappend row_bottoms [expr {[$box yMin] / double($dbu)}]
     lappend row_tops [expr {[$box yMax] / double($dbu)}]
-    dict set sram_tiles [lindex [split [$inst getName] .] 0] [list [$box xMin] [$box yMin]]
+    dict set sram_tiles [unit_prefix [$inst getName]] [list [$box xMin] [$box yMin]]
 }
 set column_lefts [lsort -real -unique $column_lefts]
 set row_bottoms  [lsort -real -unique $row_bottoms]
@@ -113,7 +113,7 @@ foreach rib_y $rib_rows {
 # whose SRAM pin faces the logic row above, at the tap of that row. Every
 # register goes to its nearest tap.
 proc tile_of {name} {
-    set prefix [lindex [split $name .] 0]
+    set prefix [unit_prefix $name]
     if {![dict exists $::sram_tiles $prefix]} { return "" }
     lassign [dict get $::sram_tiles $prefix] x y
     set column [lsearch -real [lmap left $::column_lefts { expr {round($left * $::dbu)} }] $x]
@@ -252,6 +252,7 @@ dict for {name entry} $taps {
 }
 puts "clock_trunk: $clone_count gate clones"
 global_connect
+if {$leaf_cluster_size > 0} { source flow/clock_leaves.tcl }
 
 # Spine and ribs get double width and spacing. With single width the far
 # end of the spine came 0.2 ns after its driver, and once every tile had

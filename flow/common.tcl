@@ -20,7 +20,7 @@ proc read_kit {{corners slow}} {
 # The messages of the SDC are kept, since a query that matches nothing
 # is only a warning.
 proc read_timing {} {
-    source $::env(PLATFORM_DIR)/setRC.tcl
+    source $::layer_rc_file
     set_dont_use $::dont_use_cells
     set_routing_layers -signal $::signal_layers -clock $::clock_layers
     utl::teeStringBegin
@@ -37,6 +37,16 @@ proc with_test_inputs_free {body} {
     unset_case_analysis $inputs
     uplevel 1 $body
     set_case_analysis 0 $inputs
+}
+
+# A unit is named by the first part of its path below the channel array's
+# instance, such as g_channel[4] or u_metric.
+proc unit_prefix {name} {
+    set path $::core_path
+    if {$path ne "" && [string first $path $name] == 0} {
+        set name [string range $name [string length $path] end]
+    }
+    return $path[lindex [split $name .] 0]
 }
 
 proc save_stage {name} {

@@ -239,7 +239,7 @@ foreach name $srams {
     }
     set right  [expr {min($core_right, $left + $tile_w)}]
     set upper  [expr {[microns [$box yMin]] - $macro_halo}]
-    set prefix [lindex [split $name .] 0].
+    set prefix [unit_prefix $name].
     dict set groups $prefix [make_region tile_$index [list $left $lower $right $upper]]
     incr index
 }
@@ -251,7 +251,7 @@ set north_group [make_region north_strip [list [expr {$core_x + $west_w}] [expr 
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} continue
     set name   [$inst getName]
-    set prefix [lindex [split $name .] 0].
+    set prefix [unit_prefix $name].
     set group  $west_group
     if {[dict exists $groups $prefix]} {
         set group [dict get $groups $prefix]

@@ -54,6 +54,7 @@ foreach group [$block getGroups] { odb::dbGroup_destroy $group }
 foreach region [$block getRegions] { odb::dbRegion_destroy $region }
 
 source flow/scan_stitch.tcl
+if {[llength $reset_trunk_sources]} { source flow/reset_trunk.tcl }
 
 # ----------------------------------------------------------------------------
 # Electrical repair

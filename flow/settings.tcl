@@ -13,6 +13,13 @@ set site_name         unithd
 set tap_master        sky130_fd_sc_hd__tapvpwrvgnd_1
 set thread_count      8
 
+# Instance path of the channel array below the top, empty where the top
+# holds it
+set core_path         ""
+
+# Wire values for estimated parasitics
+set layer_rc_file     $::env(PLATFORM_DIR)/setRC.tcl
+
 # Cells with no logic, left out of the stage netlists
 set physical_cells    {sky130_fd_sc_hd__tapvpwrvgnd_1 sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2
                        sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__decap_3
@@ -122,6 +129,11 @@ set clock_layers      met3-met4
 set density_margin    0.10
 set place_seed        1
 
+# Synchronizers whose reset nets get a trunk by rows and tiles before
+# repair; none in heze_sqm, whose repair trees met recovery.
+set reset_trunk_sources {}
+set reset_trunk_buffer  sky130_fd_sc_hd__buf_16
+
 # ----------------------------------------------------------------------------
 # Clock tree and repair
 # ----------------------------------------------------------------------------
@@ -136,6 +148,10 @@ set trunk_inset          5.0
 # latest bare branch came 0.26 ns earlier, but the stream's port paths
 # lost 0.5 ns of setup to the new skew.
 set branch_sinks_max     480
+# With a cluster size the trunk script builds one level of leaf buffers
+# below each branch itself; 0 leaves the leaf trees to the tree builder.
+set leaf_cluster_size    0
+set leaf_buffer          sky130_fd_sc_hd__clkbuf_16
 set balance_buffer       sky130_fd_sc_hd__clkbuf_8
 set balance_window       0.15
 # Branches are padded up to this much before the latest branch of the bare
@@ -183,3 +199,12 @@ set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd_
 set extraction_rules [dict create \
     slow $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre \
     fast $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre]
+
+# ----------------------------------------------------------------------------
+# Level
+# ----------------------------------------------------------------------------
+
+# A derivative level changes the values above in a file of its own.
+if {[info exists ::env(LEVEL_SETTINGS)] && $::env(LEVEL_SETTINGS) ne ""} {
+    source $::env(LEVEL_SETTINGS)
+}

@@ -16,7 +16,7 @@ read_lef $::env(SC_LEF)
 foreach lef $::env(ADDITIONAL_LEFS) { read_lef $lef }
 foreach lib $::env(LIB_FILES) { read_liberty $lib }
 read_db $::env(CLOCK_DB)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::layer_rc_file
 
 # ----------------------------------------------------------------------------
 # Parasitics

@@ -16,8 +16,10 @@ BANNED = re.compile(r"sky130_fd_sc_hd__(mux4|a2111oi|o2111ai|dlygate|dlymetal)")
 MACRO = "sky130_sram_2kbyte_1rw1r_32x512_8"
 
 
-def unit_of(name):
+def unit_of(name, prefix=""):
     """Channel units as channel.UNIT, shared units by their top instance."""
+    if prefix and name.startswith(prefix):
+        name = name[len(prefix):]
     match = CHANNEL.match(name)
     if match:
         rest = match.group(2)
@@ -31,6 +33,7 @@ def main():
     parser.add_argument("--target", type=int, default=84000)
     parser.add_argument("--range", nargs=2, type=int, default=(6, 14))
     parser.add_argument("--banned-limit", type=float, default=0.5)
+    parser.add_argument("--prefix", default="", help="instance path of the channel array, such as u_core.")
     args = parser.parse_args()
 
     units = Counter()
@@ -46,7 +49,7 @@ def main():
             if master == MACRO:
                 continue
             cells += 1
-            channel, unit = unit_of(name)
+            channel, unit = unit_of(name, args.prefix)
             if channel is not None:
                 channels.add(channel)
             units[unit] += 1

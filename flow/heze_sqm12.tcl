@@ -1,0 +1,54 @@
+# ============================================================================
+# heze_sqm12.tcl
+# Layout settings of heze_sqm12 over those of heze_sqm
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Design and kit
+# ----------------------------------------------------------------------------
+
+set design_top        heze_sqm12
+set core_path         u_core.
+
+# The kit update bans its families from synthesis on, in every repair and
+# in the clock tree, and raises the wire capacitance of met1 to met4.
+source $::env(KIT_UPDATE_DIR)/dont_use.tcl
+lappend dont_use_cells {*}$kit_update_dont_use
+set layer_rc_file     $::env(KIT_UPDATE_DIR)/layer_rc.tcl
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Standard-cell area in um2 of the first synthesis, which fixed the outline
+set frozen_cell_area  1101430
+
+set channel_pattern   {u_core.g_channel*}
+set west_patterns     {u_core.u_sample_in* u_core.u_apb_bridge* u_core.u_regfile* u_core.u_*_sync*}
+set north_patterns    {u_core.u_metric* u_core.u_stream*}
+
+# ----------------------------------------------------------------------------
+# Fill and extraction
+# ----------------------------------------------------------------------------
+
+set extraction_rules [dict create \
+    slow $::env(KIT_UPDATE_DIR)/rules.max.calibre \
+    fast $::env(KIT_UPDATE_DIR)/rules.min.calibre]
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set reset_trunk_sources {u_core.u_core_reset_sync}
+
+# ----------------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------------
+
+# Gates are cloned at a lower register count than in heze_sqm, so that
+# every leaf tree has two levels.
+set branch_sinks_max     160
+
+# The tree builder gave these branches four levels below their gates, so
+# the trunk script builds their leaf level from clusters of this size.
+set leaf_cluster_size    32

@@ -1,0 +1,110 @@
+# ============================================================================
+# reset_trunk.tcl
+# Reset distribution by rows and tiles
+# ============================================================================
+
+set reset_master [[ord::get_db] findMaster $reset_trunk_buffer]
+
+proc reset_buffer {name x y input} {
+    set inst [odb::dbInst_create $::block $::reset_master $name]
+    $inst setLocation [expr {round($x)}] [expr {round($y)}]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $input
+    set output [odb::dbNet_create $::block ${name}_net]
+    [$inst findITerm X] connect $output
+    return $output
+}
+
+proc grid_index {value edges} {
+    set index 0
+    foreach edge $edges { if {$value >= $edge} { incr index } }
+    return $index
+}
+
+# ----------------------------------------------------------------------------
+# Tile grid
+# ----------------------------------------------------------------------------
+
+# Columns start at the SRAMs' west edges and rows end at their tops, so
+# the west column, each tile and the north strip get a region of their own.
+set column_edges {}
+set row_edges {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $sram_master} continue
+    set box [$inst getBBox]
+    lappend column_edges [$box xMin]
+    lappend row_edges [$box yMax]
+}
+set column_edges [lsort -integer -unique $column_edges]
+set row_edges    [lsort -integer -unique $row_edges]
+set core         [$block getCoreArea]
+set spine_x      [expr {([$core xMin] + [lindex $column_edges 0]) / 2}]
+
+# ----------------------------------------------------------------------------
+# Trunk for each synchronized reset
+# ----------------------------------------------------------------------------
+
+# The placer's repair strings a net of some 24,000 reset pins into chains
+# of up to 30 buffers, whose far ends missed recovery at the register file
+# next to the synchronizer. Each region gets its own buffer at the middle of
+# its pins and each row a driver on the west column, so that every pin is
+# three buffers from the synchronizer before repair builds the local trees.
+foreach source $reset_trunk_sources {
+    set net ""
+    foreach inst [$block getInsts] {
+        if {![string match $source.* [$inst getName]]} continue
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            if {$net eq "" || [[$iterm getNet] getITermCount] > [$net getITermCount]} { set net [$iterm getNet] }
+        }
+    }
+    if {$net eq ""} { error "reset_trunk: no net driven from $source" }
+    set name [string map {. _} [string trimright $source .]]
+
+    set regions {}
+    set driver_xy {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lassign [[$iterm getInst] getLocation] x y
+            set driver_xy [list $x $y]
+            continue
+        }
+        lassign [[$iterm getInst] getLocation] x y
+        dict lappend regions [list [grid_index $y $row_edges] [grid_index $x $column_edges]] $iterm
+    }
+    if {[dict size $regions] < 2} { error "reset_trunk: $source reaches [dict size $regions] region" }
+
+    lassign $driver_xy driver_x driver_y
+    set root [reset_buffer ${name}_root $driver_x $driver_y $net]
+    foreach {key iterms} $regions { foreach iterm $iterms { $iterm disconnect } }
+
+    set rows {}
+    foreach key [lsort -index 0 -integer [dict keys $regions]] { dict lappend rows [lindex $key 0] $key }
+    dict for {row keys} $rows {
+        set row_y 0.0
+        set count 0
+        foreach key $keys {
+            foreach iterm [dict get $regions $key] {
+                set row_y [expr {$row_y + [lindex [[$iterm getInst] getLocation] 1]}]
+                incr count
+            }
+        }
+        set rib [reset_buffer ${name}_row_$row $spine_x [expr {$row_y / $count}] $root]
+
+        foreach key $keys {
+            set iterms [dict get $regions $key]
+            set sum_x 0.0
+            set sum_y 0.0
+            foreach iterm $iterms {
+                lassign [[$iterm getInst] getLocation] x y
+                set sum_x [expr {$sum_x + $x}]
+                set sum_y [expr {$sum_y + $y}]
+            }
+            set count [llength $iterms]
+            set tile [reset_buffer ${name}_tile_[join $key _] [expr {$sum_x / $count}] [expr {$sum_y / $count}] $rib]
+            foreach iterm $iterms { $iterm connect $tile }
+            puts [format "reset_trunk: %s row %d column %d, %5d pins" $name {*}$key $count]
+        }
+    }
+}
+global_connect
