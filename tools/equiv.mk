@@ -14,12 +14,16 @@ EQUIV   ?= eqcheck
 # Inputs
 # ----------------------------------------------------------------------------
 
+ifeq ($(LEVEL),heze_sqm12)
+EQUIV_DIR      ?= build/equiv12
+endif
 EQUIV_DIR      ?= build/equiv
-EQUIV_RTL      ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+EQUIV_TOP      ?= $(shell $(PYTHON) -c 'import json; print(json.load(open("$(DESIGN_FILE)"))["top"])')
+EQUIV_RTL      ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
 EQUIV_CELL_LIB ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
-EQUIV_SRAM_LIB ?= build/heze_sqm/kit/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
-EQUIV_SYNTH    ?= build/heze_sqm/synth.v
-EQUIV_FINAL    ?= build/heze_sqm/5_final.v
+EQUIV_SRAM_LIB ?= $(BUILD)/kit/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+EQUIV_SYNTH    ?= $(BUILD)/synth.v
+EQUIV_FINAL    ?= $(BUILD)/5_final.v
 EQUIV_JOB      := tools/equiv_job.yaml
 
 # Seconds before the whole run is stopped, above the job's own budget
@@ -29,6 +33,8 @@ EQUIV_TIMEOUT  ?= 2400
 # Reference, netlist copy and proof
 # ----------------------------------------------------------------------------
 
+EQUIV_TOPS      = "verilog_design1_top: '$(EQUIV_TOP)'" "verilog_design2_top: '$(EQUIV_TOP)'"
+
 # $(1) run name, $(2) netlist, $(3) outputs to remove, $(4) job lines to add.
 # The checker refuses symbolic links on its paths and inputs in its working
 # folder, so it runs in the physical folder with the inputs in in/ below it.
@@ -37,14 +43,14 @@ define equiv_run
 	@rm -rf $(EQUIV_DIR)/$(1) && mkdir -p $(EQUIV_DIR)/$(1)/in
 	@cp $(EQUIV_CELL_LIB) $(EQUIV_DIR)/$(1)/in/cells.lib
 	@cp $(EQUIV_SRAM_LIB) $(EQUIV_DIR)/$(1)/in/sram.lib
-	@$(SYNTH) ref --top heze_sqm --lib $(EQUIV_CELL_LIB) --lib $(EQUIV_SRAM_LIB) \
+	@$(SYNTH) ref --top $(EQUIV_TOP) --lib $(EQUIV_CELL_LIB) --lib $(EQUIV_SRAM_LIB) \
 	    $(foreach port,$(3),--remove-port $(port)) \
 	    -o $(EQUIV_DIR)/$(1)/in/ref.v --findings $(EQUIV_DIR)/$(1)/in/ref.findings \
 	    $(EQUIV_RTL) > $(EQUIV_DIR)/$(1)/ref.log 2>&1 \
 	    || { tail -n 20 $(EQUIV_DIR)/$(1)/ref.log; echo "equiv-$(1): reference not written"; exit 1; }
-	@$(if $(3),$(PYTHON) scripts/drop_ports.py --top heze_sqm $(foreach port,$(3),--port $(port)),cp) \
+	@$(if $(3),$(PYTHON) scripts/drop_ports.py --top $(EQUIV_TOP) $(foreach port,$(3),--port $(port)),cp) \
 	    $(2) $(EQUIV_DIR)/$(1)/in/net.v
-	@{ cat $(EQUIV_JOB); printf '%s\n' $(4); } > $(EQUIV_DIR)/$(1)/job.yaml
+	@{ cat $(EQUIV_JOB); printf '%s\n' $(EQUIV_TOPS) $(4); } > $(EQUIV_DIR)/$(1)/job.yaml
 	@cd -P $(EQUIV_DIR)/$(1) && start=$$(date +%s); status=0; \
 	timeout $(EQUIV_TIMEOUT) $(EQUIV) --config job.yaml > run.log 2>&1 || status=$$?; \
 	echo "equiv-$(1): $$(( $$(date +%s) - start )) s, exit $$status" >> run.log; \

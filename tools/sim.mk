@@ -10,11 +10,22 @@ PYTHON    ?= python3
 SIMULATOR ?= poppy
 
 # ----------------------------------------------------------------------------
+# Level
+# ----------------------------------------------------------------------------
+
+# The testbenches default to heze_sqm. heze_sqm12 wraps the same core as
+# u_core, so the inner signals that they watch lie one level deeper.
+ifeq ($(LEVEL),heze_sqm12)
+CHECKS_DIR        ?= build/checks12
+SIM_LEVEL_DEFINES := +define+SQM_TOP=heze_sqm12 +define+SQM_CORE=dut.u_core +define+SQM_CHANNELS=12
+endif
+
+# ----------------------------------------------------------------------------
 # Sources
 # ----------------------------------------------------------------------------
 
 CHECKS_DIR    ?= build/checks
-SIM_RTL       ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SIM_RTL       ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
 SIM_CELL_DIR  := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 SIM_MODELS    := $(SIM_CELL_DIR)/primitives.v $(SIM_CELL_DIR)/sky130_fd_sc_hd.v \
                  tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv
@@ -38,7 +49,8 @@ LATENCY_LIMIT ?= 8
 # A run passes only on exit 0 with a PASS line, no FAIL line and line $(5).
 define sim_check
 	@mkdir -p $(CHECKS_DIR)/$(1)
-	@printf '%s\n' $(SIM_DEFINES) $(SIM_MODELS) $(SIM_RTL) tests/$(1)/$(2).sv > $(CHECKS_DIR)/$(1)/files.f
+	@printf '%s\n' $(SIM_DEFINES) $(SIM_LEVEL_DEFINES) $(SIM_MODELS) $(SIM_RTL) tests/$(1)/$(2).sv \
+	    > $(CHECKS_DIR)/$(1)/files.f
 	@log=$(CHECKS_DIR)/$(1)/$(1).log; status=0; \
 	timeout $(SIM_TIMEOUT) $(SIMULATOR) sim -f $(CHECKS_DIR)/$(1)/files.f --top $(2) \
 	    --seed $(SIM_SEED) --threads $(SIM_THREADS) $(3) > $$log 2>&1 || status=$$?; \
@@ -68,8 +80,8 @@ scrub:
 # Scan shift on the stitched netlist
 # ----------------------------------------------------------------------------
 
-SCAN_NETLIST  ?= build/heze_sqm/5_final.v
-SCAN_CHAINS   ?= build/heze_sqm/scan_chains.json
+SCAN_NETLIST  ?= $(BUILD)/5_final.v
+SCAN_CHAINS   ?= $(BUILD)/scan_chains.json
 SCAN_SEED     ?= 1
 SCAN_ARGS      = --timescale 1ns/1ps +chains=$(CHECKS_DIR)/scan/scan_chains.memh \
                  +pattern=$(CHECKS_DIR)/scan/scan_pattern.memh \
@@ -78,7 +90,7 @@ SCAN_ARGS      = --timescale 1ns/1ps +chains=$(CHECKS_DIR)/scan/scan_chains.memh
 # Flops get a unit delay on Q, so that a shift never races a clock edge that
 # arrives through zero-delay tree buffers or clock gates.
 scan-shift: SIM_DEFINES := +define+FUNCTIONAL +define+UNIT_DELAY=\#1
-scan-shift: SIM_RTL     := $(SCAN_NETLIST)
+scan-shift: SIM_RTL      = $(SCAN_NETLIST)
 
 .PHONY: scan-shift
 
