@@ -130,15 +130,15 @@ def read_banned(path):
 # Checks
 # -----------------------------------------------------------------------------
 
-def check_banned(eco, patterns):
+def check_banned(components, patterns, label="ECO"):
     found = {}
-    for name, entry in eco.items():
+    for name, entry in components.items():
         if any(fnmatch.fnmatchcase(entry[0], pattern) for pattern in patterns):
             found.setdefault(entry[0], []).append(name)
     for master, names in sorted(found.items()):
-        print(f"ECO banned {master} {len(names)}, such as {names[0]}")
+        print(f"{label} banned {master} {len(names)}, such as {names[0]}")
     count = sum(len(names) for names in found.values())
-    print(f"ECO banned_instances {count}")
+    print(f"{label} banned_instances {count}")
     return count == 0
 
 

@@ -5,6 +5,14 @@
 
 `timescale 1ns/1ps
 
+// Level under test
+`ifndef SQM_TOP
+  `define SQM_TOP heze_sqm
+`endif
+`ifndef SQM_CORE
+  `define SQM_CORE dut
+`endif
+
 module latency_tb;
 
   // ==========================================================================
@@ -61,7 +69,7 @@ module latency_tb;
     forever #(PCLK_PERIOD / 2.0) pclk = ~pclk;
   end
 
-  heze_sqm dut (
+  `SQM_TOP dut (
     .core_clk    (core_clk),
     .core_rst_n  (core_rst_n),
     .smp_valid   (smp_valid),
@@ -240,17 +248,17 @@ module latency_tb;
 
   // The data word must match as well as the address, because a refresh of
   // the same word in the previous window writes that address too.
-  always @(posedge dut.g_channel[0].u_channel.u_sram.u_macro.clk0) begin
+  always @(posedge `SQM_CORE.g_channel[0].u_channel.u_sram.u_macro.clk0) begin
     logic        csb0;
     logic        web0;
     logic [8:0]  addr0;
     logic [31:0] din0;
     int          edges;
 
-    csb0  = dut.g_channel[0].u_channel.u_sram.u_macro.csb0;
-    web0  = dut.g_channel[0].u_channel.u_sram.u_macro.web0;
-    addr0 = dut.g_channel[0].u_channel.u_sram.u_macro.addr0;
-    din0  = dut.g_channel[0].u_channel.u_sram.u_macro.din0;
+    csb0  = `SQM_CORE.g_channel[0].u_channel.u_sram.u_macro.csb0;
+    web0  = `SQM_CORE.g_channel[0].u_channel.u_sram.u_macro.web0;
+    addr0 = `SQM_CORE.g_channel[0].u_channel.u_sram.u_macro.addr0;
+    din0  = `SQM_CORE.g_channel[0].u_channel.u_sram.u_macro.din0;
 
     if (csb0 === 1'b0 && web0 === 1'b0) begin
       foreach (binned[n]) begin
@@ -289,7 +297,7 @@ module latency_tb;
   int accepted;
 
   always @(posedge core_clk)
-    if (dut.g_channel[0].u_channel.sample_valid === 1'b1)
+    if (`SQM_CORE.g_channel[0].u_channel.sample_valid === 1'b1)
       accepted++;
 
   // ==========================================================================

@@ -5,6 +5,11 @@
 
 `timescale 1ns/1ps
 
+// Level under test
+`ifndef SQM_TOP
+  `define SQM_TOP heze_sqm
+`endif
+
 module scan_shift_tb;
 
   localparam int  CHAINS     = 24;
@@ -45,7 +50,7 @@ module scan_shift_tb;
   wire         apb_pready;
   wire         apb_pslverr;
 
-  heze_sqm dut (
+  `SQM_TOP dut (
     .core_clk    (core_clk),
     .core_rst_n  (core_rst_n),
     .smp_valid   (smp_valid),

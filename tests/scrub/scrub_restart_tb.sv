@@ -6,6 +6,17 @@
 
 `timescale 1ns/1ps
 
+// Level under test
+`ifndef SQM_TOP
+  `define SQM_TOP heze_sqm
+`endif
+`ifndef SQM_CORE
+  `define SQM_CORE dut
+`endif
+`ifndef SQM_CHANNELS
+  `define SQM_CHANNELS 9
+`endif
+
 module scrub_restart_tb;
 
   // ==========================================================================
@@ -61,7 +72,7 @@ module scrub_restart_tb;
     forever #(PCLK_PERIOD / 2.0) pclk = ~pclk;
   end
 
-  heze_sqm dut (
+  `SQM_TOP dut (
     .core_clk    (core_clk),
     .core_rst_n  (core_rst_n),
     .smp_valid   (smp_valid),
@@ -161,7 +172,7 @@ module scrub_restart_tb;
   endfunction
 
   always @(posedge core_clk)
-    if (core_rst_n === 1'b1 && dut.g_channel[0].u_channel.start === 1'b1 && start_edge < 0)
+    if (core_rst_n === 1'b1 && `SQM_CORE.g_channel[0].u_channel.start === 1'b1 && start_edge < 0)
       start_edge = edge_count();
 
   // ==========================================================================
@@ -183,17 +194,17 @@ module scrub_restart_tb;
   int   other_accesses;
   int   first_other_edge;
 
-  always @(posedge dut.g_channel[0].u_channel.u_sram.u_macro.clk0) begin
+  always @(posedge `SQM_CORE.g_channel[0].u_channel.u_sram.u_macro.clk0) begin
     logic        csb0;
     logic        web0;
     logic [8:0]  addr0;
     logic [31:0] din0;
     run_t        run;
 
-    csb0  = dut.g_channel[0].u_channel.u_sram.u_macro.csb0;
-    web0  = dut.g_channel[0].u_channel.u_sram.u_macro.web0;
-    addr0 = dut.g_channel[0].u_channel.u_sram.u_macro.addr0;
-    din0  = dut.g_channel[0].u_channel.u_sram.u_macro.din0;
+    csb0  = `SQM_CORE.g_channel[0].u_channel.u_sram.u_macro.csb0;
+    web0  = `SQM_CORE.g_channel[0].u_channel.u_sram.u_macro.web0;
+    addr0 = `SQM_CORE.g_channel[0].u_channel.u_sram.u_macro.addr0;
+    din0  = `SQM_CORE.g_channel[0].u_channel.u_sram.u_macro.din0;
 
     if (core_rst_n === 1'b1 && csb0 === 1'b0) begin
       if (web0 === 1'b0 && din0 === SCRUB_WORD && addr0 == 9'd0) begin
@@ -220,12 +231,12 @@ module scrub_restart_tb;
   end
 
   // ==========================================================================
-  // Port 0 of channels 1 to 8, which stay disabled
+  // Port 0 of the other channels, which stay disabled
   // ==========================================================================
 
   // Each runs one scrub after reset, from word 0 to 511 in address order,
   // and has no other port-0 access.
-  localparam int CHANNELS = 9;
+  localparam int CHANNELS = `SQM_CHANNELS;
 
   int idle_runs     [CHANNELS];
   int idle_complete [CHANNELS];
@@ -235,16 +246,16 @@ module scrub_restart_tb;
   int idle_other    [CHANNELS];
 
   for (genvar k = 1; k < CHANNELS; k++) begin : g_idle
-    always @(posedge dut.g_channel[k].u_channel.u_sram.u_macro.clk0) begin
+    always @(posedge `SQM_CORE.g_channel[k].u_channel.u_sram.u_macro.clk0) begin
       logic        csb0;
       logic        web0;
       logic [8:0]  addr0;
       logic [31:0] din0;
 
-      csb0  = dut.g_channel[k].u_channel.u_sram.u_macro.csb0;
-      web0  = dut.g_channel[k].u_channel.u_sram.u_macro.web0;
-      addr0 = dut.g_channel[k].u_channel.u_sram.u_macro.addr0;
-      din0  = dut.g_channel[k].u_channel.u_sram.u_macro.din0;
+      csb0  = `SQM_CORE.g_channel[k].u_channel.u_sram.u_macro.csb0;
+      web0  = `SQM_CORE.g_channel[k].u_channel.u_sram.u_macro.web0;
+      addr0 = `SQM_CORE.g_channel[k].u_channel.u_sram.u_macro.addr0;
+      din0  = `SQM_CORE.g_channel[k].u_channel.u_sram.u_macro.din0;
 
       if (core_rst_n === 1'b1 && csb0 === 1'b0) begin
         if (web0 === 1'b0 && din0 === SCRUB_WORD && addr0 == 9'd0) begin
@@ -343,7 +354,7 @@ module scrub_restart_tb;
     sampling = 1'b0;
     repeat (8) @(posedge core_clk);
 
-    // Channels 1 to 8: one whole scrub after reset, in address order
+    // Other channels: one whole scrub after reset, in address order
     $display("SCRUB %s idle channels %0d whole scrubs %0d other accesses %0d",
              name, CHANNELS - 1, idle_complete.sum() - idle_complete[0], idle_other.sum() - idle_other[0]);
     for (int k = 1; k < CHANNELS; k++) begin
@@ -402,6 +413,10 @@ module scrub_restart_tb;
   // ==========================================================================
 
   initial begin
+    // A count below the core's would leave its last channels unchecked
+    if (`SQM_CORE.NUM_CHANNELS != CHANNELS)
+      fail($sformatf("the core has %0d channels, the check covers %0d", `SQM_CORE.NUM_CHANNELS, CHANNELS));
+
     // The enable as the first transfer after the release, and in the middle
     // of the scrub after reset
     run_case("first_transfer", 0);

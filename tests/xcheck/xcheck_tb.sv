@@ -5,6 +5,11 @@
 
 `timescale 1ns/1ps
 
+// Level under test
+`ifndef SQM_TOP
+  `define SQM_TOP heze_sqm
+`endif
+
 module xcheck_tb;
 
   // ==========================================================================
@@ -57,7 +62,7 @@ module xcheck_tb;
     forever #(PCLK_PERIOD / 2.0) pclk = ~pclk;
   end
 
-  heze_sqm dut (
+  `SQM_TOP dut (
     .core_clk    (core_clk),
     .core_rst_n  (core_rst_n),
     .smp_valid   (smp_valid),
