@@ -5,13 +5,44 @@
 
 include tools/equiv.mk
 
-SIGNOFF_CONFIG := signoff/heze_sqm.toml
-CHECK_OUT      := build/check
+SIGNOFF_CONFIG := signoff/$(LEVEL).toml
+CHECK_OUT      := build/check/$(LEVEL)
 
-.PHONY: check check-function check-model check-own check-layout check-early check-eco check-gate signoff
+# ----------------------------------------------------------------------------
+# Prerequisites
+# ----------------------------------------------------------------------------
 
-check: check-function check-model check-kit-update check-views-case check-layout check-early check-gate check-own check-eco
+# The test command and the whole sign-off stop before their first step when
+# a prerequisite that the README lists is missing, since a missing one would
+# otherwise show only after a long build.
+PREREQUISITE_ARGS := $(addprefix --command ,signoff openroad klayout verilator yosys yosys-abc tclsh \
+                         $(SYNTH) $(PNR) $(SIMULATOR) $(EQUIV)) \
+                     --module pytest --python-module $(PYTHON_EXE) klayout \
+                     --path $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd --path $(SRAM_DIR) --path $(FLOW_HOME)
+
+ifneq ($(filter check signoff,$(MAKECMDGOALS)),)
+ifneq ($(shell $(PYTHON) scripts/prerequisites.py $(PREREQUISITE_ARGS) >&2; echo $$?),0)
+$(error a prerequisite is missing)
+endif
+endif
+
+.PHONY: check check-function check-model check-own check-layout check-early check-eco check-gate check-banned signoff \
+        signoff-heze_sqm signoff-heze_sqm12 \
+        check-heze_sqm check-heze_sqm12 check-level-heze_sqm check-level-heze_sqm12
+
+# Both levels run side by side, each in a make of its own.
+LEVELS := heze_sqm heze_sqm12
+
+check: $(addprefix check-level-,$(LEVELS))
 	@echo "CHECK PASS"
+
+check-level-%:
+	+$(MAKE) --no-print-directory LEVEL=$* check-$*
+
+check-heze_sqm: check-function check-model check-kit-update check-views-case check-layout check-early check-gate \
+                check-own check-eco
+
+check-heze_sqm12: check-function check-layout check-early check-gate check-own check-banned
 
 # ----------------------------------------------------------------------------
 # Function: lock, design, bench, coverage and mutants by the sign-off command
@@ -28,21 +59,23 @@ check-function:
 check-model:
 	CLOCK_PICTURE_LEFS="$(TECH_LEF) $(SRAM_DIR)/lef/$(SRAM).lef" \
 	    $(PYTHON) -m pytest -q -p no:cacheprovider tests/test_model.py tests/test_ci_gate.py tests/test_eco_checks.py \
-	    tests/test_clock_picture.py
+	    tests/test_clock_picture.py tests/test_check_floorplan.py tests/test_banned_cells.py
 
 # ----------------------------------------------------------------------------
 # Layout at full size through detailed routing
 # ----------------------------------------------------------------------------
 
 check-layout: final check-floorplan
-	@cmp -s $(BUILD)/power_sources.toml signoff/heze_sqm.sources.toml || \
+	@cmp -s $(BUILD)/power_sources.toml signoff/$(LEVEL).sources.toml || \
 	    { echo "feed points differ from the layout's: run make sources"; exit 1; }
 
 check-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/2_place.def --out $(CHECK_OUT)/early
 
+GATE_PREFIX := $(if $(filter heze_sqm12,$(LEVEL)),flow12,flow)
+
 check-gate: final
-	$(PYTHON) scripts/ci_gate.py --stages route final
+	$(PYTHON) scripts/ci_gate.py --reports $(REPORTS_DIR) --prefix $(GATE_PREFIX) --stages route final
 
 # ----------------------------------------------------------------------------
 # Own checks on the last netlist and layout
@@ -53,14 +86,28 @@ check-own: final latency xcheck scrub equiv-synth equiv-final scan-shift clock-r
 check-eco: final
 	$(PYTHON) scripts/eco_headroom.py $(BUILD)/5_final.def
 
+# A level built on the updated kit holds no cell of a banned family.
+BANNED_INPUT ?= $(BUILD)/5_final.def
+
+check-banned: final
+	$(PYTHON) scripts/banned_cells.py --dont-use $(KIT_UPDATE_DIR)/dont_use.txt $(BANNED_INPUT)
+
 # ----------------------------------------------------------------------------
 # Whole sign-off from a clean checkout, outside CI
 # ----------------------------------------------------------------------------
 
-# Both revisions from a clean checkout: the frozen layout and its own checks,
-# the kit-update ECO and its checks, the hand-off views of both, then the
-# two whole sign-off runs.
-signoff: gds check-own check-eco check-eco-own views check-views
+# Every revision from a clean checkout, one whole sign-off run at a time:
+# the frozen layout and its own checks, the kit-update ECO and its checks,
+# the hand-off views of both and their two sign-off runs, then the
+# twelve-channel level with its own checks and its sign-off run.
+signoff:
+	+$(MAKE) --no-print-directory LEVEL=heze_sqm signoff-heze_sqm
+	+$(MAKE) --no-print-directory LEVEL=heze_sqm12 signoff-heze_sqm12
+
+signoff-heze_sqm: gds check-own check-eco check-eco-own views check-views
 	$(MAKE) --no-print-directory views check-views VIEW_LAYOUT=$(ECO_LAYOUT)
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/heze_sqm
 	signoff run signoff/heze_sqm_eco.toml --out build/signoff/heze_sqm_eco
+
+signoff-heze_sqm12: gds check-own
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/heze_sqm12

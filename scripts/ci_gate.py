@@ -23,7 +23,7 @@ SUFFIX = "_summary.json"
 # Pending rows
 # ----------------------------------------------------------------------------
 
-def read_pending(path, errors):
+def read_pending(path, errors, prefix=PREFIX):
     rows = []
     if not path.is_file():
         print(f"GATE note: no {path}, so nothing is pending")
@@ -35,7 +35,7 @@ def read_pending(path, errors):
         key, *rest = text.split(None, 1)
         reason = rest[0] if rest else ""
         parts = key.split(":")
-        if parts[0] != PREFIX:
+        if parts[0] != prefix:
             continue
         if len(parts) not in (2, 3) or parts[1] not in PENDABLE:
             errors.append(f"{path}:{number}: {key} is not a key that may be pending")
@@ -123,13 +123,14 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--reports", type=Path, default=Path("build/heze_sqm/reports"))
     parser.add_argument("--pending", type=Path, default=Path("signoff/pending"))
+    parser.add_argument("--prefix", default=PREFIX, help="first part of the level's pending keys")
     parser.add_argument("--stages", nargs="*", default=[],
                         help="stages to judge, each of which must have a summary; default all present")
     args = parser.parse_args()
 
     errors = []
     listed = []
-    rows = read_pending(args.pending, errors)
+    rows = read_pending(args.pending, errors, args.prefix)
 
     summaries = sorted(args.reports.glob("*" + SUFFIX))
     present = {stage_of(path) for path in summaries}
