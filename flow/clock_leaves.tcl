@@ -26,18 +26,41 @@ proc leaf_clusters {located size} {
 # ----------------------------------------------------------------------------
 
 # The tree builder gave every branch of 150 sinks four levels below its
-# gate, about 1.4 ns, because its clusters held 12 to 16 sinks. A gate
-# drives its few leaf buffers directly instead, each at the middle of its
-# cluster, so that every register is two cells below its trunk tap.
+# gate, about 1.4 ns, because its clusters held 12 to 16 sinks. Here each
+# cluster gets one leaf buffer at its middle instead.
+#
+# A gate or buffer at its tap drove its leaf buffers over up to 400 um,
+# which took 1.2 ns, so each one moves to the middle of its own sinks and
+# the trunk's segment net, driven for its wire, reaches it there.
 set leaf_master [[ord::get_db] findMaster $leaf_buffer]
 set leaf_count 0
+set branch_count 0
 foreach root $leaf_roots {
     set located {}
+    set sum_x 0.0
+    set sum_y 0.0
     foreach iterm [$root getITerms] {
         if {![$iterm isInputSignal]} continue
         lassign [$iterm getAvgXY] found x y
         lappend located [list $x $y $iterm]
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
     }
+    if {![llength $located]} continue
+    set driver [[$root getFirstOutput] getInst]
+    $driver setLocation [expr {round($sum_x / [llength $located])}] [expr {round($sum_y / [llength $located])}]
+
+    # A gate that drove six leaf buffers itself took 1.0 ns, so a buffer
+    # beside it drives them, and every branch has two levels below its gate
+    # or stand-in buffer.
+    set name clock_branch_[incr branch_count]
+    set inst [odb::dbInst_create $block $leaf_master $name]
+    $inst setLocation {*}[$driver getLocation]
+    $inst setPlacementStatus PLACED
+    set branch_net [odb::dbNet_create $block ${name}_clock]
+    $branch_net setSigType CLOCK
+    [$inst findITerm A] connect $root
+    [$inst findITerm X] connect $branch_net
     foreach cluster [leaf_clusters $located $leaf_cluster_size] {
         set sum_x 0.0
         set sum_y 0.0
@@ -56,10 +79,10 @@ foreach root $leaf_roots {
             $iterm disconnect
             $iterm connect $net
         }
-        [$inst findITerm A] connect $root
+        [$inst findITerm A] connect $branch_net
         [$inst findITerm X] connect $net
     }
 }
-puts "clock_leaves: $leaf_count leaf buffers below [llength $leaf_roots] branches"
+puts "clock_leaves: $branch_count branch buffers, $leaf_count leaf buffers"
 set leaf_roots {}
 global_connect

@@ -52,3 +52,10 @@ set branch_sinks_max     160
 # The tree builder gave these branches four levels below their gates, so
 # the trunk script builds their leaf level from clusters of this size.
 set leaf_cluster_size    32
+
+# A pad adds 0.2 to 0.35 ns, so branches within 0.3 ns of the latest bare
+# branch get none, and no padded branch becomes the latest.
+set balance_window       0.3
+
+# The spine, ribs and segments stay on met3 and met4.
+set trunk_layers         met3-met4

@@ -9,6 +9,7 @@ proc reset_buffer {name x y input} {
     set inst [odb::dbInst_create $::block $::reset_master $name]
     $inst setLocation [expr {round($x)}] [expr {round($y)}]
     $inst setPlacementStatus PLACED
+    lappend ::reset_trunk_cells $inst
     [$inst findITerm A] connect $input
     set output [odb::dbNet_create $::block ${name}_net]
     [$inst findITerm X] connect $output
@@ -44,11 +45,14 @@ set spine_x      [expr {([$core xMin] + [lindex $column_edges 0]) / 2}]
 # Trunk for each synchronized reset
 # ----------------------------------------------------------------------------
 
-# The placer's repair strings a net of some 24,000 reset pins into chains
-# of up to 30 buffers, whose far ends missed recovery at the register file
-# next to the synchronizer. Each region gets its own buffer at the middle of
-# its pins and each row a driver on the west column, so that every pin is
-# three buffers from the synchronizer before repair builds the local trees.
+# Repair strung the core reset net into chains of up to 30 buffers that
+# wandered across the die, whose far ends missed recovery by up to 0.37 ns
+# on the trial tree. Each region gets its own buffer at the middle of its
+# pins and each row a driver on the west column, so that every pin is three
+# buffers from the synchronizer before repair builds the local trees. The
+# trunk buffers are kept from repair, which had moved and bypassed them;
+# repair may still add repeaters along their nets.
+set reset_trunk_cells {}
 foreach source $reset_trunk_sources {
     set net ""
     foreach inst [$block getInsts] {
@@ -108,3 +112,4 @@ foreach source $reset_trunk_sources {
     }
 }
 global_connect
+foreach inst $reset_trunk_cells { $inst setDoNotTouch 1 }

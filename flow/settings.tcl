@@ -143,6 +143,10 @@ set clock_gate_cell      sky130_fd_sc_hd__sdlclkp_4
 set cts_root_buffer      sky130_fd_sc_hd__clkbuf_16
 set trunk_split_buffer   sky130_fd_sc_hd__clkbuf_8
 set trunk_inset          5.0
+# Trunk nets by name, and a layer range given to them by name; empty
+# leaves them to the clock layer range of the routing step.
+set trunk_nets           {clock_root_clock clock_rib_*_clock}
+set trunk_layers         ""
 # A leaf tree over more sinks than this took a fourth level (0.4 ns) below
 # its gate, so larger branches are split among gate clones. At 320 the
 # latest bare branch came 0.26 ns earlier, but the stream's port paths
