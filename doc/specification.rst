@@ -790,9 +790,9 @@ The outline is::
 
 The widths and heights are::
 
-   w_west  = max(80, A_west / (0.5 x H))
+   w_west  = max(80, A_west / (0.5 x H), n_west / (2 x 0.5 x t_v))
    g       = (W - w_west - c x w_s) / c                  must be 60 or more
-   h_north = max(40, A_north / (0.5 x (W - w_west)))
+   h_north = max(40, A_north / (0.5 x (W - w_west)), n_north / (2 x 0.5 x t_h))
    h_logic = (H - h_north - 3 x (h_s + 2 x 10)) / 3
 
 and the tile density is::
@@ -803,6 +803,12 @@ The west column and the north strip are filled to half their area at most,
 because they also carry the clock spine, the broadcast drivers and the
 stream's wide output. Their minimum sizes leave room for the spine and the
 top row's drain registers.
+
+The last term of each size is set by the buses between the channels and
+the shared units. n_west and n_north count the nets that join a channel
+with a unit of the west column or of the north strip, and t_v and t_h are
+the vertical and horizontal signal tracks per um of met1 to met4. Half of
+each bus runs past the middle of the column or strip, on half of its tracks.
 
 At the planned 84,000 cells of about 16 um2 and N = 12, the channels come
 out at 159 um and the tiles at 33% density. For N = 13 or 14 (five columns)
@@ -1292,3 +1298,177 @@ The workload run prints ``FIGURE samples_per_kcycle N``, the samples
 accepted per 1000 core cycles over its sustained window, each of them
 checked in the outputs. A limit of 250 means that every sample is taken at
 full rate.
+
+15 Twelve-channel level
+=======================
+
+15.1 Level
+----------
+
+``heze_sqm12`` is the block at twelve channels, the count that the
+requirements plan, so that it watches every L1 C/A satellite that a ground
+reference receiver tracks. Its top module ``heze_sqm12`` has the ports of
+``heze_sqm`` and holds the same core, ``heze_sqm`` with ``NUM_CHANNELS`` set
+to 12, as instance ``u_core``. Function, clocks, modes, port budgets and
+targets are those of sections 2 to 14. The level has its own design file
+(``designs/heze_sqm12.json``), layout settings (``flow/heze_sqm12.tcl``, read
+over those of ``heze_sqm``), testbench top and sign-off configuration. The
+same scripts build it with ``make LEVEL=heze_sqm12`` in
+``build/heze_sqm12``.
+
+The level is built on the kit as the update of section 13 left it, and has
+no ECO stage. The banned families are don't-use from synthesis on, in every
+repair and in the clock tree, the flow's estimates use the scaled layer RC,
+and every extraction, the flow's and sign-off's at each corner, uses the
+scaled rules.
+
+15.2 Figures at the first synthesis
+-----------------------------------
+
+The outline was fixed from the level's first synthesis by the rule of
+section 9.4, and its standard-cell area is kept in the level's settings.
+The figures are listed below against the plan, which took release 1.0's
+cells per channel and shared cells.
+
+.. table:: Figures of heze_sqm12 at the first synthesis
+
+   ========================================  ==========  =============  ============
+   Quantity                                  Symbol      Plan           Synthesis
+   ========================================  ==========  =============  ============
+   Channels                                  N           12             12
+   Cells of one channel                      C           8,509          8,539
+   Shared cells                              S           6,558          6,878
+   Total cells                                           108,700        109,346
+   Banned-family cells                                   0              0
+   Standard-cell area, mm2                   A_std       1.10           1.101
+   SRAM area, mm2                            N x A_sram  3.414          3.414
+   Core width, um                            W           3,360          3,359.84
+   Core height, um                           H           2,400          2,399.04
+   West column width, um                     w_west      80             86.0
+   Channel width, um                         g           137            135.2
+   North strip height, um                    h_north     73             108.1
+   Logic row height, um                      h_logic     339            327.1
+   Tile density                              d_tile      0.31           0.32
+   ========================================  ==========  =============  ============
+
+The total lies 0.6% above the plan, so the planned figure stands. Each
+channel has 30 cells more than at nine channels, in the wider register
+select and merge logic, and the shared units 320 more, in the metric
+unit's and the stream's arbiters. The core is 3,359.84 x 2,399.04 um
+(aspect ratio 1.400) at 56.0% utilization of the synthesized area, and the
+die is 3,370.88 x 2,409.92 um, 8,123,551 um2.
+
+The west column and the north strip are set by their bus terms (281 and 477
+buses). The north strip's cell term gives 33.1 um and its minimum 40 um,
+so it comes out at 108.1 um, above the plan's 73 um, which counted its
+cells alone.
+
+15.3 Tile array
+---------------
+
+The tiles form three rows of four columns by the rules of section 9.2.
+Channel k takes row floor(k / 4) and column k mod 4. An array of four rows
+by three columns also meets the outline rules, with channels of 408 um and
+logic rows of 136 um at a tile density of 0.58. It moves the far tap only
+about 0.15 mm nearer the clock pin, adds a rib and a row of SRAMs for the
+buses to cross, and packs the tiles nearly twice as densely. The trial tree
+of section 15.4 met the clock budget with three rows, so that array stays.
+
+15.4 Clock tree
+---------------
+
+The trunk is that of section 11.1: a ``clkbuf_16`` at the pin drives the
+spine, a rib driver on the spine serves each logic row and the north strip,
+and a segment buffer drives each tile's tap. The trunk nets are routed on
+met3 and met4 only, since the routing step's clock layer range leaves out
+nets that reach a clock pin, as the segment nets do.
+
+Below the trunk every branch has two levels. Each gate, gate clone and
+stand-in buffer stands at the middle of its registers, with one
+``clkbuf_16`` beside it that drives the branch's leaf buffers. Each leaf
+buffer (``clkbuf_16``) drives a cluster of at most 32 registers, cut by
+recursive bisection of the branch's registers along the longer side of
+their box. A gate is cloned when it has more than 160 registers, and the
+tree builder serves pclk alone. Branches more than 0.3 ns before the latest
+are padded with ``clkbuf_8`` pads, so the latest branch carries none.
+
+The budget is each stage of release 1.0 (section 11.4) times 1.06 for the
+update, two leaf levels in place of three, no pad on the latest branch and
+0.4 ns of reserve. The stages of the latest sink of the trial tree (run 43
+of the run table, placement with estimated wires on the scaled layer RC,
+slow corner) are given below against it.
+
+.. table:: Clock budget of heze_sqm12, slow corner, in ns
+
+   ======================================  ============  ===========  ===========
+   Stage                                   Release 1.0   Budget       Trial tree
+   ======================================  ============  ===========  ===========
+   Pin, spine, rib and segment to the tap  2.08          2.5          2.537
+   Clock gate                              0.50          0.53         0.568
+   Leaf tree                               1.08 (3)      0.8 (2)      0.902 (2)
+   Pads on the latest branch               0.75 (3)      none         none
+   Reserve for balance error                             0.4
+   Insertion delay                         4.40          4.2 planned  4.007
+   Skew                                    0.23          0.5 planned  0.468
+   ======================================  ============  ===========  ===========
+
+The stages of the latest and the earliest sink of the trial tree are listed
+below, as arrival at each stage's output.
+
+.. table:: Clock stages of the trial tree, arrival in ns
+
+   =====================  =============================  =============================
+   Stage                  Latest sink                    Earliest sink
+   =====================  =============================  =============================
+   Root (spine)           0.639                          0.639
+   Rib driver             1.489 (row 2)                  1.459 (row 0)
+   Segment buffer         2.484 (column 3)               2.315 (column 2)
+   Gate                   3.105 (dump gate, channel 11)  2.858 (channel gate, 2)
+   Pads                   none                           none
+   Branch buffer          3.495                          3.213
+   Leaf buffer            3.990                          3.534 (SRAM clock twin)
+   Sink                   4.007 (flop)                   3.538 (SRAM clk0)
+   =====================  =============================  =============================
+
+The trial tree lies under the planned 4.2 ns and 0.5 ns. The routed figures
+under the scaled extraction are measured by the insertion and skew script
+and given in the run table.
+
+15.5 Core reset
+---------------
+
+The core reset's release reaches about 1,200 register pins outside the
+channels' own release registers, across the whole die. Repair strung that
+net into chains of up to 30 buffers that wandered across the die, and its
+far ends missed recovery by up to 0.37 ns on the trial trees. Before repair
+the layout therefore gives the synchronizer's output a trunk of its own: a
+buffer beside the synchronizer, a driver for each row on the west column,
+and a buffer at the middle of each region's pins (the west column, each
+tile and the north strip). These buffers are kept from repair, which may
+add repeaters along their nets and builds the local trees. On the trial
+tree of run 43 the worst recovery slack is +0.56 ns, and +0.63 to +0.88 ns
+in the far column. The channel gates' enables come from registers of their
+own channel and meet with 1.7 to 3.1 ns to spare.
+
+15.6 Differences from heze_sqm
+------------------------------
+
+The differences from release 1.0 are listed below.
+
+.. table:: heze_sqm12 against heze_sqm
+
+   ============================  ==============================  ==============================
+   Item                          heze_sqm                        heze_sqm12
+   ============================  ==============================  ==============================
+   Channels, SRAMs               9                               12
+   Tile array                    3 x 3                           3 x 4
+   Core, um                      2,917.3 x 2,083.5               3,359.84 x 2,399.04
+   Kit                           installed, then the ECO         updated, from synthesis on
+   Instance path of the core     top                             ``u_core``
+   Leaf trees                    tree builder, three levels      trunk script, two levels
+   Gate clones                   above 480 registers             above 160 registers
+   Balance window                0.15 ns                         0.3 ns
+   Trunk layers                  clock layer range               met3 and met4 by name
+   Core reset distribution       repair                          reset trunk, then repair
+   ECO stage                     kit update                      none
+   ============================  ==============================  ==============================
