@@ -1,6 +1,6 @@
 # =============================================================================
 # gen_golden.py
-# Writes the golden test case for channel 0
+# Writes the golden test cases of the reference model
 # =============================================================================
 
 import argparse
@@ -15,7 +15,6 @@ import heze_sqm_model as model
 # Case settings
 # =============================================================================
 
-CHANNEL          = 0
 PRN              = 7
 INTERVAL         = 1                # two epochs
 CARR_FREQ        = 0x1F35C28F       # 0.1219 cycles a sample
@@ -45,7 +44,12 @@ CARRIER_PHASE    = 0.35             # radians at the first sample
 CARRIER_DRIFT    = 0.1              # cycles over the whole run
 DATA_FLIP_EPOCH  = 3
 
-CHANNEL_BASE     = 0x400 + 0x40 * CHANNEL
+# Folders below tests/cases and the channels that each case enables, with
+# the same settings. The second case reaches the last channel of heze_sqm12.
+CASES = {
+    "golden":   (0,),
+    "golden12": (0, 11),
+}
 
 # =============================================================================
 # Setup writes
@@ -56,7 +60,11 @@ def field13(offset):
     return offset & 0x1FFF
 
 
-def setup_writes():
+def channel_base(channel):
+    return 0x400 + 0x40 * channel
+
+
+def setup_writes(channels):
     writes = [(0x014, MIN_PROMPT)]
     for k, (early, late, diff_expect, diff_thresh, sum_expect, sum_thresh) in enumerate(PAIRS):
         base = 0x020 + 0x10 * k
@@ -65,15 +73,18 @@ def setup_writes():
         writes.append((base + 0x8, (sum_thresh << 16) | (sum_expect & 0xFFFF)))
     writes.append((0x010, (METRIC_PROMPT << 8) | 1))
 
-    writes.append((CHANNEL_BASE + 0x04, CARR_FREQ))
-    writes.append((CHANNEL_BASE + 0x08, CODE_FREQ))
-    writes.append((CHANNEL_BASE + 0x0C, (START_PHASE << 16) | START_CHIP))
-    for pair in range(model.TAP_COUNT // 2):
-        low, high = TAP_OFFSETS[2 * pair], TAP_OFFSETS[2 * pair + 1]
-        writes.append((CHANNEL_BASE + 0x10 + 4 * pair, (field13(high) << 16) | field13(low)))
+    for channel in channels:
+        base = channel_base(channel)
+        writes.append((base + 0x04, CARR_FREQ))
+        writes.append((base + 0x08, CODE_FREQ))
+        writes.append((base + 0x0C, (START_PHASE << 16) | START_CHIP))
+        for pair in range(model.TAP_COUNT // 2):
+            low, high = TAP_OFFSETS[2 * pair], TAP_OFFSETS[2 * pair + 1]
+            writes.append((base + 0x10 + 4 * pair, (field13(high) << 16) | field13(low)))
 
-    # channel enable last
-    writes.append((CHANNEL_BASE + 0x00, (INTERVAL << 16) | ((PRN - 1) << 8) | 1))
+    # channel enables last
+    for channel in channels:
+        writes.append((channel_base(channel), (INTERVAL << 16) | ((PRN - 1) << 8) | 1))
     return writes
 
 
@@ -113,11 +124,12 @@ def make_samples():
 # =============================================================================
 
 
-def check_case(records):
-    dumps = [r for r in records if r.channel == CHANNEL and r.kind == model.TYPE_DUMP]
-    ratios = [r for r in records if r.channel == CHANNEL and r.kind == model.TYPE_RATIO]
+def check_case(records, channel):
+    dumps = [r for r in records if r.channel == channel and r.kind == model.TYPE_DUMP]
+    ratios = [r for r in records if r.channel == channel and r.kind == model.TYPE_RATIO]
     if len(dumps) != EPOCHS or len(ratios) != EPOCHS:
-        raise RuntimeError(f"expected {EPOCHS} dumps and ratios, got {len(dumps)} and {len(ratios)}")
+        raise RuntimeError(f"channel {channel}: expected {EPOCHS} dumps and ratios, "
+                           f"got {len(dumps)} and {len(ratios)}")
 
     flags = [r.words[-1] for r in ratios]
     test_flags = [f & 0x3FF for f in flags if not f >> 20]
@@ -138,7 +150,7 @@ def check_case(records):
 README = """\
 .. ===========================================================================
 .. README.rst
-.. Golden case for channel 0 dumps and ratios
+.. Golden case for {title} dumps and ratios
 .. ===========================================================================
 
 ===========
@@ -153,12 +165,7 @@ reference model and are committed together with it. They are rebuilt with
 ``python3 model/gen_golden.py`` from the top of the repository, and a model
 test checks that they match a fresh run.
 
-Channel 0 alone is enabled and tracks a synthetic signal of PRN {prn}. The
-signal is the C/A code {code_error} chip ahead of the replica, on a carrier
-that drifts {drift} cycle from the NCO over the run, with a data bit flip at
-the start of signal epoch {flip}. It is quantized to 4-bit I and Q with
-seeded Gaussian noise. The settings are listed below.
-
+{signal}
 .. table:: Settings
 
    ====================  =============================================
@@ -195,9 +202,28 @@ wide to avoid a truncated count.
    ================  ======  =================================================
    ``setup.memh``    64      APB writes in order, {{address, data}}
    ``samples.memh``  8       Samples, {{i[3:0], q[3:0]}}
-   ``expect.memh``   32      Words of channel 0 dump and ratio records
+   ``expect.memh``   32      Words of {title} dump and ratio records
    ================  ======  =================================================
 
+{order}"""
+
+SIGNAL_ONE = """\
+Channel {names} alone is enabled and tracks a synthetic signal of PRN {prn}. The
+signal is the C/A code {code_error} chip ahead of the replica, on a carrier
+that drifts {drift} cycle from the NCO over the run, with a data bit flip at
+the start of signal epoch {flip}. It is quantized to 4-bit I and Q with
+seeded Gaussian noise. The settings are listed below.
+"""
+
+SIGNAL_SEVERAL = """\
+Channels {names} are enabled with the same settings and track a synthetic
+signal of PRN {prn}. The signal is the C/A code {code_error} chip ahead of the
+replica, on a carrier that drifts {drift} cycle from the NCO over the run,
+with a data bit flip at the start of signal epoch {flip}. It is quantized to
+4-bit I and Q with seeded Gaussian noise. The settings are listed below.
+"""
+
+ORDER_ONE = """\
 The setup ends with the channel enable. Samples are driven one every fourth
 core clock, from the first, after the enable's scrub of 512 clocks has
 ended, because samples that arrive during the scrub are ignored. The
@@ -205,38 +231,72 @@ expected words hold every dump record followed by its ratio record, headers
 included, in stream order. Bin records are not part of the case.
 """
 
+ORDER_SEVERAL = """\
+The setup ends with the channel enables. Samples are driven one every fourth
+core clock, from the first, after the scrubs of the enables (512 clocks)
+have ended, because samples that arrive during a scrub are ignored. The
+expected words hold the records of channel {first} first, then those of
+channel {others}. For each channel they hold every dump record followed by
+its ratio record, headers included, in stream order. Bin records are not
+part of the case.
+"""
 
-def write_case(directory):
-    directory = pathlib.Path(directory)
-    directory.mkdir(parents=True, exist_ok=True)
 
-    writes = setup_writes()
-    samples = make_samples()
-    setup = [(address << 32) | data for address, data in writes]
-    _, records = model.run(setup, samples)
-    check_case(records)
-    expect = model.stream_words(records, CHANNEL)
+def channel_names(channels):
+    names = [str(channel) for channel in channels]
+    if len(names) < 2:
+        return "".join(names)
+    return ", ".join(names[:-1]) + " and " + names[-1]
 
-    model.write_memh(directory / "setup.memh", setup, 16)
-    model.write_memh(directory / "samples.memh", samples, 2)
-    model.write_memh(directory / "expect.memh", expect, 8)
 
-    (directory / "README.rst").write_text(README.format(
+def readme(channels):
+    names = channel_names(channels)
+    several = len(channels) > 1
+    text = README.replace("{signal}", SIGNAL_SEVERAL if several else SIGNAL_ONE)
+    text = text.replace("{order}", ORDER_SEVERAL if several else ORDER_ONE)
+    return text.format(
+        title=("channels " if several else "channel ") + names, names=names,
+        first=channels[0], others=channel_names(channels[1:]),
         prn=PRN, code_error=CODE_ERROR, drift=CARRIER_DRIFT, flip=DATA_FLIP_EPOCH,
         interval=INTERVAL, carr=CARR_FREQ, code=CODE_FREQ, chip=START_CHIP,
         phase=START_PHASE, taps=", ".join(str(o) for o in TAP_OFFSETS),
         prompt=METRIC_PROMPT, min_prompt=MIN_PROMPT,
-        pairs=", ".join(f"({p[0]}, {p[1]})" for p in PAIRS), samples=SAMPLES))
+        pairs=", ".join(f"({p[0]}, {p[1]})" for p in PAIRS), samples=SAMPLES)
+
+
+def write_case(directory, channels=CASES["golden"]):
+    directory = pathlib.Path(directory)
+    directory.mkdir(parents=True, exist_ok=True)
+
+    writes = setup_writes(channels)
+    samples = make_samples()
+    setup = [(address << 32) | data for address, data in writes]
+    _, records = model.run(setup, samples)
+    expect = []
+    for channel in channels:
+        check_case(records, channel)
+        expect.extend(model.stream_words(records, channel))
+
+    model.write_memh(directory / "setup.memh", setup, 16)
+    model.write_memh(directory / "samples.memh", samples, 2)
+    model.write_memh(directory / "expect.memh", expect, 8)
+    (directory / "README.rst").write_text(readme(channels))
     return records
 
 
 def main(argv=None):
-    default = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases" / "golden"
+    cases = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
     parser = argparse.ArgumentParser(description="Write the golden case files.")
-    parser.add_argument("directory", nargs="?", default=default,
-                        help="output folder (default tests/cases/golden)")
+    parser.add_argument("directory", nargs="?",
+                        help="output folder for one case (default: every case, in tests/cases)")
+    parser.add_argument("--channels", default="0",
+                        help="channels of the case written to DIRECTORY, with commas between them")
     arguments = parser.parse_args(argv)
-    write_case(arguments.directory)
+    if arguments.directory is None:
+        for name, channels in CASES.items():
+            write_case(cases / name, channels)
+    else:
+        write_case(arguments.directory, tuple(int(word) for word in arguments.channels.split(",")))
     return 0
 
 

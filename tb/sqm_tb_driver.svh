@@ -78,6 +78,11 @@
     bit          trace;
     realtime     core_period;
     longint      last_valid_cycle;
+    realtime     edge_time;
+    realtime     edge_period;
+
+    // checks added after release 1.0, which its bench leaves out
+    bit          later_checks;
 
     // Every member is set here, since gate-level runs start bench variables at random values.
     function new(virtual sqm_bench_if vif);
@@ -112,6 +117,9 @@
       trace                   = 1'b0;
       core_period             = 9.615;
       last_valid_cycle        = 0;
+      edge_time               = 0.0;
+      edge_period             = 9.615;
+      later_checks            = 1'b0;
       foreach (shadow[w])
         shadow[w] = '0;
       for (int c = 0; c < MAX_CHANNELS; c++) begin

@@ -40,7 +40,7 @@
     int          other_header_channel [$];
 
     bit          golden_capture;
-    logic [31:0] golden_words [$];
+    logic [31:0] golden_words [MAX_CHANNELS][$];
 
     function new(virtual sqm_bench_if vif);
       super.new(vif);
@@ -70,6 +70,8 @@
 
     function void core_edge();
       cycle++;
+      edge_period = $realtime - edge_time;
+      edge_time   = $realtime;
       if (!vif.core_rst_n) begin
         core_in_reset      = 1'b1;
         core_release_edges = 0;
@@ -237,9 +239,9 @@
     function void close_record();
       record_open = 1'b0;
       records_done[record_type]++;
-      if (golden_capture && record_channel == 0 && record_type != TYPE_BIN)
+      if (golden_capture && record_type != TYPE_BIN)
         foreach (record_words[n])
-          golden_words.push_back(record_words[n]);
+          golden_words[record_channel].push_back(record_words[n]);
       if (record_session == null)
         return;
       case (record_type)
@@ -599,6 +601,118 @@
         if (sessions[c].size() > 0 && current(c).overdue_interval.size() > 0)
           return 1'b1;
       return 1'b0;
+    endfunction
+
+    // ========================================================================
+    // Scrub order
+    // ========================================================================
+
+    // Zero sum with tag 63, the word that every scrub write carries
+    localparam logic [31:0] SCRUB_WORD = 32'hFC00_0000;
+
+    // Clocks from the core reset's release to the first scrub write
+    localparam int RESET_SCRUB_EDGES = 4;
+
+    // Clocks from the enable's first scrub write to the end of its transfer
+    localparam int ENABLE_SCRUB_EDGES = 8;
+
+    function bit checks_scrub_order();
+      return later_checks && test_name == "workload";
+    endfunction
+
+    function longint cycle_at(realtime when);
+      return cycle - longint'((edge_time - when) / edge_period);
+    endfunction
+
+    // The channel whose enable transfer ended first at or after the given clock, and no more
+    // than ENABLE_SCRUB_EDGES after it.
+    function int enabled_by(longint edge_cycle);
+      int     found;
+      longint done;
+      found = -1;
+      for (int c = 0; c < num_channels; c++) begin
+        if (sessions[c].size() == 0)
+          continue;
+        done = current(c).enable_cycle;
+        if (done >= edge_cycle && done - edge_cycle <= ENABLE_SCRUB_EDGES &&
+            (found < 0 || done < current(found).enable_cycle))
+          found = c;
+      end
+      return found;
+    endfunction
+
+    // Between core reset and the end of the enable's scrub, port 0 of each channel's SRAM makes
+    // the scrub after reset and the enable's scrub, each 512 writes of the scrub word in address
+    // order and one a clock, and no other access. The macros are told apart by the enable that
+    // started their second scrub.
+    function void check_scrub_order();
+      sram_port_log::access_t access;
+      int     channel_macro [MAX_CHANNELS];
+      int     channel;
+      int     count;
+      int     bad;
+      int     word;
+      longint edge_cycle;
+      longint last_cycle;
+      string  scrub;
+      sram_port_log::stop();
+      if (sram_port_log::macros != num_channels)
+        fail($sformatf("scrub order: %0d SRAM macros in the design, %0d channels", sram_port_log::macros,
+                       num_channels));
+      for (int c = 0; c < MAX_CHANNELS; c++)
+        channel_macro[c] = -1;
+
+      for (int m = 0; m < sram_port_log::macros; m++) begin
+        count = sram_port_log::access[m].size();
+        if (count != 2 * BIN_WORDS) begin
+          fail($sformatf("scrub order: %s made %0d port-0 accesses up to the end of its enable's scrub, expected %0d",
+                         sram_port_log::name[m], count, 2 * BIN_WORDS));
+          continue;
+        end
+        channel = enabled_by(cycle_at(sram_port_log::access_time[m][BIN_WORDS]));
+        if (channel < 0 || channel_macro[channel] >= 0) begin
+          fail($sformatf("scrub order: the second scrub of %s began at clock %0d, where no enable of its own took effect",
+                         sram_port_log::name[m], cycle_at(sram_port_log::access_time[m][BIN_WORDS])));
+          continue;
+        end
+        channel_macro[channel] = m;
+
+        bad = 0;
+        for (int n = 0; n < count; n++) begin
+          access     = sram_port_log::access[m][n];
+          edge_cycle = cycle_at(sram_port_log::access_time[m][n]);
+          word       = n % BIN_WORDS;
+          scrub      = n < BIN_WORDS ? "scrub after core reset" : "scrub of the enable";
+          if (!access.write || access.data !== SCRUB_WORD || access.addr !== 9'(word)) begin
+            if (bad++ == 0)
+              fail($sformatf("scrub order: channel %0d, %s, access %0d is a %s of word %0d with %h, expected a write of word %0d with %h",
+                             channel, scrub, word, access.write ? "write" : "read", access.addr, access.data,
+                             word, SCRUB_WORD));
+          end else if (n == 0 &&
+                       (edge_cycle < core_release_cycle || edge_cycle > core_release_cycle + RESET_SCRUB_EDGES)) begin
+            if (bad++ == 0)
+              fail($sformatf("scrub order: channel %0d, %s began at clock %0d, %0d after the release",
+                             channel, scrub, edge_cycle, edge_cycle - core_release_cycle));
+          end else if (word != 0 && edge_cycle != last_cycle + 1) begin
+            if (bad++ == 0)
+              fail($sformatf("scrub order: channel %0d, %s wrote word %0d %0d clocks after word %0d",
+                             channel, scrub, word, edge_cycle - last_cycle, word - 1));
+          end
+          last_cycle = edge_cycle;
+        end
+        if (bad > 1)
+          fail($sformatf("scrub order: channel %0d, %0d of its %0d scrub writes wrong", channel, bad, count));
+      end
+
+      for (int c = 0; c < num_channels; c++)
+        if (channel_macro[c] < 0)
+          fail($sformatf("scrub order: no SRAM made channel %0d's scrub", c));
+      note($sformatf("scrub order: %0d SRAMs checked over the scrub after core reset and the enable's",
+                     sram_port_log::macros));
+      for (int m = 0; m < sram_port_log::macros; m++) begin
+        sram_port_log::access[m].delete();
+        sram_port_log::access_time[m].delete();
+      end
     endfunction
 
     // ========================================================================

@@ -91,6 +91,8 @@
       repeat (4) @(posedge vif.pclk);
       #(3.1) vif.presetn = 1'b1;
       repeat (3) @(posedge vif.core_clk);
+      if (checks_scrub_order())
+        sram_port_log::start();
       #(1.3) vif.core_rst_n = 1'b1;
       repeat (4) @(posedge vif.pclk);
 
@@ -156,6 +158,8 @@
       for (int c = 0; c < num_channels; c++)
         channel_enable(c);
       wait_scrub(0, num_channels - 1);
+      if (checks_scrub_order())
+        check_scrub_order();
 
       first = accepted_total;
       samples_on();
@@ -196,12 +200,19 @@
       return 1'b1;
     endfunction
 
+    // The case's folder below tests/cases is named by +golden, and its setup enables the
+    // channels whose words expect.memh holds, in channel order.
     task automatic test_golden();
       string       folder;
+      string       names;
+      int          enabled;
       int          count;
       int          mismatches;
       logic [31:0] mask;
-      folder = "tests/cases/golden";
+      logic [31:0] words [$];
+      if (!$value$plusargs("golden=%s", folder))
+        folder = "golden";
+      folder = {"tests/cases/", folder};
       watchdog_ns = 3.0e6;
       if (!golden_file({folder, "/setup.memh"}) || !golden_file({folder, "/samples.memh"}) ||
           !golden_file({folder, "/expect.memh"}))
@@ -243,16 +254,26 @@
       play_buffer();
       finish_test();
 
-      step("channel 0 dump and ratio words");
+      names = "";
+      enabled = 0;
+      for (int c = 0; c < num_channels; c++)
+        if (sessions[c].size() > 0) begin
+          names = enabled == 0 ? $sformatf("%0d", c) : $sformatf("%s and %0d", names, c);
+          enabled++;
+          foreach (golden_words[c][n])
+            words.push_back(golden_words[c][n]);
+        end
+      names = {enabled > 1 ? "channels " : "channel ", names};
+      step($sformatf("%s dump and ratio words", names));
       count = int'(golden_expect[0]);
       mismatches = 0;
-      if (golden_words.size() != count)
-        fail($sformatf("golden: channel 0 sent %0d dump and ratio words, expect.memh has %0d",
-                       golden_words.size(), count));
-      for (int n = 0; n < count && n < golden_words.size(); n++)
-        if (golden_words[n] !== golden_expect[1 + n]) begin
+      if (words.size() != count)
+        fail($sformatf("golden: %s sent %0d dump and ratio words, expect.memh has %0d",
+                       names, words.size(), count));
+      for (int n = 0; n < count && n < words.size(); n++)
+        if (words[n] !== golden_expect[1 + n]) begin
           if (mismatches == 0)
-            fail($sformatf("golden: word %0d is %h, expect.memh has %h", n, golden_words[n], golden_expect[1 + n]));
+            fail($sformatf("golden: word %0d is %h, expect.memh has %h", n, words[n], golden_expect[1 + n]));
           mismatches++;
         end
       note($sformatf("golden: %0d words compared, %0d differ", count, mismatches));
@@ -445,6 +466,29 @@
       for (int c = 0; c < 3; c++)
         wait_bin_records(c, current(c).intervals + 1);
       finish_test();
+      if (later_checks)
+        test_mode_reset();
+    endtask
+
+    // In test mode the core reset comes straight from its port, so a pulse that falls between
+    // two core clock edges must still leave every register at its reset value. The write just
+    // before it leaves its request in the bridge's flops, which have no reset.
+    task automatic test_mode_reset();
+      step("core reset pulse between two clock edges in test mode, after a write");
+      reg_write(MIN_PROMPT_ADDR, 32'h0012_3456);
+      apb_acquire();
+      wait_cycles(20);
+      @(posedge vif.core_clk);
+      #(1.0) vif.test_mode = 1'b1;
+      #(1.0) vif.core_rst_n = 1'b0;
+      core_reset_model();
+      #(2.0) vif.core_rst_n = 1'b1;
+      wait_cycles(20);
+      @(posedge vif.core_clk);
+      #(1.0) vif.test_mode = 1'b0;
+      wait_cycles(20);
+      apb_release();
+      check_register_map();
     endtask
 
     // ========================================================================
@@ -985,6 +1029,8 @@
         reg_write(channel_addr(c, CH_CTRL), xorshift(stimulus_state) & ~32'h1);
         reg_read(channel_addr(c, CH_CTRL), value);
       end
+      if (later_checks)
+        field_bits();
 
       step("byte strobes and ignored low address bits");
       for (int b = 0; b < 4; b++) begin
@@ -1075,6 +1121,24 @@
       samples_on();
       wait_epochs(0, 1);
       finish_test();
+    endtask
+
+    // The random values above can leave a field bit untried, so every writable register is
+    // written with all ones and read back, then with all zeros. CH_CTRL keeps ENABLE at 0.
+    task automatic field_bits();
+      logic [31:0] mask;
+      logic [31:0] value;
+      logic [31:0] pattern;
+      step("every field bit set, then clear");
+      for (int round = 0; round < 2; round++)
+        for (int addr = 0; addr < CHANNEL_BASE + CHANNEL_STRIDE * num_channels; addr += 4)
+          if (reg_kind(addr, num_channels, mask) == REG_RW) begin
+            pattern = round == 0 ? '1 : '0;
+            if (addr >= CHANNEL_BASE && (addr - CHANNEL_BASE) % CHANNEL_STRIDE == CH_CTRL)
+              pattern[0] = 1'b0;
+            reg_write(addr, pattern);
+            reg_read(addr, value);
+          end
     endtask
 
     // Writes and reads with no idle cycle between them; each setup phase follows the previous

@@ -228,25 +228,65 @@ def test_header_layout():
     assert model.header(model.TYPE_RATIO, 15, 7, 0xFFFF) == 0x7C07FFFF
 
 
-def test_epoch_end_and_dump_number():
-    block = model.HezeSqm(num_channels=2)
-    block.write(0x448, 1 << 30)
-    block.write(0x44C, 1022)
+def channel_base(channel):
+    return 0x400 + 0x40 * channel
+
+
+@pytest.mark.parametrize("channels, channel, headers", [
+    (2,  1,  [0x04180000, 0x44070000, 0x86000000]),
+    (12, 11, [0x2C180000, 0x6C070000, 0xAE000000]),
+])
+def test_epoch_end_and_dump_number(channels, channel, headers):
+    base = channel_base(channel)
+    block = model.HezeSqm(num_channels=channels)
+    block.write(base + 0x08, 1 << 30)
+    block.write(base + 0x0C, 1022)
     block.write(0x010, 1)
-    block.write(0x440, 1)
+    block.write(base, 1)
     raised = [block.sample(1, 0) for _ in range(4)]
     assert raised[:3] == [[], [], []]
-    headers = [record.words[0] for record in raised[3]]
-    assert headers == [0x04180000, 0x44070000, 0x86000000]
+    assert [record.words[0] for record in raised[3]] == headers
 
 # =============================================================================
-# Golden case
+# Twelve channels
 # =============================================================================
 
-GOLDEN = ROOT / "tests" / "cases" / "golden"
+
+def test_channel_addresses_follow_the_count():
+    twelve = model.HezeSqm(num_channels=12)
+    assert twelve.write(channel_base(11) + 0x24, 0x1FFF0800)
+    assert twelve.channels[11].config.tap_offsets[10:] == [2048, -1]
+    assert not twelve.write(channel_base(12), 1)
+
+    nine = model.HezeSqm(num_channels=9)
+    assert nine.write(channel_base(8), 1)
+    assert not nine.write(channel_base(9), 1)
 
 
-def test_golden_files_reproduce(tmp_path):
-    gen_golden.write_case(tmp_path)
-    for name in ("setup.memh", "samples.memh", "expect.memh", "README.rst"):
-        assert (tmp_path / name).read_bytes() == (GOLDEN / name).read_bytes(), name
+# =============================================================================
+# Golden cases
+# =============================================================================
+
+CASES = ROOT / "tests" / "cases"
+
+
+@pytest.mark.parametrize("name", sorted(gen_golden.CASES))
+def test_golden_files_reproduce(tmp_path, name):
+    gen_golden.write_case(tmp_path, gen_golden.CASES[name])
+    for file in ("setup.memh", "samples.memh", "expect.memh", "README.rst"):
+        assert (tmp_path / file).read_bytes() == (CASES / name / file).read_bytes(), file
+
+
+def test_golden_channel_eleven():
+    """Channel 11 of the twelve-channel case repeats channel 0 under its own number."""
+    single = model.read_memh(CASES / "golden" / "expect.memh")
+    words = model.read_memh(CASES / "golden12" / "expect.memh")
+    _, records = model.run(model.read_memh(CASES / "golden12" / "setup.memh"),
+                           model.read_memh(CASES / "golden12" / "samples.memh"))
+    zero = [record for record in records if record.channel == 0 and record.kind != model.TYPE_BIN]
+    eleven = [record for record in records if record.channel == 11 and record.kind != model.TYPE_BIN]
+
+    assert len(eleven) == 12
+    assert [(r.kind, r.number, r.words[1:]) for r in eleven] == [(r.kind, r.number, r.words[1:]) for r in zero]
+    assert [r.words[0] for r in eleven] == [r.words[0] | 11 << 26 for r in zero]
+    assert words == single + model.stream_words(records, 11)
