@@ -97,8 +97,8 @@ the RTL and the bench.
 
 The report of each run lists the files it read with their SHA-256, 26 for
 run 36 and 30 for run 37. The sources among them (both constraint files,
-the design list, the RTL and the bench) equal those of the commit tagged
-``v1.0``. The built ones are those that ``make``, ``make kit-update`` and
+the design list, the RTL and the bench) equal those of commit b5bd841,
+release 1.0. The built ones are those that ``make``, ``make kit-update`` and
 ``make eco`` write from that commit: the synthesized netlist, DEF and GDS
 of each layout, the SRAM's run-time LEF, the scaled extraction rules and,
 for run 37, the frozen DEF that ``[frozen]`` compares with. The frozen DEF
@@ -111,7 +111,7 @@ proofs and the clock picture, none of which the sign-off command reads.
 5 Rebuild
 =========
 
-On a clean clone of commit b5bd841, the tagged one, the CI command built
+On a clean clone of commit b5bd841, the release commit, the CI command built
 the frozen layout and then the parts of ``make signoff`` that come before
 its two whole sign-off runs ran in one sequence: the GDS, the own checks,
 the ECO with its own checks, and the views of both revisions with their
@@ -132,5 +132,18 @@ below.
    Views                       12 views, 187 ports, pass   12 views, 187 ports, pass
    ==========================  ==========================  ==========================
 
-``make signoff`` itself, with both whole sign-off runs, has not been run in
-one call.
+``make signoff`` was later run in one call on a clean checkout of commit
+18a6ef0, with an empty HOME and an empty build folder. It first stopped
+after 22 minutes at ``check-eco-own``, because pytest, which the README
+lists, was not installed and nothing checked for it before the build.
+With pytest installed the same command ended after 3 h 41 min with
+``SIGNOFF PASS heze_sqm: 30 passed`` and ``SIGNOFF PASS heze_sqm_eco: 31
+passed``. Every figure equalled those of runs 36 and 37 (setup +0.21545 and
++0.12907 ns, hold +0.072771 and +0.054814 ns, 177.08 and 179.31 mW), the own
+checks gave 4.400 and 0.231 ns and 4.405 and 0.352 ns of insertion and skew
+and a changed share of 2.802%, and both DEFs came out with the recorded
+SHA-256. ``make check`` and ``make signoff`` now stop at their start when a
+prerequisite that the README lists is missing.
+
+The release is named by its commit, b5bd841. The repository carries no
+tag for it.
