@@ -30,8 +30,10 @@ proc leaf_clusters {located size} {
 # cluster gets one leaf buffer at its middle instead.
 #
 # A gate or buffer at its tap drove its leaf buffers over up to 400 um,
-# which took 1.2 ns, so each one moves to the middle of its own sinks and
-# the trunk's segment net, driven for its wire, reaches it there.
+# which took 1.0 to 1.2 ns, so each one moves to the middle of its own
+# registers and the trunk's segment net, driven for its wire, reaches it
+# there. Left at its tap with only the branch buffer moved, the routed
+# tree came 0.26 ns later.
 set leaf_master [[ord::get_db] findMaster $leaf_buffer]
 set leaf_count 0
 set branch_count 0

@@ -169,11 +169,16 @@ foreach line [split $text \n] {
     if {[llength $driver] != 1} continue
     # A driver at its largest size leaves the late pin's own cell to be
     # made smaller, which takes load off the net.
+    # A clock buffer or gate is never made smaller, since the whole tree
+    # behind it then comes later (heze_sqm12's trunk lost 1.6 ns so).
     set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
     set master [next_size [[$inst getMaster] getName] up]
     if {$master eq ""} {
         set inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins $name]]]
-        set master [next_size [[$inst getMaster] getName] down]
+        set master ""
+        if {![string match $tree_cell_pattern [[$inst getMaster] getName]]} {
+            set master [next_size [[$inst getMaster] getName] down]
+        }
     }
     if {$master eq "" || [dict exists $resized [$inst getName]]} continue
     $inst swapMaster [[ord::get_db] findMaster $master]

@@ -59,3 +59,7 @@ set balance_window       0.3
 
 # The spine, ribs and segments stay on met3 and met4.
 set trunk_layers         met3-met4
+
+# After routing, pads come out of branches later than the planned
+# insertion delay.
+set clock_trim_target    4.2

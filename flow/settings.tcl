@@ -167,6 +167,8 @@ set balance_rounds       12
 # After routing, pads come out of branches later than this, on the kit's
 # extraction at the slow corner.
 set clock_trim_target    4.40
+# Clock buffers and gates, which the trim never makes smaller
+set tree_cell_pattern    {sky130_fd_sc_hd__*clk*}
 set clock_trim_rounds    4
 set route_fix_slew       0.72
 set cts_buffers          {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
