@@ -258,8 +258,10 @@ clock-report: $(CLOCK_DB) $(CLOCK_SPEF)
 # Layout picture
 # ----------------------------------------------------------------------------
 
+PICTURE_FILE := doc/$(if $(filter heze_sqm12,$(LEVEL)),layout_heze_sqm12.png,layout.png)
+
 picture: $(BUILD)/5_final.def
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(BUILD)/5_final.def PICTURE=doc/layout.png \
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(BUILD)/5_final.def PICTURE=$(PICTURE_FILE) \
 	    openroad -exit -no_init scripts/layout_picture.tcl
 
 # The trunk patterns match the spine, rib and segment nets of flow/clock_trunk.tcl.

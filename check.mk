@@ -26,7 +26,7 @@ $(error a prerequisite is missing)
 endif
 endif
 
-.PHONY: check check-function check-model check-own check-layout check-early check-eco check-gate check-banned signoff \
+.PHONY: check check-function check-model check-own check-clock check-layout check-early check-eco check-gate check-banned signoff \
         signoff-heze_sqm signoff-heze_sqm12 \
         check-heze_sqm check-heze_sqm12 check-level-heze_sqm check-level-heze_sqm12
 
@@ -81,7 +81,20 @@ check-gate: final
 # Own checks on the last netlist and layout
 # ----------------------------------------------------------------------------
 
-check-own: final latency xcheck scrub equiv-synth equiv-final scan-shift clock-report
+check-own: final latency xcheck scrub equiv-synth equiv-final scan-shift check-clock
+
+# The insertion and skew script; a miss passes only while signoff/pending
+# lists it under the level's own key, and a listed key that no miss uses
+# fails.
+CLOCK_PENDING_KEY := $(LEVEL)_clock_tree
+
+check-clock: final
+	@if $(MAKE) --no-print-directory clock-report; then \
+	    if grep -q '^$(CLOCK_PENDING_KEY) ' signoff/pending; then \
+	        echo "check-clock: $(CLOCK_PENDING_KEY) is pending but nothing fails"; exit 1; fi; \
+	elif grep -q '^$(CLOCK_PENDING_KEY) ' signoff/pending; then \
+	    echo "check-clock: miss listed in signoff/pending as $(CLOCK_PENDING_KEY)"; \
+	else exit 1; fi
 
 check-eco: final
 	$(PYTHON) scripts/eco_headroom.py $(BUILD)/5_final.def

@@ -268,3 +268,124 @@ listed below with the run or script that covers it.
      - Floorplan check, scan shift simulation
    * - Size of the sign-off run
      - First synthesis cell count against the locked cell ceiling
+
+3 Twelve-channel level
+======================
+
+The plan of the twelve-channel level was read against the requirements and
+release 1.0's measured figures, hunting faults against the budgets, at the
+limits and across mode changes (D1 to D4). Its floorplan and clock plan, as
+specified in section 15 of the specification, were then reviewed from the
+specification alone before routing, by a reviewer who had no part in them
+(D5 to D13). Each row is a fault shown with a failing case. Run numbers
+refer to the run table.
+
+.. list-table:: Review findings, twelve-channel level
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - D1
+     - A trunk of stages of at most 1 mm needs six ``clkbuf_16`` stages over
+       5.7 mm. Release 1.0 measured 0.55 to 0.8 ns a stage whatever its
+       length, so the far tap comes about 3.5 ns after the pin and insertion
+       is at least 5.0 ns.
+     - high
+     - Three long trunk stages from the pin, driven harder for the longer
+       wire. A trial tree on the first placement gives the stage table
+       before routing (section 15.4).
+     - Trial trees, runs 39 to 43; insertion and skew script on each routed
+       layout
+   * - D2
+     - Gate and leaf budgets of 0.5 and 1.0 ns leave out the update and
+       release 1.0's 0.4 ns of balance error, so the tree lands near 4.68 ns.
+     - high
+     - Every stage at release 1.0's figure times 1.06, two leaf levels, no
+       pad on the latest branch and a 0.4 ns reserve, 4.2 ns planned.
+     - Same as D1
+   * - D3
+     - A north strip at its 40 um minimum would be 91% full against the
+       half-full rule.
+     - low
+     - The strip is derived by its rules. Its bus term sets it at 108.1 um.
+     - Floorplan check
+   * - D4
+     - A ceiling of 217,000 cells lets the size check pass up to 325,500
+       synthesized cells, beyond what the sign-off machine fits.
+     - low
+     - Not taken. The ceiling is twice the level's estimate, because
+       synthesis settings alone move the count by half. The first synthesis
+       gave 109,346 cells.
+     - First synthesis cell count, run 38
+   * - D5
+     - The channel width 135.2 um and the far tap of a four-by-three array
+       (0.15 mm nearer the pin) do not follow from the stated figures. The
+       far tap moves only 0.04 mm.
+     - low
+     - The channels are floored to the site and the east channel takes the
+       rest (135.24 and 135.70 um). The far-tap figure is corrected.
+     - Floorplan check
+   * - D6
+     - The trunk budget of 2.5 ns is not 2.08 ns times 1.06 (2.20 ns), and
+       the trial's trunk figure ends at the gate pin, not at the segment
+       buffer as release 1.0's does. On the same boundary the gate stage is
+       0.62 ns against 0.53 ns.
+     - medium
+     - The trunk budget also scales with the 15% wider outline (2.08 x 1.06
+       x 1.15 = 2.54 ns). The stage table is given on release 1.0's
+       boundaries.
+     - Stage tables in section 15.4
+   * - D7
+     - The trial tree is over budget in every stage, by 0.18 ns in all, and
+       leaves 0.19 ns to the plan against up to 0.4 ns of estimate error.
+     - medium
+     - The tree is judged on the routed layout under the scaled extraction,
+       and the clock trim takes pads out of branches later than 4.2 ns after
+       routing.
+     - Insertion and skew script on runs 44 and 45
+   * - D8
+     - If the trial figures leave out the 5% late derate or estimate clock
+       wires without the update, 4.007 ns becomes about 4.2 ns, and with the
+       estimate error 4.61 ns, over the limit.
+     - high
+     - The script applies the constraints' derates, and clock wires are
+       estimated on met3 with the update's capacitance. Both are stated.
+     - Insertion and skew script on runs 44 and 45
+   * - D9
+     - A skew of 0.468 ns at placement leaves 0.23 ns to the limit. One
+       branch 0.4 ns early gives 0.87 ns. The SRAM twins come 0.17 ns before
+       the registers of their branch, which the balance does not see.
+     - high
+     - Not fixed before routing; the routed skew decides (runs 44 and 45).
+     - Insertion and skew script on runs 44 and 45
+   * - D10
+     - With a 0.3 ns window and pads of 0.2 to 0.35 ns, a branch 0.31 ns
+       early gets a pad and ends up to 0.05 ns after the latest.
+     - medium
+     - Accepted at placement. After routing the clock trim takes pads out of
+       branches later than 4.2 ns.
+     - Clock trim of each routed layout
+   * - D11
+     - The early SRAM twin costs the port-0 update path 0.47 ns that its
+       budget of section 8.2 does not hold.
+     - low
+     - Not changed. The path is timed at every corner.
+     - Sign-off timing
+   * - D12
+     - Without delay cells, hold between two branches of one tile 0.3 ns
+       apart could need 14,000 to 21,000 buffers.
+     - medium
+     - Measured instead: hold repair after the trial tree added 48 buffers
+       at the fast corner.
+     - Flow's hold repair counts; sign-off hold at ff_n40C_1v95
+   * - D13
+     - Reset recovery of +0.56 ns at placement fails with the capture branch
+       0.4 ns early and the synchronizer's 0.4 ns late.
+     - medium
+     - Not fixed in the first pass. The routed recovery is measured, and a
+       release flop for each region is the fix if it misses.
+     - Sign-off timing, run 46

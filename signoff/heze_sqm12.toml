@@ -6,6 +6,10 @@
 include = ["signoff/heze_sqm12.limits.toml", "signoff/heze_sqm12.sources.toml"]
 design  = "designs/heze_sqm12.json"
 
+# The layout is about a third larger than heze_sqm's, whose whole run took
+# about 100 minutes, so every tool's time-out is doubled.
+patience = 2
+
 # Layout folder; another copy can be judged with -D layout=FOLDER
 [vars]
 layout = "build/heze_sqm12"
