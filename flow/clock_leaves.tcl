@@ -87,4 +87,46 @@ foreach root $leaf_roots {
 }
 puts "clock_leaves: $branch_count branch buffers, $leaf_count leaf buffers"
 set leaf_roots {}
+
+# ----------------------------------------------------------------------------
+# Segment twins
+# ----------------------------------------------------------------------------
+
+# With the gates at their registers a far tile's segment net reached 14
+# loads over the whole tile, 0.6 pF, and gave 1.07 ns of slew at the gates
+# after routing. A segment net with more loads than segment_loads_max is
+# shared among twins of its buffer beside it, each taking a run of the loads
+# from west to east.
+set twin_count 0
+foreach segment [$block getInsts] {
+    if {![regexp {^clock_rib_[0-9]+_[0-9]+$} [$segment getName]]} continue
+    set net [[$segment findITerm X] getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [$iterm getAvgXY] found x y
+        lappend loads [list $x $iterm]
+    }
+    set count [expr {int(ceil([llength $loads] / double($segment_loads_max)))}]
+    if {$count < 2} continue
+    set loads [lsort -integer -index 0 $loads]
+    set size [expr {int(ceil([llength $loads] / double($count)))}]
+    for {set index 1} {$index < $count} {incr index} {
+        set name [$segment getName]_$index
+        set twin [odb::dbInst_create $block [$segment getMaster] $name]
+        $twin setLocation {*}[$segment getLocation]
+        $twin setPlacementStatus PLACED
+        [$twin findITerm A] connect [[$segment findITerm A] getNet]
+        set twin_net [odb::dbNet_create $block ${name}_clock]
+        $twin_net setSigType CLOCK
+        [$twin findITerm X] connect $twin_net
+        foreach entry [lrange $loads [expr {$index * $size}] [expr {($index + 1) * $size - 1}]] {
+            set iterm [lindex $entry 1]
+            $iterm disconnect
+            $iterm connect $twin_net
+        }
+        incr twin_count
+    }
+}
+puts "clock_leaves: $twin_count segment twins"
 global_connect

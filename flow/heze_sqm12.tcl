@@ -53,6 +53,9 @@ set branch_sinks_max     160
 # the trunk script builds their leaf level from clusters of this size.
 set leaf_cluster_size    32
 
+# Segment nets are shared among twin buffers above this many loads.
+set segment_loads_max    7
+
 # A pad adds 0.2 to 0.35 ns, so branches within 0.3 ns of the latest bare
 # branch get none, and no padded branch becomes the latest.
 set balance_window       0.3
