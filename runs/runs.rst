@@ -22,6 +22,12 @@ comes from the router's own extraction, and from run 23 on from the open
 extractor, as sign-off extracts. Area is that of all cells and the
 SRAMs, in um2, without filler cells.
 
+Runs 38 on, marked 12, are of the twelve-channel level ``heze_sqm12`` on the
+updated kit. Its trial trees (runs 39 to 43) stop at the clock-tree stage,
+where setup and hold are taken at ss_100C_1v60 on wires estimated with the
+scaled layer RC, after the tree's repair. Its routed runs are extracted with
+the scaled rules, setup at ss_100C_1v60 and hold at ff_n40C_1v95.
+
 .. table:: Runs
 
    ===  ===============================  ==========================  ======  =========  =====  ========  =====  =========
@@ -64,4 +70,14 @@ SRAMs, in um2, without filler cells.
    35   ``r11_eco.rst``                  whole sign-off of run 32    0.13    0.00       0.05   0         0      3,798,084
    36   ``r12_release.rst``              release run of run 31       0.22    0.00       0.07   0         0      3,788,141
    37   ``r12_release.rst``              release run of run 32       0.13    0.00       0.05   0         0      3,798,084
+   38   ``r13_derivative_trial.rst``     heze_sqm12 synthesis        --      --         --     --        --     4,515,892
+   39   ``r13_derivative_trial.rst``     12: trial tree, builder     +0.52   --         0.10   --        --     --
+   40   ``r13_derivative_trial.rst``     12: wider clusters          +0.41   --         0.10   --        --     --
+   41   ``r13_derivative_trial.rst``     12: own leaf level          -0.37   --         0.10   --        --     --
+   42   ``r13_derivative_trial.rst``     12: gates at registers      +0.45   --         0.10   --        --     --
+   43   ``r13_derivative_trial.rst``     12: branch buffers          +0.53   --         0.10   --        --     --
+   44   ``r14_derivative_pass.rst``      12: first routed pass       -2.775  --         -0.02  0         0      --
+   45   ``r14_derivative_pass.rst``      12: spine repeater          --      --         --     0         0      --
+   46   ``r14_derivative_pass.rst``      12: trim fix                -2.775  --         0.06   0         0      --
+   47   ``r14_derivative_pass.rst``      12: segment twins           -4.188  -166.59    0.10   0         0      5,016,698
    ===  ===============================  ==========================  ======  =========  =====  ========  =====  =========
