@@ -1345,7 +1345,7 @@ cells per channel and shared cells.
    Core width, um                            W           3,360          3,359.84
    Core height, um                           H           2,400          2,399.04
    West column width, um                     w_west      80             86.0
-   Channel width, um                         g           137            135.2
+   Channel width, um                         g           137            135.24
    North strip height, um                    h_north     73             108.1
    Logic row height, um                      h_logic     339            327.1
    Tile density                              d_tile      0.31           0.32
@@ -1370,7 +1370,7 @@ The tiles form three rows of four columns by the rules of section 9.2.
 Channel k takes row floor(k / 4) and column k mod 4. An array of four rows
 by three columns also meets the outline rules, with channels of 408 um and
 logic rows of 136 um at a tile density of 0.58. It moves the far tap only
-about 0.15 mm nearer the clock pin, adds a rib and a row of SRAMs for the
+about 0.04 mm nearer the clock pin, adds a rib and a row of SRAMs for the
 buses to cross, and packs the tiles nearly twice as densely. The trial tree
 of section 15.4 met the clock budget with three rows, so that array stays.
 
@@ -1388,51 +1388,64 @@ stand-in buffer stands at the middle of its registers, with one
 ``clkbuf_16`` beside it that drives the branch's leaf buffers. Each leaf
 buffer (``clkbuf_16``) drives a cluster of at most 32 registers, cut by
 recursive bisection of the branch's registers along the longer side of
-their box. A gate is cloned when it has more than 160 registers, and the
-tree builder serves pclk alone. Branches more than 0.3 ns before the latest
-are padded with ``clkbuf_8`` pads, so the latest branch carries none.
+their box. A gate is cloned when it has more than 160 registers, a segment
+net of more than seven gates and buffers is shared among twins of its
+segment buffer, and the tree builder serves pclk alone. Branches more than
+0.3 ns before the latest are padded with ``clkbuf_8`` pads. A padded branch
+can still end up to 0.05 ns after the latest, so after routing the clock
+trim takes pads out of branches later than 4.2 ns.
 
 The budget is each stage of release 1.0 (section 11.4) times 1.06 for the
-update, two leaf levels in place of three, no pad on the latest branch and
-0.4 ns of reserve. The stages of the latest sink of the trial tree (run 43
-of the run table, placement with estimated wires on the scaled layer RC,
-slow corner) are given below against it.
+update, with the trunk also scaled by 1.15 for the wider outline (2.08 x
+1.06 x 1.15 = 2.54 ns), two leaf levels in place of three, no pad on the
+latest branch and 0.4 ns of reserve. The stages are taken on release 1.0's
+boundaries: the trunk ends at the segment buffer's output, and the gate
+stage holds the segment wire to the gate. The latest sink of the trial tree
+(run 43 of the run table, placement with estimated wires on the scaled
+layer RC) and of the routed layout (run 47, extracted with the scaled
+rules) are given below against the budget, at the slow corner with the
+constraints' derates.
 
 .. table:: Clock budget of heze_sqm12, slow corner, in ns
 
-   ======================================  ============  ===========  ===========
-   Stage                                   Release 1.0   Budget       Trial tree
-   ======================================  ============  ===========  ===========
-   Pin, spine, rib and segment to the tap  2.08          2.5          2.537
-   Clock gate                              0.50          0.53         0.568
-   Leaf tree                               1.08 (3)      0.8 (2)      0.902 (2)
-   Pads on the latest branch               0.75 (3)      none         none
+   ======================================  ============  ===========  ===========  ===========
+   Stage                                   Release 1.0   Budget       Trial tree   Routed
+   ======================================  ============  ===========  ===========  ===========
+   Pin, spine, rib and segment buffer      2.08          2.5          2.484        2.728
+   Clock gate and segment wire             0.50          0.53         0.621        0.737
+   Leaf tree                               1.08 (3)      0.8 (2)      0.902 (2)    0.900 (2)
+   Pads on the latest branch               0.75 (3)      none         none         none
    Reserve for balance error                             0.4
-   Insertion delay                         4.40          4.2 planned  4.007
-   Skew                                    0.23          0.5 planned  0.468
-   ======================================  ============  ===========  ===========
+   Insertion delay                         4.40          4.2 planned  4.007        4.365
+   Skew                                    0.23          0.5 planned  0.468        0.677
+   ======================================  ============  ===========  ===========  ===========
 
-The stages of the latest and the earliest sink of the trial tree are listed
-below, as arrival at each stage's output.
+The routed tree meets the limits of 4.5 and 0.7 ns but misses the plan by
+0.165 and 0.177 ns. Routing added 0.64 ns to the estimate of the same tree
+(run 44 against run 43), nearly all of it in trunk wire: 0.15 to 0.20 ns on
+the spine, 0.17 ns on a rib and 0.17 to 0.30 ns on a segment net to the
+gates. A ``clkbuf_16`` drives the spine's 0.52 pF with 0.78 ns of slew at
+the slow corner, and a segment net of more than seven gates is shared among
+twin segment buffers for the same reason. The stages of the latest and the
+earliest sink of the routed layout are listed below, as arrival at each
+stage's output.
 
-.. table:: Clock stages of the trial tree, arrival in ns
+.. table:: Clock stages of the routed layout (run 47), arrival in ns
 
    =====================  =============================  =============================
    Stage                  Latest sink                    Earliest sink
    =====================  =============================  =============================
-   Root (spine)           0.639                          0.639
-   Rib driver             1.489 (row 2)                  1.459 (row 0)
-   Segment buffer         2.484 (column 3)               2.315 (column 2)
-   Gate                   3.105 (dump gate, channel 11)  2.858 (channel gate, 2)
-   Pads                   none                           none
-   Branch buffer          3.495                          3.213
-   Leaf buffer            3.990                          3.534 (SRAM clock twin)
-   Sink                   4.007 (flop)                   3.538 (SRAM clk0)
+   Root (spine)           0.692                          0.692
+   Rib driver             1.708 (row 2)                  1.576 (row 0)
+   Segment buffer         2.728 (column 3)               2.209 (column 0, twin)
+   Gate                   3.465 (channel gate, 11)       2.560 (gate clone)
+   Pads                   none                           2.988 (2 pads)
+   Branch buffer          3.859                          3.304
+   Leaf buffer            4.351                          3.687
+   Sink                   4.365 (flop)                   3.688 (flop)
    =====================  =============================  =============================
 
-The trial tree lies under the planned 4.2 ns and 0.5 ns. The routed figures
-under the scaled extraction are measured by the insertion and skew script
-and given in the run table.
+The insertion and skew script measures both on every routed layout.
 
 15.5 Core reset
 ---------------
@@ -1447,7 +1460,9 @@ and a buffer at the middle of each region's pins (the west column, each
 tile and the north strip). These buffers are kept from repair, which may
 add repeaters along their nets and builds the local trees. On the trial
 tree of run 43 the worst recovery slack is +0.56 ns, and +0.63 to +0.88 ns
-in the far column. The channel gates' enables come from registers of their
+in the far column. After routing the recovery into the stream's registers
+misses by up to 0.72 ns, with the cross-die reads of the run table's run
+47, and is left for closure. The channel gates' enables come from registers of their
 own channel and meet with 1.7 to 3.1 ns to spare.
 
 15.6 Differences from heze_sqm
