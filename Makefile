@@ -266,9 +266,11 @@ picture: $(BUILD)/5_final.def
 
 # The trunk patterns match the spine, rib and segment nets of flow/clock_trunk.tcl.
 .PHONY: clock-picture
-clock-picture: doc/clock_tree.png
+CLOCK_PICTURE_FILE := doc/$(if $(filter heze_sqm12,$(LEVEL)),clock_tree_heze_sqm12.png,clock_tree.png)
 
-doc/clock_tree.png: $(BUILD)/5_final.def scripts/clock_picture.py $(TECH_LEF) $(SRAM_DIR)/lef/$(SRAM).lef
+clock-picture: $(CLOCK_PICTURE_FILE)
+
+$(CLOCK_PICTURE_FILE): $(BUILD)/5_final.def scripts/clock_picture.py $(TECH_LEF) $(SRAM_DIR)/lef/$(SRAM).lef
 	$(PYTHON) scripts/clock_picture.py --def $(BUILD)/5_final.def --lef $(TECH_LEF) $(SRAM_DIR)/lef/$(SRAM).lef \
 	    --trunk clock_root_clock --trunk 'clock_rib_*_clock' --out $@
 
