@@ -80,4 +80,6 @@ the scaled rules, setup at ss_100C_1v60 and hold at ff_n40C_1v95.
    45   ``r14_derivative_pass.rst``      12: spine repeater          --      --         --     0         0      --
    46   ``r14_derivative_pass.rst``      12: trim fix                -2.775  --         0.06   0         0      --
    47   ``r14_derivative_pass.rst``      12: segment twins           -4.188  -166.59    0.10   0         0      5,016,698
+   48   ``r15_derivative_signoff.rst``   12: sign-off of run 47      -4.185  -166.3     0.10   0         0      4,943,472
+   49   ``r15_derivative_signoff.rst``   12: clusters of 16          -3.069  --         0.07   0         0      --
    ===  ===============================  ==========================  ======  =========  =====  ========  =====  =========
