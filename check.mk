@@ -36,8 +36,12 @@ LEVELS := heze_sqm heze_sqm12
 check: $(addprefix check-level-,$(LEVELS))
 	@echo "CHECK PASS"
 
-check-level-%:
-	+$(MAKE) --no-print-directory LEVEL=$* check-$*
+# Phony targets take no pattern rule, so each level has its own.
+check-level-heze_sqm:
+	+$(MAKE) --no-print-directory LEVEL=heze_sqm check-heze_sqm
+
+check-level-heze_sqm12:
+	+$(MAKE) --no-print-directory LEVEL=heze_sqm12 check-heze_sqm12
 
 check-heze_sqm: check-function check-model check-kit-update check-views-case check-layout check-early check-gate \
                 check-own check-eco
