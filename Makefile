@@ -62,7 +62,7 @@ export VERILOG_FILES   := $(shell $(PYTHON) -c 'import json; print(" ".join(json
 export SDC_FILE        := constraints/func.sdc
 export RESULTS_DIR     := $(BUILD)
 export REPORTS_DIR     := $(BUILD)/reports
-export SYNTH_NETLIST   ?= $(BUILD)/synth.v
+export SYNTH_NETLIST   := $(BUILD)/synth.v
 
 LOGS                   := $(BUILD)/logs
 FLOW_COMMON            := flow/settings.tcl flow/common.tcl $(SDC_FILE) $(TECH_LEF) $(SC_LEF) $(LIB_FILES) $(SRAM_LEF) \

@@ -52,7 +52,9 @@ check-heze_sqm12: check-function check-layout check-early check-gate check-own c
 # Function: lock, design, bench, coverage and mutants by the sign-off command
 # ----------------------------------------------------------------------------
 
-check-function:
+# A level on the updated kit names the kit update's extraction rules in its
+# configuration, which the sign-off command reads before any check.
+check-function: $(if $(filter heze_sqm12,$(LEVEL)),$(addprefix $(KIT_UPDATE_DIR)/,rules.max.calibre rules.nom.calibre rules.min.calibre))
 	@mkdir -p $(CHECK_OUT)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CHECK_OUT)/function
 
