@@ -36,12 +36,13 @@ LEVELS := heze_sqm heze_sqm12
 check: $(addprefix check-level-,$(LEVELS))
 	@echo "CHECK PASS"
 
-# Phony targets take no pattern rule, so each level has its own.
+# Phony targets take no pattern rule, so each level has its own. Each
+# level's checks run in order, since the own checks read the flow's results.
 check-level-heze_sqm:
-	+$(MAKE) --no-print-directory LEVEL=heze_sqm check-heze_sqm
+	+$(MAKE) -j1 --no-print-directory LEVEL=heze_sqm check-heze_sqm
 
 check-level-heze_sqm12:
-	+$(MAKE) --no-print-directory LEVEL=heze_sqm12 check-heze_sqm12
+	+$(MAKE) -j1 --no-print-directory LEVEL=heze_sqm12 check-heze_sqm12
 
 check-heze_sqm: check-function check-model check-kit-update check-views-case check-layout check-early check-gate \
                 check-own check-eco
