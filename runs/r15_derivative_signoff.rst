@@ -68,3 +68,28 @@ Smaller clusters need an intermediate level or a branch buffer at each
 group of leaves, which the budget of two leaf levels does not hold, so run
 47 stays the layout of this pass. Run 49's typical-corner slew was not
 measured.
+
+4 Rebuild of the released revisions
+===================================
+
+The twelve-channel level changed scripts that the released revisions share
+(the flow's settings, the clock trunk, the clock trim, the placement step
+and the Makefile). Each change is either switched by a setting that the
+release leaves off or, as the clock trim's rule for clock cells, without
+effect on the release's layout. On a clean clone of commit 6150f2c, with an empty HOME, ``.ci/run``
+passed in 34 minutes, and ``make eco`` then ran in the same clone. The DEFs
+came out as recorded:
+
+.. table:: DEFs rebuilt on a clean clone of commit 6150f2c
+
+   ==================  =======================================================================
+   Layout              SHA-256 of ``5_final.def``
+   ==================  =======================================================================
+   Frozen layout       ``95911439918be84ad842d4a56daa6e3c83c931d8ebba345135d88fd998743a52``
+   ECO revision        ``6a30682bad1895697180d7920d4de0dfd0b33f69d63edee296052f7287c40b88``
+   heze_sqm12, run 47  ``240bb92e396f7978ac3d37c5c660bf584c9c7d9161a148c872a66c0cf7219355``
+   ==================  =======================================================================
+
+The first two equal those of the freeze and of run 32, and the third that
+of run 47, which run 48 signed off against.
+
