@@ -102,3 +102,12 @@ macro_mw.sky130_sram_2kbyte_1rw1r_32x512_8 = 3.0
 [[goal]]
 figure = "bench_samples_per_kcycle"
 min    = 250
+
+# ----------------------------------------------------------------------------
+# Outline from the first synthesis: 1.4:1 at 56% of the synthesized area
+# ----------------------------------------------------------------------------
+
+[[goal]]
+figure = "die_area_um2"
+min    = 8122300
+max    = 8124800
