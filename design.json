@@ -3,6 +3,7 @@
   "files": [
     "rtl/sqm_sync.sv",
     "rtl/sqm_reset_sync.sv",
+    "rtl/sqm_reset_release.sv",
     "rtl/sqm_clock_gate.sv",
     "rtl/sqm_sram_wrap.sv",
     "rtl/sqm_carrier_nco.sv",

@@ -1447,25 +1447,93 @@ stage's output.
 
 The insertion and skew script measures both on every routed layout.
 
-15.5 Core reset
+15.5 Read stages
+----------------
+
+At nine channels every read of a channel by a shared unit was one
+combinational round trip in one core clock: a select or index out of the
+unit, the channel's read multiplexer, the column merge, and the data back
+into the unit. On the twelve-channel die that loop spans 4 to 8 mm. In run
+47 the metric unit's read of a tap sum arrived 16.61 ns after the clock
+edge and missed setup by 4.19 ns, the register file's read of a channel by
+2.78 ns and the stream's dump and bin reads by about 1.7 ns (run records 14
+and 15). The core therefore has a parameter ``READ_STAGE``, 0 in
+``heze_sqm`` and 1 in ``heze_sqm12``, that makes every crossing run from
+flop to flop:
+
+* Each channel registers the buses that arrive from the shared units: the
+  register bus (select, write strobe, word index, write data and strobes),
+  the dump and bin selects, the dump word index, the metric select and the
+  metric tap index. It also registers the output of its dump word
+  multiplexer, which is 24 words deep.
+* The metric unit registers its register bus from the register file, and
+  its read data then waits one clock in the register file.
+* The bottom tile of each column registers the column's register read
+  data, and the top tile registers the column's metric sum and epoch.
+* The record fields of the north bus (record data, number and valid) are
+  not registered at the column. They carry the stream's bin handshake, and
+  each of them already runs from a channel register to a stream register.
+
+A read then takes three crossings, each of them one clock: unit to channel,
+channel through the column merge to the column register, and column
+register to the unit. The stages add latency but no throughput limit, as
+listed below.
+
+.. table:: Latencies added by the read stages of heze_sqm12
+
+   ==============================  ======================  ======================
+   Access                          heze_sqm                heze_sqm12
+   ==============================  ======================  ======================
+   Register response               2 clocks after access   4 clocks after access
+   Channel register write          1 clock after access    2 clocks after access
+   Metric prompt, early, late sum  taken 1 clock later     taken 3 clocks later
+   Record header                   sent 1 clock after      sent 2 clocks after
+                                   the grant               the grant
+   Dump payload word               2 clocks a word         4 clocks a word
+   Bin payload word                1 clock a word          1 clock a word
+   ==============================  ======================  ======================
+
+The register response waits two clocks more for every address, and the
+metric unit's own read data waits with it, so all reads keep one latency.
+The APB transfer is two core clocks longer. The metric unit waits in each
+read state until the new index has reached the channel and the sum has come
+back, so a channel takes 22 clocks more with five pairs, about 222 clocks,
+within the 290 of section 5. A dump record occupies the stream for about
+100 clocks in place of 50, so a dump waits at most 513 + 12 x 109 = 1,821
+clocks, well within the shortest epoch of 4,092 clocks. At the GPS code
+rate the stream is busy for 12 x (100 + 9 + 514) = 7,476 of 104,000
+clocks, 7.2%.
+
+The parameter's default keeps release 1.0's structure: with ``READ_STAGE``
+at 0 the nine-channel netlist is bit-identical to release 1.0's, and
+``make`` and ``make eco`` rebuild the recorded DEFs.
+
+15.6 Core reset
 ---------------
 
-The core reset's release reaches about 1,200 register pins outside the
-channels' own release registers, across the whole die. Repair strung that
-net into chains of up to 30 buffers that wandered across the die, and its
-far ends missed recovery by up to 0.37 ns on the trial trees. Before repair
-the layout therefore gives the synchronizer's output a trunk of its own: a
-buffer beside the synchronizer, a driver for each row on the west column,
-and a buffer at the middle of each region's pins (the west column, each
-tile and the north strip). These buffers are kept from repair, which may
-add repeaters along their nets and builds the local trees. On the trial
-tree of run 43 the worst recovery slack is +0.56 ns, and +0.63 to +0.88 ns
-in the far column. After routing the recovery into the stream's registers
-misses by up to 0.72 ns, with the cross-die reads of the run table's run
-47, and is left for closure. The channel gates' enables come from registers of their
-own channel and meet with 1.7 to 3.1 ns to spare.
+The core reset is released by region. With ``RESET_RELEASE`` set (1 in
+``heze_sqm12``, 0 in ``heze_sqm``), each channel and each shared unit
+(sample input, the APB bridge's core side, register file, metric unit and
+stream) has a release flop of its own, cleared by the core reset
+synchronizer's output and loading 1 at each clock. The long path from the
+synchronizer then ends at 17 flops, and each region's reset tree is local
+to its tile or unit. Every region releases at the same edge, one clock
+after the synchronizer, three core clocks after ``core_rst_n`` rises. In
+run 47, where the synchronizer drove all 80,000 reset pins through one
+tree, recovery into the stream missed by 0.72 ns (review row D13).
 
-15.6 Differences from heze_sqm
+The release flops are not in the scan chains. In ``test_mode`` the
+synchronizer passes ``core_rst_n``, so each region follows the port reset
+one clock late and stays released through shift. A bypass multiplexer at
+each release flop would have given ``test_mode`` two ways to the region
+resets, where a change of mode could pulse them.
+
+Before repair the layout still gives the synchronizer's output a trunk of
+its own: a buffer beside the synchronizer, a driver for each row on the
+west column, and a buffer at the middle of each region's pins. The channel
+gates' enables come from registers of their own channel.
+
+15.7 Differences from heze_sqm
 ------------------------------
 
 The differences from release 1.0 are listed below.
@@ -1485,5 +1553,7 @@ The differences from release 1.0 are listed below.
    Balance window                0.15 ns                         0.3 ns
    Trunk layers                  clock layer range               met3 and met4 by name
    Core reset distribution       repair                          reset trunk, then repair
+   Reset release                 synchronizer                    release flop for each region
+   Reads of the shared units     one clock, round trip           read stages, flop to flop
    ECO stage                     kit update                      none
    ============================  ==============================  ==============================

@@ -4,7 +4,11 @@
 // ============================================================================
 
 module heze_sqm #(
-  parameter int NUM_CHANNELS = 9
+  parameter int NUM_CHANNELS  = 9,
+  // Flop-to-flop crossings for the reads of the shared units
+  parameter bit READ_STAGE    = 1'b0,
+  // A reset release flop in each channel and shared unit
+  parameter bit RESET_RELEASE = 1'b0
 ) (
   // Core clock and reset
   input  logic        core_clk,
@@ -57,6 +61,11 @@ module heze_sqm #(
   localparam int TILE_ROWS    = 3;
   localparam int COLUMNS      = (NUM_CHANNELS + TILE_ROWS - 1) / TILE_ROWS;
   localparam int NORTH_WIDTH  = 26 + 16 + 1 + 24 + 16;
+  localparam int METRIC_WIDTH = 24 + 16;
+
+  // A read stage registers the buses at each channel and the metric and
+  // register read data at the end of each tile column.
+  localparam int READ_DELAY   = READ_STAGE ? 2 : 0;
 
   // ===========================================================================
   // Signals
@@ -64,6 +73,12 @@ module heze_sqm #(
 
   // Resets
   logic                          core_rst_sync_n;
+  logic [NUM_CHANNELS-1:0]       channel_rst_n;
+  logic                          sample_rst_n;
+  logic                          bridge_rst_n;
+  logic                          regfile_rst_n;
+  logic                          metric_rst_n;
+  logic                          stream_rst_n;
   logic                          apb_rst_sync_n;
   logic                          core_alive;
 
@@ -162,12 +177,58 @@ module heze_sqm #(
   );
 
   // ===========================================================================
+  // Reset release by region
+  // ===========================================================================
+
+  // The synchronized core reset reaches every register of a large die only
+  // through a long tree, which missed recovery. A release flop in each
+  // shared unit and channel instead takes it one clock later, so every
+  // region releases in the same clock and the long path ends at one flop.
+  if (RESET_RELEASE) begin : g_reset_release
+    sqm_reset_release u_sample_in_release (
+      .clk       (core_clk),
+      .rst_n     (core_rst_sync_n),
+      .release_n (sample_rst_n)
+    );
+
+    sqm_reset_release u_apb_bridge_release (
+      .clk       (core_clk),
+      .rst_n     (core_rst_sync_n),
+      .release_n (bridge_rst_n)
+    );
+
+    sqm_reset_release u_regfile_release (
+      .clk       (core_clk),
+      .rst_n     (core_rst_sync_n),
+      .release_n (regfile_rst_n)
+    );
+
+    sqm_reset_release u_metric_release (
+      .clk       (core_clk),
+      .rst_n     (core_rst_sync_n),
+      .release_n (metric_rst_n)
+    );
+
+    sqm_reset_release u_stream_release (
+      .clk       (core_clk),
+      .rst_n     (core_rst_sync_n),
+      .release_n (stream_rst_n)
+    );
+  end else begin : g_reset_direct
+    assign sample_rst_n  = core_rst_sync_n;
+    assign bridge_rst_n  = core_rst_sync_n;
+    assign regfile_rst_n = core_rst_sync_n;
+    assign metric_rst_n  = core_rst_sync_n;
+    assign stream_rst_n  = core_rst_sync_n;
+  end
+
+  // ===========================================================================
   // Sample input
   // ===========================================================================
 
   sqm_sample_in u_sample_in (
     .clk         (core_clk),
-    .rst_n       (core_rst_sync_n),
+    .rst_n       (sample_rst_n),
     .port_valid  (smp_valid),
     .port_i      (smp_i),
     .port_q      (smp_q),
@@ -195,7 +256,7 @@ module heze_sqm #(
     .apb_pready     (apb_pready),
     .apb_pslverr    (apb_pslverr),
     .core_clk       (core_clk),
-    .core_rst_n     (core_rst_sync_n),
+    .core_rst_n     (bridge_rst_n),
     .access         (access),
     .access_write   (access_write),
     .access_addr    (access_addr),
@@ -208,10 +269,11 @@ module heze_sqm #(
 
   sqm_regfile #(
     .NUM_CHANNELS (NUM_CHANNELS),
-    .COLUMNS      (COLUMNS)
+    .COLUMNS      (COLUMNS),
+    .READ_DELAY   (READ_DELAY)
   ) u_regfile (
     .clk            (core_clk),
-    .rst_n          (core_rst_sync_n),
+    .rst_n          (regfile_rst_n),
     .access         (access),
     .access_write   (access_write),
     .access_addr    (access_addr),
@@ -238,11 +300,22 @@ module heze_sqm #(
   // ===========================================================================
 
   for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_channel
+    if (RESET_RELEASE) begin : g_reset_release
+      sqm_reset_release u_release (
+        .clk       (core_clk),
+        .rst_n     (core_rst_sync_n),
+        .release_n (channel_rst_n[c])
+      );
+    end else begin : g_reset_direct
+      assign channel_rst_n[c] = core_rst_sync_n;
+    end
+
     sqm_channel #(
-      .CHANNEL (c)
+      .CHANNEL    (c),
+      .READ_STAGE (READ_STAGE)
     ) u_channel (
       .clk            (core_clk),
-      .rst_n          (core_rst_sync_n),
+      .rst_n          (channel_rst_n[c]),
       .test_mode      (test_mode),
       .scan_en        (scan_en),
       .smp_valid      (sample_valid),
@@ -288,13 +361,31 @@ module heze_sqm #(
         assign lanes[r] = reg_rdata[c + r * COLUMNS];
       end
 
+      logic [31:0] merged;
+
       sqm_column_merge #(
         .WIDTH (32),
         .ROWS  (ROWS)
       ) u_merge (
         .lanes  (lanes),
-        .merged (reg_rdata_column[c])
+        .merged (merged)
       );
+
+      if (READ_STAGE) begin : g_read_stage
+        logic [31:0] column_rdata;
+
+        always_ff @(posedge core_clk or negedge channel_rst_n[c]) begin
+          if (!channel_rst_n[c]) begin
+            column_rdata <= '0;
+          end else begin
+            column_rdata <= merged;
+          end
+        end
+
+        assign reg_rdata_column[c] = column_rdata;
+      end else begin : g_read_direct
+        assign reg_rdata_column[c] = merged;
+      end
     end
 
     // The north buses merge in the top tile of the column, so that one bus
@@ -308,13 +399,33 @@ module heze_sqm #(
         assign lanes[r] = north_lane[COLUMN + r * COLUMNS];
       end
 
+      logic [NORTH_WIDTH-1:0] merged;
+
       sqm_column_merge #(
         .WIDTH (NORTH_WIDTH),
         .ROWS  (ROWS)
       ) u_merge (
         .lanes  (lanes),
-        .merged (north_column[COLUMN])
+        .merged (merged)
       );
+
+      // Only the metric fields are registered. The record fields carry the
+      // stream's handshake and cross to it in one clock.
+      if (READ_STAGE) begin : g_read_stage
+        logic [METRIC_WIDTH-1:0] column_metric;
+
+        always_ff @(posedge core_clk or negedge channel_rst_n[c]) begin
+          if (!channel_rst_n[c]) begin
+            column_metric <= '0;
+          end else begin
+            column_metric <= merged[METRIC_WIDTH-1:0];
+          end
+        end
+
+        assign north_column[COLUMN] = {merged[NORTH_WIDTH-1:METRIC_WIDTH], column_metric};
+      end else begin : g_read_direct
+        assign north_column[COLUMN] = merged;
+      end
     end
   end
 
@@ -330,10 +441,11 @@ module heze_sqm #(
 
   sqm_metric #(
     .NUM_CHANNELS (NUM_CHANNELS),
-    .COLUMNS      (COLUMNS)
+    .COLUMNS      (COLUMNS),
+    .READ_DELAY   (READ_DELAY)
   ) u_metric (
     .clk            (core_clk),
-    .rst_n          (core_rst_sync_n),
+    .rst_n          (metric_rst_n),
     .reg_sel        (metric_sel),
     .reg_write      (metric_write),
     .reg_word       (metric_word),
@@ -360,10 +472,11 @@ module heze_sqm #(
 
   sqm_stream #(
     .NUM_CHANNELS (NUM_CHANNELS),
-    .COLUMNS      (COLUMNS)
+    .COLUMNS      (COLUMNS),
+    .READ_STAGE   (READ_STAGE)
   ) u_stream (
     .clk           (core_clk),
-    .rst_n         (core_rst_sync_n),
+    .rst_n         (stream_rst_n),
     .dump_pending  (dump_pending),
     .dump_select   (dump_select),
     .dump_word     (dump_word),

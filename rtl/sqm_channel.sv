@@ -6,8 +6,10 @@
 module sqm_channel #(
   // The channel number belongs to the boundary, but no logic here uses it.
   /* verilator lint_off UNUSEDPARAM */
-  parameter int CHANNEL = 0
+  parameter int CHANNEL = 0,
   /* verilator lint_on UNUSEDPARAM */
+  // Register the buses from the shared units at the channel
+  parameter bit READ_STAGE = 1'b0
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -50,6 +52,62 @@ module sqm_channel #(
 );
 
   // --------------------------------------------------------------------------
+  // Buses from the shared units
+  // --------------------------------------------------------------------------
+  logic        local_reg_sel;
+  logic        local_reg_write;
+  logic [3:0]  local_reg_word;
+  logic [31:0] local_reg_wdata;
+  logic [3:0]  local_reg_wstrb;
+  logic        local_dump_select;
+  logic [4:0]  local_dump_word;
+  logic        local_bin_select;
+  logic        local_metric_select;
+  logic [3:0]  local_metric_tap;
+
+  // On a large die a select that leaves a shared unit and the read data
+  // that it chooses cannot both cross in one clock, so the selects, the
+  // tap index and the register bus are registered here first.
+  if (READ_STAGE) begin : g_read_stage
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        local_reg_sel       <= 1'b0;
+        local_reg_write     <= 1'b0;
+        local_reg_word      <= '0;
+        local_reg_wdata     <= '0;
+        local_reg_wstrb     <= '0;
+        local_dump_select   <= 1'b0;
+        local_dump_word     <= '0;
+        local_bin_select    <= 1'b0;
+        local_metric_select <= 1'b0;
+        local_metric_tap    <= '0;
+      end else begin
+        local_reg_sel       <= reg_sel;
+        local_reg_write     <= reg_write;
+        local_reg_word      <= reg_word;
+        local_reg_wdata     <= reg_wdata;
+        local_reg_wstrb     <= reg_wstrb;
+        local_dump_select   <= dump_select;
+        local_dump_word     <= dump_word;
+        local_bin_select    <= bin_select;
+        local_metric_select <= metric_select;
+        local_metric_tap    <= metric_tap;
+      end
+    end
+  end else begin : g_read_direct
+    assign local_reg_sel       = reg_sel;
+    assign local_reg_write     = reg_write;
+    assign local_reg_word      = reg_word;
+    assign local_reg_wdata     = reg_wdata;
+    assign local_reg_wstrb     = reg_wstrb;
+    assign local_dump_select   = dump_select;
+    assign local_dump_word     = dump_word;
+    assign local_bin_select    = bin_select;
+    assign local_metric_select = metric_select;
+    assign local_metric_tap    = metric_tap;
+  end
+
+  // --------------------------------------------------------------------------
   // Register slice
   // --------------------------------------------------------------------------
   logic              enable;
@@ -72,11 +130,11 @@ module sqm_channel #(
   sqm_channel_regs u_regs (
     .clk             (clk),
     .rst_n           (rst_n),
-    .reg_sel         (reg_sel),
-    .reg_write       (reg_write),
-    .reg_word        (reg_word),
-    .reg_wdata       (reg_wdata),
-    .reg_wstrb       (reg_wstrb),
+    .reg_sel         (local_reg_sel),
+    .reg_write       (local_reg_write),
+    .reg_word        (local_reg_word),
+    .reg_wdata       (local_reg_wdata),
+    .reg_wstrb       (local_reg_wstrb),
     .reg_rdata       (reg_rdata),
     .enable          (enable),
     .start           (start),
@@ -231,11 +289,11 @@ module sqm_channel #(
     .metric_enable  (metric_enable),
     .dump_pending   (dump_pending),
     .dump_epoch     (dump_epoch),
-    .dump_word      (dump_word),
+    .dump_word      (local_dump_word),
     .dump_data      (dump_data),
     .dump_sent      (dump_sent),
     .metric_pending (metric_pending),
-    .metric_tap     (metric_tap),
+    .metric_tap     (local_metric_tap),
     .metric_sum     (tap_sum),
     .metric_taken   (metric_taken),
     .data_sign      (data_sign),
@@ -302,14 +360,30 @@ module sqm_channel #(
   // --------------------------------------------------------------------------
   // The selects gate every bus here, so the tile column can merge its
   // channels with a plain OR before the buses leave for the shared units.
-  assign record_data   = ({{2{dump_data[23]}}, dump_data} & {26{dump_select}})
-                       | (bin_data & {26{bin_select}});
-  assign record_number = (dump_epoch & {16{dump_select}})
-                       | (bin_interval & {16{bin_select}});
-  assign record_valid  = bin_valid && bin_select;
+  // The dump word multiplexer is deep, so with a read stage its output is
+  // registered before the bus leaves the channel.
+  logic [23:0] dump_word_data;
 
-  assign metric_sum    = tap_sum & {24{metric_select}};
-  assign metric_epoch  = dump_epoch & {16{metric_select}};
+  if (READ_STAGE) begin : g_dump_stage
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        dump_word_data <= '0;
+      end else begin
+        dump_word_data <= dump_data;
+      end
+    end
+  end else begin : g_dump_direct
+    assign dump_word_data = dump_data;
+  end
+
+  assign record_data   = ({{2{dump_word_data[23]}}, dump_word_data} & {26{local_dump_select}})
+                       | (bin_data & {26{local_bin_select}});
+  assign record_number = (dump_epoch & {16{local_dump_select}})
+                       | (bin_interval & {16{local_bin_select}});
+  assign record_valid  = bin_valid && local_bin_select;
+
+  assign metric_sum    = tap_sum & {24{local_metric_select}};
+  assign metric_epoch  = dump_epoch & {16{local_metric_select}};
 
   // --------------------------------------------------------------------------
   // Bin memory

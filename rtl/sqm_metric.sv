@@ -5,7 +5,9 @@
 
 module sqm_metric #(
   parameter int NUM_CHANNELS = 12,
-  parameter int COLUMNS      = 4
+  parameter int COLUMNS      = 4,
+  // Clocks that the read buses take beyond the first
+  parameter int READ_DELAY   = 0
 ) (
   input  logic                          clk,
   input  logic                          rst_n,
@@ -130,23 +132,59 @@ module sqm_metric #(
   logic [20:0]             flags;
 
   // ---------------------------------------------------------------------------
+  // Register bus
+  // ---------------------------------------------------------------------------
+
+  logic        bus_sel;
+  logic        bus_write;
+  logic [4:0]  bus_word;
+  logic [31:0] bus_wdata;
+  logic [3:0]  bus_wstrb;
+
+  // With read stages the bus from the register file is registered here, so
+  // that the read-back decode and multiplexer start from local flops.
+  if (READ_DELAY > 0) begin : g_bus_stage
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        bus_sel   <= 1'b0;
+        bus_write <= 1'b0;
+        bus_word  <= '0;
+        bus_wdata <= '0;
+        bus_wstrb <= '0;
+      end else begin
+        bus_sel   <= reg_sel;
+        bus_write <= reg_write;
+        bus_word  <= reg_word;
+        bus_wdata <= reg_wdata;
+        bus_wstrb <= reg_wstrb;
+      end
+    end
+  end else begin : g_bus_direct
+    assign bus_sel   = reg_sel;
+    assign bus_write = reg_write;
+    assign bus_word  = reg_word;
+    assign bus_wdata = reg_wdata;
+    assign bus_wstrb = reg_wstrb;
+  end
+
+  // ---------------------------------------------------------------------------
   // Settings registers
   // ---------------------------------------------------------------------------
 
-  assign hit_ctrl = reg_sel && reg_word == 5'(METRIC_CTRL_WORD);
-  assign hit_min  = reg_sel && reg_word == 5'(MIN_PROMPT_WORD);
+  assign hit_ctrl = bus_sel && bus_word == 5'(METRIC_CTRL_WORD);
+  assign hit_min  = bus_sel && bus_word == 5'(MIN_PROMPT_WORD);
 
   always_comb begin
     for (int k = 0; k < 5; k++) begin
-      hit_taps[k] = reg_sel && reg_word == 5'(PAIR_BASE_WORD + 4 * k);
-      hit_diff[k] = reg_sel && reg_word == 5'(PAIR_BASE_WORD + 4 * k + 1);
-      hit_sum[k]  = reg_sel && reg_word == 5'(PAIR_BASE_WORD + 4 * k + 2);
+      hit_taps[k] = bus_sel && bus_word == 5'(PAIR_BASE_WORD + 4 * k);
+      hit_diff[k] = bus_sel && bus_word == 5'(PAIR_BASE_WORD + 4 * k + 1);
+      hit_sum[k]  = bus_sel && bus_word == 5'(PAIR_BASE_WORD + 4 * k + 2);
     end
   end
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      write_mask[8 * b +: 8] = {8{reg_wstrb[b]}};
+      write_mask[8 * b +: 8] = {8{bus_wstrb[b]}};
     end
   end
 
@@ -162,33 +200,33 @@ module sqm_metric #(
       diff_thresh   <= '0;
       sum_expect    <= '0;
       sum_thresh    <= '0;
-    end else if (reg_write) begin
-      if (hit_ctrl && reg_wstrb[0]) begin
-        metric_enable <= reg_wdata[0];
+    end else if (bus_write) begin
+      if (hit_ctrl && bus_wstrb[0]) begin
+        metric_enable <= bus_wdata[0];
       end
-      if (hit_ctrl && reg_wstrb[1]) begin
-        prompt_tap <= reg_wdata[11:8];
+      if (hit_ctrl && bus_wstrb[1]) begin
+        prompt_tap <= bus_wdata[11:8];
       end
       if (hit_min) begin
-        min_prompt <= (min_prompt & ~write_mask[23:0]) | (reg_wdata[23:0] & write_mask[23:0]);
+        min_prompt <= (min_prompt & ~write_mask[23:0]) | (bus_wdata[23:0] & write_mask[23:0]);
       end
       for (int k = 0; k < 5; k++) begin
-        if (hit_taps[k] && reg_wstrb[0]) begin
-          pair_early[k] <= reg_wdata[3:0];
+        if (hit_taps[k] && bus_wstrb[0]) begin
+          pair_early[k] <= bus_wdata[3:0];
         end
-        if (hit_taps[k] && reg_wstrb[1]) begin
-          pair_late[k] <= reg_wdata[11:8];
+        if (hit_taps[k] && bus_wstrb[1]) begin
+          pair_late[k] <= bus_wdata[11:8];
         end
-        if (hit_taps[k] && reg_wstrb[3]) begin
-          pair_enable[k] <= reg_wdata[31];
+        if (hit_taps[k] && bus_wstrb[3]) begin
+          pair_enable[k] <= bus_wdata[31];
         end
         if (hit_diff[k]) begin
-          diff_expect[k] <= (diff_expect[k] & ~write_mask[15:0]) | (reg_wdata[15:0] & write_mask[15:0]);
-          diff_thresh[k] <= (diff_thresh[k] & ~write_mask[31:16]) | (reg_wdata[31:16] & write_mask[31:16]);
+          diff_expect[k] <= (diff_expect[k] & ~write_mask[15:0]) | (bus_wdata[15:0] & write_mask[15:0]);
+          diff_thresh[k] <= (diff_thresh[k] & ~write_mask[31:16]) | (bus_wdata[31:16] & write_mask[31:16]);
         end
         if (hit_sum[k]) begin
-          sum_expect[k] <= (sum_expect[k] & ~write_mask[15:0]) | (reg_wdata[15:0] & write_mask[15:0]);
-          sum_thresh[k] <= (sum_thresh[k] & ~write_mask[31:16]) | (reg_wdata[31:16] & write_mask[31:16]);
+          sum_expect[k] <= (sum_expect[k] & ~write_mask[15:0]) | (bus_wdata[15:0] & write_mask[15:0]);
+          sum_thresh[k] <= (sum_thresh[k] & ~write_mask[31:16]) | (bus_wdata[31:16] & write_mask[31:16]);
         end
       end
     end
@@ -259,6 +297,34 @@ module sqm_metric #(
       selected_sum   = selected_sum | metric_sum[j];
       selected_epoch = selected_epoch | metric_epoch[j];
     end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Read wait
+  // ---------------------------------------------------------------------------
+
+  logic read_ready;
+
+  if (READ_DELAY > 0) begin : g_read_wait
+    logic [1:0] read_wait;
+    logic       reading;
+
+    assign reading    = state == READ_PROMPT || state == READ_EARLY || state == READ_LATE;
+    assign read_ready = read_wait == '0;
+
+    // Counts down in each read state, so that the sum is taken once the
+    // new tap index has reached the channel and its sum has come back.
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        read_wait <= 2'(READ_DELAY);
+      end else if (reading && !read_ready) begin
+        read_wait <= read_wait - 2'd1;
+      end else begin
+        read_wait <= 2'(READ_DELAY);
+      end
+    end
+  end else begin : g_read_now
+    assign read_ready = 1'b1;
   end
 
   // ---------------------------------------------------------------------------
@@ -388,9 +454,11 @@ module sqm_metric #(
           end
 
           READ_PROMPT: begin
-            prompt <= selected_sum;
-            epoch  <= selected_epoch;
-            state  <= PROMPT_MAGNITUDE;
+            if (read_ready) begin
+              prompt <= selected_sum;
+              epoch  <= selected_epoch;
+              state  <= PROMPT_MAGNITUDE;
+            end
           end
 
           PROMPT_MAGNITUDE: begin
@@ -417,15 +485,19 @@ module sqm_metric #(
           end
 
           READ_EARLY: begin
-            early_sum  <= selected_sum;
-            metric_tap <= late_tap;
-            state      <= READ_LATE;
+            if (read_ready) begin
+              early_sum  <= selected_sum;
+              metric_tap <= late_tap;
+              state      <= READ_LATE;
+            end
           end
 
           READ_LATE: begin
-            late_sum  <= selected_sum;
-            sum_ratio <= 1'b0;
-            state     <= FORM;
+            if (read_ready) begin
+              late_sum  <= selected_sum;
+              sum_ratio <= 1'b0;
+              state     <= FORM;
+            end
           end
 
           FORM: begin

@@ -5,7 +5,9 @@
 
 module sqm_regfile #(
   parameter int NUM_CHANNELS = 12,
-  parameter int COLUMNS      = 4
+  parameter int COLUMNS      = 4,
+  // Clocks that the channel read data takes beyond the first
+  parameter int READ_DELAY   = 0
 ) (
   input  logic                         clk,
   input  logic                         rst_n,
@@ -164,8 +166,11 @@ module sqm_regfile #(
   end
 
   // ===========================================================================
-  // Response, two clocks after the access
+  // Response, two clocks after the access and READ_DELAY more
   // ===========================================================================
+
+  logic        read_taken;
+  logic [31:0] metric_rdata_late;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -174,7 +179,7 @@ module sqm_regfile #(
       error_q        <= 1'b0;
     end else begin
       stage_read     <= access;
-      response_valid <= stage_read;
+      response_valid <= read_taken;
       if (access) begin
         error_q <= error;
       end
@@ -185,14 +190,50 @@ module sqm_regfile #(
     if (access) begin
       global_rdata_q <= global_rdata;
     end
-    if (stage_read) begin
+    if (read_taken) begin
       channel_rdata_q <= channel_rdata;
     end
   end
 
-  // The metric unit registers its read data at the same edge as
-  // channel_rdata_q, so the response keeps its latency.
-  assign response_rdata = global_rdata_q | channel_rdata_q | metric_rdata;
+  // The channels register their bus and each column its read data, so
+  // the response waits READ_DELAY clocks more. The metric unit registers
+  // its bus too, and its read data, one clock later than the channels'
+  // otherwise would be, waits the rest. The bridge starts no access before
+  // the response, so the decode registers hold.
+  if (READ_DELAY > 0) begin : g_read_wait
+    logic [READ_DELAY-1:0] stage_wait;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        stage_wait <= '0;
+      end else begin
+        stage_wait <= READ_DELAY'({stage_wait, stage_read});
+      end
+    end
+
+    assign read_taken = stage_wait[READ_DELAY-1];
+
+    if (READ_DELAY > 1) begin : g_metric_wait
+      logic [READ_DELAY-2:0][31:0] metric_wait;
+
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          metric_wait <= '0;
+        end else begin
+          metric_wait <= ((READ_DELAY - 1) * 32)'({metric_wait, metric_rdata});
+        end
+      end
+
+      assign metric_rdata_late = metric_wait[READ_DELAY-2];
+    end else begin : g_metric_now
+      assign metric_rdata_late = metric_rdata;
+    end
+  end else begin : g_read_now
+    assign read_taken        = stage_read;
+    assign metric_rdata_late = metric_rdata;
+  end
+
+  assign response_rdata = global_rdata_q | channel_rdata_q | metric_rdata_late;
   assign response_error = error_q;
 
 endmodule

@@ -5,7 +5,9 @@
 
 module sqm_stream #(
   parameter int NUM_CHANNELS = 12,
-  parameter int COLUMNS      = 4
+  parameter int COLUMNS      = 4,
+  // The channels register the selects and the dump word
+  parameter bit READ_STAGE   = 1'b0
 ) (
   input  logic                          clk,
   input  logic                          rst_n,
@@ -234,15 +236,52 @@ module sqm_stream #(
 
   // The dump word is read across the die and back, so it is registered
   // before the output stage. The register holds the old word for one clock
-  // after dump_word moves.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      fetched_dump  <= '0;
-      fetched_fresh <= 1'b0;
-    end else begin
-      fetched_dump  <= selected_word;
-      fetched_fresh <= !(push && state == PAYLOAD);
+  // after dump_word moves. Where the channels register the word index and
+  // the word, it holds it for three, and a header counts as a move, since
+  // the index is set to zero only in IDLE, one clock before it.
+  logic word_moved;
+  logic header_ready;
+
+  assign word_moved = push && state == PAYLOAD;
+
+  if (READ_STAGE) begin : g_read_stage
+    logic [1:0] moved_before;
+    logic       header_wait;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        moved_before <= '0;
+        header_wait  <= 1'b0;
+      end else begin
+        moved_before <= {moved_before[0], push};
+        header_wait  <= state == IDLE;
+      end
     end
+
+    // A header waits one clock for the channel's copy of the new select.
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        fetched_dump  <= '0;
+        fetched_fresh <= 1'b0;
+      end else begin
+        fetched_dump  <= selected_word;
+        fetched_fresh <= !push && moved_before == '0;
+      end
+    end
+
+    assign header_ready = !header_wait;
+  end else begin : g_read_direct
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        fetched_dump  <= '0;
+        fetched_fresh <= 1'b0;
+      end else begin
+        fetched_dump  <= selected_word;
+        fetched_fresh <= !word_moved;
+      end
+    end
+
+    assign header_ready = 1'b1;
   end
 
   // ---------------------------------------------------------------------------
@@ -255,7 +294,7 @@ module sqm_stream #(
     offer     = 1'b0;
     push_data = '0;
     if (state == HEADER) begin
-      offer     = 1'b1;
+      offer     = header_ready;
       push_data = record_type == TYPE_RATIO ? ratio_data : header;
     end else if (state == PAYLOAD) begin
       case (record_type)
