@@ -39,6 +39,14 @@ proc with_test_inputs_free {body} {
     set_case_analysis 0 $inputs
 }
 
+# Electrical repair, kept from the smallest buffers where the level lists
+# them, so that long nets get no chains of minimum repeaters
+proc repair_electrical {args} {
+    if {[llength $::repair_small_buffers]} { set_dont_use $::repair_small_buffers }
+    with_test_inputs_free { repair_design {*}$args }
+    if {[llength $::repair_small_buffers]} { unset_dont_use $::repair_small_buffers }
+}
+
 # A unit is named by the first part of its path below the channel array's
 # instance, such as g_channel[4] or u_metric.
 proc unit_prefix {name} {
@@ -47,6 +55,13 @@ proc unit_prefix {name} {
         set name [string range $name [string length $path] end]
     }
     return $path[lindex [split $name .] 0]
+}
+
+proc scan_plain {name} {
+    foreach pattern $::scan_plain_patterns {
+        if {[string match $pattern $name]} { return 1 }
+    }
+    return 0
 }
 
 proc save_stage {name} {

@@ -142,7 +142,7 @@ report_clock_skew
 # ----------------------------------------------------------------------------
 
 estimate_parasitics -placement
-with_test_inputs_free { repair_design }
+repair_electrical
 repair_timing -setup -setup_margin $setup_margin
 
 # Hold is mended with buffers alone, since the kit update bans the delay

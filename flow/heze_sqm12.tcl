@@ -24,8 +24,11 @@ set layer_rc_file     $::env(KIT_UPDATE_DIR)/layer_rc.tcl
 set frozen_cell_area  1101430
 
 set channel_pattern   {u_core.g_channel*}
-set west_patterns     {u_core.u_sample_in* u_core.u_apb_bridge* u_core.u_regfile* u_core.u_*_sync*}
-set north_patterns    {u_core.u_metric* u_core.u_stream*}
+set west_patterns     {u_core.u_sample_in* u_core.u_apb_bridge* u_core.u_regfile* u_core.u_*_sync*
+                       u_core.g_reset_release.u_sample_in_* u_core.g_reset_release.u_apb_bridge_*
+                       u_core.g_reset_release.u_regfile_*}
+set north_patterns    {u_core.u_metric* u_core.u_stream*
+                       u_core.g_reset_release.u_metric_* u_core.g_reset_release.u_stream_*}
 
 # ----------------------------------------------------------------------------
 # Fill and extraction
@@ -40,6 +43,17 @@ set extraction_rules [dict create \
 # ----------------------------------------------------------------------------
 
 set reset_trunk_sources {u_core.u_core_reset_sync}
+
+# The reset release flops hold their region through shift.
+set scan_plain_patterns {*release.release_n*}
+
+# Repair strung long nets with chains of up to 45 buffers of the smallest
+# sizes, at 0.2 to 0.35 ns each. Long nets get buf_12 or buf_16 repeaters
+# at most 800 um apart instead, and no repair uses the smallest buffers.
+set repeater_spacing     800
+set repeater_buffers     {sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__buf_16}
+set repair_small_buffers {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__clkbuf_1
+                          sky130_fd_sc_hd__clkbuf_2}
 
 # ----------------------------------------------------------------------------
 # Clock tree and repair

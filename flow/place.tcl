@@ -63,7 +63,20 @@ if {[llength $reset_trunk_sources]} { source flow/reset_trunk.tcl }
 estimate_parasitics -placement
 buffer_ports
 
-with_test_inputs_free { repair_design }
+# Long nets get repeaters of the planned sizes at the planned spacing
+# before any other repair, so that later repairs find their slew met.
+if {$repeater_spacing > 0} {
+    set other_buffers {}
+    foreach cell [get_lib_cells $repeater_family] {
+        if {[get_name $cell] ni $repeater_buffers} { lappend other_buffers [get_name $cell] }
+    }
+    set other_buffers [lsort -unique $other_buffers]
+    set_dont_use $other_buffers
+    with_test_inputs_free { repair_design -max_wire_length $repeater_spacing }
+    unset_dont_use $other_buffers
+}
+
+repair_electrical
 
 # ----------------------------------------------------------------------------
 # Detailed placement
@@ -83,9 +96,9 @@ estimate_parasitics -placement
 repair_timing -setup
 # Timing repair leaves slew and load misses on the logic it rebuilds, and
 # their repair slows the reset tree again, so both run twice.
-with_test_inputs_free { repair_design }
+repair_electrical
 repair_timing -setup
-with_test_inputs_free { repair_design }
+repair_electrical
 detailed_placement
 check_placement
 

@@ -36,8 +36,10 @@ global_route -congestion_iterations $route_congestion_iterations \
 # ----------------------------------------------------------------------------
 
 estimate_parasitics -global_routing
+report_checks -path_delay max -group_path_count 2000 -endpoint_path_count 1 -format json \
+    -slack_max 0.5 > $::env(REPORTS_DIR)/4_groute_paths.json
 global_route -start_incremental
-with_test_inputs_free { repair_design }
+repair_electrical
 repair_timing -setup -setup_margin $setup_margin
 with_test_inputs_free { repair_timing -hold -hold_margin $hold_margin }
 detailed_placement
@@ -53,7 +55,7 @@ global_route -end_incremental {*}$route_options
 repair_antennas $antenna_diode -ratio_margin $antenna_margin
 estimate_parasitics -global_routing
 global_route -start_incremental
-with_test_inputs_free { repair_design }
+repair_electrical
 detailed_placement
 global_route -end_incremental {*}$route_options
 check_placement

@@ -45,6 +45,7 @@ set band [expr {$scan_band_rows * $row_height}]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master findMTerm Q] eq "NULL" || [$master findMTerm CLK] eq "NULL"} continue
+    if {[scan_plain [$inst getName]]} continue
     if {[$master findMTerm SCD] eq "NULL"} {
         error "scan_stitch: [$inst getName] ([$master getName]) has no scan twin"
     }

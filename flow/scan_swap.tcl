@@ -17,6 +17,7 @@ set swapped 0
 foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
     if {![dict exists $scan_twins $master_name]} continue
+    if {[scan_plain [$inst getName]]} continue
     set twin [[ord::get_db] findMaster [dict get $scan_twins $master_name]]
     if {$twin eq "NULL"} { error "scan_swap: no scan twin [dict get $scan_twins $master_name]" }
 

@@ -120,9 +120,20 @@ set scan_band_rows        8
 set scan_sync_first_stage {*_sync.stage1*}
 set scan_out_buffer       sky130_fd_sc_hd__buf_2
 
+# Flops kept out of the chains, by instance name
+set scan_plain_patterns   {}
+
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
+
+# Repeaters of long nets: the longest unbuffered wire in um (0 leaves long
+# nets to repair), the buffers allowed for them out of the family, and the
+# buffers that no electrical repair may use
+set repeater_spacing      0
+set repeater_family       {*/sky130_fd_sc_hd__buf_* */sky130_fd_sc_hd__clkbuf_* */sky130_fd_sc_hd__bufbuf_*}
+set repeater_buffers      {}
+set repair_small_buffers  {}
 
 set signal_layers     met1-met4
 set clock_layers      met3-met4
