@@ -9,11 +9,12 @@ ifeq ($(and $(SRAM_LIB),$(DESIGN_NAME)),)
 $(error views.mk must be included after the kit and design variables)
 endif
 
-VIEW_LAYOUT   ?= build/heze_sqm
+VIEW_LAYOUT   ?= $(BUILD)
 VIEWS         := $(VIEW_LAYOUT)/views
 VIEW_STAMPS   := $(VIEWS)/stamps
 VIEW_LOGS     := $(VIEWS)/logs
-VIEWS_RUN      = openroad -no_splash -exit -threads 4
+VIEW_THREADS  ?= 4
+VIEWS_RUN      = openroad -no_splash -exit -threads $(VIEW_THREADS)
 
 VIEW_CORNERS  := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 VIEW_MODES    := func shift
@@ -36,8 +37,14 @@ export VIEW_LIBS_tt_025C_1v80 = $(CELL_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.li
 export VIEW_LIBS_ff_n40C_1v95 = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIB)
 
 # A layout folder with scaled rules of its own in kit/ (the kit-update ECO)
-# is extracted with those, any other with the kit's.
+# is extracted with those, any other with the kit's. heze_sqm12 always takes
+# its own, so that a missing rule file stops the corner instead of falling
+# back to the kit's rules.
+ifeq ($(LEVEL),heze_sqm12)
+VIEW_RULES ?= $(VIEW_LAYOUT)/kit/rules
+else
 VIEW_RULES ?= $(if $(wildcard $(VIEW_LAYOUT)/kit/rules.max.calibre),$(VIEW_LAYOUT)/kit/rules,$(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A)
+endif
 export VIEW_RULES_ss_100C_1v60 = $(VIEW_RULES).max.calibre
 export VIEW_RULES_tt_025C_1v80 = $(VIEW_RULES).nom.calibre
 export VIEW_RULES_ff_n40C_1v95 = $(VIEW_RULES).min.calibre
@@ -45,7 +52,7 @@ export VIEW_RULES_ff_n40C_1v95 = $(VIEW_RULES).min.calibre
 # The kit's technology LEF gives the cut resistances that extraction adds.
 export KIT_TECH_LEF ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
 
-VIEW_LAYOUT_INPUTS  = flow/views.tcl flow/settings.tcl $(TECH_LEF) $(SC_LEF) $(SRAM_LEF) $(VIEW_LAYOUT)/5_final.def
+VIEW_LAYOUT_INPUTS  = flow/views.tcl flow/settings.tcl $(LEVEL_INPUTS) $(TECH_LEF) $(SC_LEF) $(SRAM_LEF) $(VIEW_LAYOUT)/5_final.def
 
 # ----------------------------------------------------------------------------
 # All views
@@ -118,7 +125,9 @@ $(VIEW_NAME).%.sdc: $(VIEW_STAMPS)/mode_%.stamp $(foreach corner,$(VIEW_CORNERS)
 # Check
 # ----------------------------------------------------------------------------
 
-VIEW_CASE := tests/cases/views
+# The bad case holds views named heze_sqm at every level.
+VIEW_CASE        := tests/cases/views
+VIEW_CASE_DESIGN := heze_sqm
 
 check-views: check-views-case views
 	$(PYTHON) scripts/check_views.py --layout $(VIEW_LAYOUT) --design $(DESIGN_NAME) \
@@ -127,7 +136,7 @@ check-views: check-views-case views
 # The bad view set must fail with exactly the findings listed for it.
 check-views-case:
 	@mkdir -p $(VIEW_LOGS)
-	@status=0; $(PYTHON) scripts/check_views.py --layout $(VIEW_CASE)/bad --design $(DESIGN_NAME) \
+	@status=0; $(PYTHON) scripts/check_views.py --layout $(VIEW_CASE)/bad --design $(VIEW_CASE_DESIGN) \
 	    --corners $(VIEW_CORNERS) --modes $(VIEW_MODES) > $(VIEW_LOGS)/check_bad_case.log 2>&1 || status=$$?; \
 	grep '^VIEWS FAIL' $(VIEW_LOGS)/check_bad_case.log > $(VIEW_LOGS)/check_bad_case.fail; \
 	if [ $$status -ne 1 ] || ! grep -v '^#' $(VIEW_CASE)/bad.expected | diff - $(VIEW_LOGS)/check_bad_case.fail; then \

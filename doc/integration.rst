@@ -19,8 +19,10 @@ routes its signals up to met4.
 Two revisions are handed off with the same set of views: the frozen design
 and its kit-update ECO revision. The ECO starts from the frozen routed
 layout and keeps its macros and clock root in place (Heze-SQM
-specification, section 13). The figures in these notes are read from the
-views of the frozen layout.
+specification, section 13). The figures in sections 2 to 7 are read from
+the views of the frozen layout. The twelve-channel level ``heze_sqm12`` is
+handed off with the same views under its own name, and section 8 gives
+what differs for it.
 
 2 Views
 =======
@@ -298,14 +300,18 @@ view is rebuilt only when the content of one of its inputs has changed.
    ``make views``                          Every view of ``build/heze_sqm``
    ``make views VIEW_LAYOUT=DIR``          Every view of the layout folder DIR, such as
                                            ``build/heze_sqm_eco``
+   ``make views LEVEL=heze_sqm12``         Every view of ``build/heze_sqm12``, named
+                                           ``heze_sqm12.*``
    ``make check-views``                    The views, then the view check on them
    ======================================  ===================================================
 
 The extraction rules are taken from ``DIR/kit/rules.max.calibre`` and its
 nominal and minimum companions when the layout folder has them, and from
-the kit otherwise. ``VIEW_RULES`` names another rule set by its common
-prefix. Each session runs on four threads, and ``make -j2`` runs two at a
-time.
+the kit otherwise. ``heze_sqm12`` always takes the rules of its own
+``kit`` folder, and a corner stops when one of them is missing.
+``VIEW_RULES`` names another rule set by its common prefix. Each session
+runs on ``VIEW_THREADS`` threads (4 unless set), and ``make -j2`` runs two
+at a time.
 
 The view check fails when a view is missing or empty, when a pin or port
 differs from the final netlist in name or direction, when a corner's model
@@ -339,3 +345,204 @@ two sessions at a time, the whole set took about ten minutes.
    Constraints, ``func``       ``heze_sqm.func.sdc``            83 kB
    Constraints, ``shift``      ``heze_sqm.shift.sdc``           83 kB
    ==========================  ===============================  ========
+
+8 Twelve-channel level
+======================
+
+8.1 Design
+----------
+
+``heze_sqm12`` is the block at twelve channels, with twelve
+``sky130_sram_2kbyte_1rw1r_32x512_8`` macros in three rows of four tiles.
+Its ports, clocks, modes and port budgets are those of ``heze_sqm``, and
+its core is instance ``u_core``, so every register and reference pin in its
+views is named below ``u_core.``. The die is 3,370.88 x 2,409.92 um. The
+level is built on the updated kit, so every corner of its views is
+extracted with the scaled rules of ``build/heze_sqm12/kit`` and no
+separate ECO revision exists.
+
+Figures marked "run 47" are read from the views of the routed layout of
+run 47, made from commit 4eeaf3f. That layout predates the read stages and
+the release flops of the core reset (Heze-SQM specification, sections 15.5
+and 15.6). Section 8.6 describes the level with both, and every run 47
+figure is to be taken again from the views of the level's next layout.
+
+8.2 Views
+---------
+
+The views are written into ``build/heze_sqm12/views`` and are named for
+the level, as listed below with their size (run 47).
+
+.. table:: Views of heze_sqm12 (run 47)
+
+   ==========================  =================================  ========
+   View                        File                               Size
+   ==========================  =================================  ========
+   Layout                      ``heze_sqm12.gds``                 246.3 MB
+   Netlist                     ``heze_sqm12.v``                   37.6 MB
+   Abstract                    ``heze_sqm12.lef``                 39 kB
+   Netlist with supplies       ``heze_sqm12.pwr.v``               95.4 MB
+   Model, ss_100C_1v60         ``heze_sqm12.ss_100C_1v60.lib``    149 kB
+   Parasitics, ss_100C_1v60    ``heze_sqm12.ss_100C_1v60.spef``   212.9 MB
+   Model, tt_025C_1v80         ``heze_sqm12.tt_025C_1v80.lib``    149 kB
+   Parasitics, tt_025C_1v80    ``heze_sqm12.tt_025C_1v80.spef``   210.4 MB
+   Model, ff_n40C_1v95         ``heze_sqm12.ff_n40C_1v95.lib``    149 kB
+   Parasitics, ff_n40C_1v95    ``heze_sqm12.ff_n40C_1v95.spef``   208.0 MB
+   Constraints, ``func``       ``heze_sqm12.func.sdc``            86 kB
+   Constraints, ``shift``      ``heze_sqm12.shift.sdc``           86 kB
+   ==========================  =================================  ========
+
+``make views LEVEL=heze_sqm12`` writes them and ``make check-views
+LEVEL=heze_sqm12`` checks them, with the checks of section 7. On one
+thread a session, two sessions at a time, the whole set and its check took
+12 minutes (run 47). The largest sessions, those of the two modes with all
+three corners loaded, took 3.4 GB each and 6.9 GB together (run 47).
+
+8.3 Pins
+--------
+
+The pins keep the edges, layers and shapes of section 3.1, and the pin
+placer ordered them anew for the larger die. They are listed below by edge,
+in their order along it, as pin centres in um from the southwest corner of
+the die (run 47).
+
+.. table:: Signal pins of heze_sqm12 by edge (run 47)
+
+   =====  =====  ==========================================================  ====  ========  ========
+   Edge   Layer  Ports, in order                                             Pins  From      To
+   =====  =====  ==========================================================  ====  ========  ========
+   South  met2   ``core_rst_n``, ``core_clk``                                2     63.71     64.63
+   South  met2   ``presetn``, ``pclk``                                       2     69.23     70.15
+   South  met2   ``apb_paddr[11:2]``, ``apb_penable``, ``apb_prdata``,       83    126.27    201.71
+                 ``apb_pready``, ``apb_psel``, ``apb_pslverr``,
+                 ``apb_pstrb``, ``apb_pwdata``, ``apb_pwrite``
+   South  met2   ``apb_paddr[1:0]``, ``apb_pprot[0]``                        3     655.27    657.11
+   South  met2   ``apb_pprot[2:1]``                                          2     773.03    773.95
+   North  met2   ``dump_last``, ``dump_ready``, ``dump_valid``,              36    1,754.67  1,965.35
+                 ``dump_data``, ``dump_first``
+   East   met3   ``scan_out``                                                24    1.70      32.98
+   East   met3   ``test_mode``                                               1     970.02    970.02
+   East   met3   ``scan_en``                                                 1     1,171.30  1,171.30
+   East   met3   ``scan_in[0]``, ``scan_in[12:10]``                          4     2,294.66  2,298.74
+   East   met3   ``scan_in[23:13]``, ``scan_in[9:1]``                        20    2,381.70  2,407.54
+   West   met3   ``smp_i``, ``smp_q``, ``smp_valid``                         9     273.70    306.34
+   =====  =====  ==========================================================  ====  ========  ========
+
+That is again 92 pins on the south edge, 36 on the north, 50 on the east
+and 9 on the west, 187 in all. As in ``heze_sqm``, ``apb_paddr[1:0]`` and
+``apb_pprot`` connect to nothing inside the block.
+
+8.4 Supplies
+------------
+
+``VPWR`` and ``VGND`` are met5 straps that run from the west edge to the
+east edge, on the grid of section 3.2 (met4 straps of 1.6 um at a 55.2 um
+pitch, met1 rails of 0.48 um, and the ``vccd1`` and ``vssd1`` pins of every
+SRAM). The straps of the taller die are listed below.
+
+.. table:: Supply straps of heze_sqm12 (run 47)
+
+   ========  =====  ======  ==========  ==========  =================  =================
+   Net       Layer  Straps  Width (um)  Pitch (um)  First centre y     Last centre y
+   ========  =====  ======  ==========  ==========  =================  =================
+   ``VPWR``  met5   35      3.2         69.0        37.44 um           2,383.44 um
+   ``VGND``  met5   35      3.2         69.0        54.74 um           2,400.74 um
+   ========  =====  ======  ==========  ==========  =================  =================
+
+The chip's met5 straps must join each strap at its east and west ends,
+which are the feed points in ``signoff/heze_sqm12.sources.toml``. From
+them the static drop is held to 3% per rail, and the sign-off run on the
+layout of run 47 read at most 0.68% (12.2 mV on ``VGND``, run 48). The
+abstract blocks met5 over the whole outline.
+
+Each SRAM has a power budget of 3 mW (Heze-SQM specification, section
+8.3). On the sign-off workload at tt_025C_1v80 each SRAM drew 2.87 to 2.95
+mW, and the block 222.4 mW in all (run 48).
+
+8.5 Clocks
+----------
+
+The chip balances ``core_clk`` against the block's insertion delay as in
+section 4.2. The insertion and skew script measured the tree of run 47 at
+each corner with the parasitics of that corner's view, which the scaled
+rules extract, and with the constraints' derates, from the ``core_clk`` pin
+to all 24,354 core-clock registers and SRAM clock pins. The figures are
+listed below with the latency that each corner's model carries on its clock
+pins (rising edge).
+
+.. table:: Clock latency of heze_sqm12, in ns (run 47)
+
+   ==============  ========  ========  =====  ==============  ==============  ==========  ==========
+   Corner          Latest    Earliest  Skew   Model           Model           Model       Model
+                   sink      sink             ``core_clk``    ``core_clk``    ``pclk``    ``pclk``
+                                              min             max             min         max
+   ==============  ========  ========  =====  ==============  ==============  ==========  ==========
+   ss_100C_1v60    4.365     3.688     0.677  3.423           4.067           0.708       0.735
+   tt_025C_1v80    2.482     2.003     0.479  1.859           2.316           0.401       0.419
+   ff_n40C_1v95    1.637     1.313     0.324  1.219           1.528           0.275       0.287
+   ==============  ========  ========  =====  ==============  ==============  ==========  ==========
+
+At ss_100C_1v60 the tree meets the limits of 4.5 and 0.7 ns. Its skew is
+nearly three times that of the frozen layout, so the chip's tree must be
+balanced to these figures and not to those of section 4.2.
+
+8.6 Resets and reads
+--------------------
+
+The resets enter as in section 5.1. In ``heze_sqm12`` the core reset
+synchronizer clears a release flop in every region of the core: each
+channel, the sample input, the APB bridge's core side, the register file,
+the metric unit and the stream. Every region leaves reset at the same
+``core_clk`` edge, one clock after the synchronizer, which is the third
+edge after ``core_rst_n`` rises and one edge later than in ``heze_sqm``.
+In test mode each region follows ``core_rst_n`` one clock late, and the
+release flops are not in the scan chains.
+
+The reads of the channels run through a register stage at each crossing.
+The register response comes 4 core clocks after the access instead of 2,
+so every APB transfer is two core clocks longer than in ``heze_sqm``
+(Heze-SQM interface, section 7.1). The stream sends the payload words of a
+dump record 4 core clocks apart instead of 2 (Heze-SQM specification,
+section 15.5).
+
+8.7 Timing models
+-----------------
+
+Each corner's model and parasitics are written in a session of their own,
+with only that corner's Liberty and the scaled rules of that corner
+loaded, as in section 6.1. Each model is therefore characterized on its
+own corner's delays. At 10 fF the latest clock-to-output is 8.231 ns at
+ss_100C_1v60, 4.573 ns at tt_025C_1v80 and 2.999 ns at ff_n40C_1v95 (run
+47).
+
+The caveats of section 6.2 hold unchanged. Every corner's model rests on
+the SRAM's typical view wherever a path or the clock tree touches one of
+the twelve SRAMs, and sign-off's 10% SRAM derate is not in the models. The
+mode files count the port budgets from
+``u_core.g_channel[3].u_channel.u_taps.sum_q[99]$_DFF_P_`` for ``core_clk``
+and ``u_core.u_apb_bridge.apb_prdata[2]$_DFFE_PP_`` for ``pclk`` (run 47).
+
+8.8 Differences from release 1.0
+--------------------------------
+
+What the chip sees differently in ``heze_sqm12`` is listed below.
+
+.. table:: heze_sqm12 against release 1.0 at the chip
+
+   ==============================  ==============================  ==============================
+   Item                            ``heze_sqm``                    ``heze_sqm12``
+   ==============================  ==============================  ==============================
+   Channels and SRAMs              9                               12
+   Die, um                         2,928.36 x 2,094.40             3,370.88 x 2,409.92
+   View names                      ``heze_sqm.*``                  ``heze_sqm12.*``
+   Instance names in the views     top level                       below ``u_core.``
+   Extraction at every corner      kit's rules (frozen layout)     scaled rules of the level
+   Pin positions                   section 3.1                     section 8.3
+   met5 straps per supply          30                              35
+   Insertion delay, skew at        4.400, 0.231 ns (run 31)        4.365, 0.677 ns (run 47)
+   ss_100C_1v60
+   Core reset release              second ``core_clk`` edge        third ``core_clk`` edge
+                                   after ``core_rst_n`` rises      after ``core_rst_n`` rises
+   Register response               2 core clocks after access      4 core clocks after access
+   Revisions                       frozen layout and ECO           one layout, no ECO
+   ==============================  ==============================  ==============================

@@ -853,6 +853,34 @@ floorplan and scan stitch of layout run 20. The die is 2,928.4 x 2,094.4 um
    pclk flops (chain 23)                                                89
    ========================================  ==========  =============  ============
 
+9.6 Placed utilization
+----------------------
+
+Scan flops, electrical repair and resizing make the placed cells larger
+than the synthesized ones, while the outline stays as section 9.4 sized it.
+The placer is given a density margin of m = 0.10 over the rows' share of
+cell area, and the same margin bounds the growth. After placement the
+standard cells and the SRAMs together may fill at most 0.56 + m = 0.66 of
+the core. Since the outline holds A_std and the SRAMs at 0.56, the standard
+cells may then grow by::
+
+   g_max = m x A_core / A_std
+
+over the synthesized area, the SRAM area being fixed. A layout that grows
+further no longer fits its outline at the placer's margin, and the
+floorplan check fails it. The allowance of each level and the growth of its
+placed layout are listed below.
+
+.. table:: Placed utilization
+
+   ==============  ===========  ==========  =====  ================  ==========
+   Level           A_core, mm2  A_std, mm2  g_max  Placed growth     Placed
+                                                                     utilization
+   ==============  ===========  ==========  =====  ================  ==========
+   ``heze_sqm``    6.078        0.843       72%    +28.8% (run 31)   0.600
+   ``heze_sqm12``  8.060        1.101       73%    +33.1% (run 47)   0.606
+   ==============  ===========  ==========  =====  ================  ==========
+
 10 Power grid
 =============
 
@@ -1474,10 +1502,27 @@ flop to flop:
   not registered at the column. They carry the stream's bin handshake, and
   each of them already runs from a channel register to a stream register.
 
-A read then takes three crossings, each of them one clock: unit to channel,
-channel through the column merge to the column register, and column
-register to the unit. The stages add latency but no throughput limit, as
-listed below.
+Every stage register is clocked by the free-running core clock, never by
+a channel's gated clock, so a disabled channel still takes writes and
+answers reads, and every one has an asynchronous reset to zero, so the
+column merges and write strobes are 0, not unknown, after reset. The
+handshake and flag signals are not staged: the pending flags, the metric
+unit's ``metric_taken`` and the stream's ``dump_sent`` and ``bin_ready``
+each run from a register on one side to a register on the other, as at
+nine channels. A bin word is therefore popped in the clock in which the
+stream takes it, and a stall holds the bin buffer as before. A dump word
+stays in the stream's fetch register until it is sent, since the index
+moves only when a word is sent, and a channel's dump registers are held
+until both ``metric_taken`` and ``dump_sent`` have reached it, long after
+the last staged read.
+
+A tap sum or register read then takes three clocks, each with one
+crossing: unit to channel, channel through the column merge to the column
+register, and column register to the unit. A dump word takes four: the
+index to the channel, its multiplexer to the channel's word register, the
+word to the stream's fetch register, and that register to the output. The
+stages add latency, listed below, but cost none of the throughput that the
+block needs.
 
 .. table:: Latencies added by the read stages of heze_sqm12
 
@@ -1486,6 +1531,7 @@ listed below.
    ==============================  ======================  ======================
    Register response               2 clocks after access   4 clocks after access
    Channel register write          1 clock after access    2 clocks after access
+   Metric setting write            1 clock after access    2 clocks after access
    Metric prompt, early, late sum  taken 1 clock later     taken 3 clocks later
    Record header                   sent 1 clock after      sent 2 clocks after
                                    the grant               the grant
@@ -1499,14 +1545,22 @@ The APB transfer is two core clocks longer. The metric unit waits in each
 read state until the new index has reached the channel and the sum has come
 back, so a channel takes 22 clocks more with five pairs, about 222 clocks,
 within the 290 of section 5. A dump record occupies the stream for about
-100 clocks in place of 50, so a dump waits at most 513 + 12 x 109 = 1,821
+100 clocks, so a dump waits at most for one bin record and for the dump
+and ratio records of the other 11 channels, 513 + 11 x 109 = 1,712
 clocks, well within the shortest epoch of 4,092 clocks. At the GPS code
-rate the stream is busy for 12 x (100 + 9 + 514) = 7,476 of 104,000
+rate the stream is busy for 12 x (100 + 9 + 513) = 7,464 of 104,000
 clocks, 7.2%.
 
-The parameter's default keeps release 1.0's structure: with ``READ_STAGE``
-at 0 the nine-channel netlist is bit-identical to release 1.0's, and
-``make`` and ``make eco`` rebuild the recorded DEFs.
+The defaults keep release 1.0's structure: with ``READ_STAGE`` and
+``RESET_RELEASE`` (section 15.6) at 0 the nine-channel netlist is
+bit-identical to release 1.0's, and ``make`` and ``make eco`` rebuild the
+recorded DEFs.
+
+Where sections 2 to 14 give a latency that the stages change, the figure
+above holds for ``heze_sqm12``. In particular a metric setting takes
+effect two core clocks after its access (section 5), and an APB transfer
+takes about five pclk cycles in place of four (the Heze-SQM interface,
+section 7.1).
 
 15.6 Core reset
 ---------------
@@ -1517,21 +1571,33 @@ The core reset is released by region. With ``RESET_RELEASE`` set (1 in
 stream) has a release flop of its own, cleared by the core reset
 synchronizer's output and loading 1 at each clock. The long path from the
 synchronizer then ends at 17 flops, and each region's reset tree is local
-to its tile or unit. Every region releases at the same edge, one clock
-after the synchronizer, three core clocks after ``core_rst_n`` rises. In
-run 47, where the synchronizer drove all 80,000 reset pins through one
-tree, recovery into the stream missed by 0.72 ns (review row D13).
+to its tile or unit. Each release flop is placed in its own channel's tile
+or in its unit's region (the west column or the north strip). Every region
+releases at the same edge, one clock after the synchronizer, three core
+clocks after ``core_rst_n`` rises, provided that the 17 paths from the
+synchronizer to the release flops meet recovery and removal, which static
+timing checks at every corner. In run 47, where the synchronizer drove all
+of the level's 8,671 reset pins through one tree, recovery into the stream
+missed by 0.72 ns (review row D13). The core-reset window on the APB side
+(the Heze-SQM interface, section 8.1) is unchanged, and the register file
+and bridge release one clock later, so the first access after the window
+waits two pclk cycles more than at nine channels, which the testbench's
+reset test holds exactly.
 
 The release flops are not in the scan chains. In ``test_mode`` the
 synchronizer passes ``core_rst_n``, so each region follows the port reset
-one clock late and stays released through shift. A bypass multiplexer at
+one clock late, in place of straight from the port as in section 2.3, and
+stays released through shift. A test starts with ``core_rst_n`` asserted
+and one clock with it released, which sets the release flops before the
+first shift. A bypass multiplexer at
 each release flop would have given ``test_mode`` two ways to the region
 resets, where a change of mode could pulse them.
 
-Before repair the layout still gives the synchronizer's output a trunk of
-its own: a buffer beside the synchronizer, a driver for each row on the
-west column, and a buffer at the middle of each region's pins. The channel
-gates' enables come from registers of their own channel.
+Before repair the layout gives the synchronizer's output, which now reaches
+the 17 release flops alone, a trunk of its own: a buffer beside the
+synchronizer, a driver for each row on the west column, and a buffer at
+the middle of each region's release flop. The channel gates' enables come
+from registers of their own channel.
 
 15.7 Differences from heze_sqm
 ------------------------------

@@ -35,11 +35,13 @@ foreach inst [$block getInsts] {
     set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
     set name [$inst getName]
     set cell_area [expr {$cell_area + $area}]
+    # A cell counts once, however many patterns match it (the APB bridge's
+    # synchronizers match two).
     foreach pattern $west_patterns {
-        if {[string match $pattern $name]} { set west_area [expr {$west_area + $area}] }
+        if {[string match $pattern $name]} { set west_area [expr {$west_area + $area}]; break }
     }
     foreach pattern $north_patterns {
-        if {[string match $pattern $name]} { set north_area [expr {$north_area + $area}] }
+        if {[string match $pattern $name]} { set north_area [expr {$north_area + $area}]; break }
     }
     if {[string match $channel_pattern $name]} { set tile_area [expr {$tile_area + $area}] }
 }
@@ -148,6 +150,7 @@ if {$tile_use > $logic_density_max} {
 puts [format "floorplan: core %.1f x %.1f um, cells %.0f um2, %d SRAMs" $core_w $core_h $cell_area $sram_count]
 puts [format "floorplan: buses %d west, %d north" $west_buses $north_buses]
 puts [format "floorplan: west column %.1f um, channels %.1f um, north strip %.1f um" $west_w $channel_w $north_h]
+puts [format "floorplan: cells %.0f um2 in the west column, %.0f um2 in the north strip" $west_area $north_area]
 puts [format "floorplan: logic rows %.1f um, tile logic at %.2f of its row" $logic_h $tile_use]
 
 # ----------------------------------------------------------------------------

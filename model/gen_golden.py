@@ -51,6 +51,10 @@ CASES = {
     "golden12": (0, 11),
 }
 
+# Every case drives the same samples. This case holds the file, and the
+# others link to it.
+SAMPLES_CASE = "golden"
+
 # =============================================================================
 # Setup writes
 # =============================================================================
@@ -205,7 +209,7 @@ wide to avoid a truncated count.
    ``expect.memh``   32      Words of {title} dump and ratio records
    ================  ======  =================================================
 
-{order}"""
+{shared}{order}"""
 
 SIGNAL_ONE = """\
 Channel {names} alone is enabled and tracks a synthetic signal of PRN {prn}. The
@@ -221,6 +225,12 @@ signal of PRN {prn}. The signal is the C/A code {code_error} chip ahead of the
 replica, on a carrier that drifts {drift} cycle from the NCO over the run,
 with a data bit flip at the start of signal epoch {flip}. It is quantized to
 4-bit I and Q with seeded Gaussian noise. The settings are listed below.
+"""
+
+SHARED = """\
+``samples.memh`` is a link to the file of ``tests/cases/{case}``, whose case
+drives the same samples.
+
 """
 
 ORDER_ONE = """\
@@ -254,17 +264,18 @@ def readme(channels):
     several = len(channels) > 1
     text = README.replace("{signal}", SIGNAL_SEVERAL if several else SIGNAL_ONE)
     text = text.replace("{order}", ORDER_SEVERAL if several else ORDER_ONE)
+    text = text.replace("{shared}", "" if tuple(channels) == CASES[SAMPLES_CASE] else SHARED)
     return text.format(
         title=("channels " if several else "channel ") + names, names=names,
         first=channels[0], others=channel_names(channels[1:]),
         prn=PRN, code_error=CODE_ERROR, drift=CARRIER_DRIFT, flip=DATA_FLIP_EPOCH,
         interval=INTERVAL, carr=CARR_FREQ, code=CODE_FREQ, chip=START_CHIP,
-        phase=START_PHASE, taps=", ".join(str(o) for o in TAP_OFFSETS),
+        phase=START_PHASE, taps=", ".join(str(o) for o in TAP_OFFSETS), case=SAMPLES_CASE,
         prompt=METRIC_PROMPT, min_prompt=MIN_PROMPT,
         pairs=", ".join(f"({p[0]}, {p[1]})" for p in PAIRS), samples=SAMPLES)
 
 
-def write_case(directory, channels=CASES["golden"]):
+def write_case(directory, channels=CASES["golden"], link_samples=False):
     directory = pathlib.Path(directory)
     directory.mkdir(parents=True, exist_ok=True)
 
@@ -278,7 +289,12 @@ def write_case(directory, channels=CASES["golden"]):
         expect.extend(model.stream_words(records, channel))
 
     model.write_memh(directory / "setup.memh", setup, 16)
-    model.write_memh(directory / "samples.memh", samples, 2)
+    samples_path = directory / "samples.memh"
+    if link_samples:
+        samples_path.unlink(missing_ok=True)
+        samples_path.symlink_to(pathlib.Path("..") / SAMPLES_CASE / "samples.memh")
+    else:
+        model.write_memh(samples_path, samples, 2)
     model.write_memh(directory / "expect.memh", expect, 8)
     (directory / "README.rst").write_text(readme(channels))
     return records
@@ -294,7 +310,7 @@ def main(argv=None):
     arguments = parser.parse_args(argv)
     if arguments.directory is None:
         for name, channels in CASES.items():
-            write_case(cases / name, channels)
+            write_case(cases / name, channels, link_samples=name != SAMPLES_CASE)
     else:
         write_case(arguments.directory, tuple(int(word) for word in arguments.channels.split(",")))
     return 0

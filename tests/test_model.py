@@ -277,6 +277,15 @@ def test_golden_files_reproduce(tmp_path, name):
         assert (tmp_path / file).read_bytes() == (CASES / name / file).read_bytes(), file
 
 
+def test_golden_samples_shared():
+    for name in gen_golden.CASES:
+        path = CASES / name / "samples.memh"
+        if name == gen_golden.SAMPLES_CASE:
+            assert path.is_file() and not path.is_symlink()
+        else:
+            assert path.is_symlink() and path.resolve() == (CASES / gen_golden.SAMPLES_CASE / "samples.memh").resolve()
+
+
 def test_golden_channel_eleven():
     """Channel 11 of the twelve-channel case repeats channel 0 under its own number."""
     single = model.read_memh(CASES / "golden" / "expect.memh")
