@@ -143,7 +143,7 @@ report_clock_skew
 
 estimate_parasitics -placement
 repair_electrical
-repair_timing -setup -setup_margin $setup_margin {*}$setup_repair_options
+repair_timing -setup -setup_margin $setup_margin
 
 # Hold is mended with buffers alone, since the kit update bans the delay
 # cells. With the test inputs freed the shift paths are mended too.

@@ -55,11 +55,6 @@ set repeater_buffers     {sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__buf_16}
 set repair_small_buffers {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__clkbuf_1
                           sky130_fd_sc_hd__clkbuf_2}
 
-# Setup repair took out planned repeaters (6,097 buffers in all) and strung
-# 8 to 12 buffers of its own over wires of 1.4 to 2.5 mm, so it removes
-# none. Keeping them don't-touch instead cost 2 ns after routing (run 52).
-set setup_repair_options {-skip_buffer_removal}
-
 # ----------------------------------------------------------------------------
 # Clock tree and repair
 # ----------------------------------------------------------------------------

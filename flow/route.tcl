@@ -40,7 +40,7 @@ report_checks -path_delay max -group_path_count 2000 -endpoint_path_count 1 -for
     -slack_max 0.5 > $::env(REPORTS_DIR)/4_groute_paths.json
 global_route -start_incremental
 repair_electrical
-repair_timing -setup -setup_margin $setup_margin {*}$setup_repair_options
+repair_timing -setup -setup_margin $setup_margin
 with_test_inputs_free { repair_timing -hold -hold_margin $hold_margin }
 detailed_placement
 check_placement

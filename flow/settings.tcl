@@ -135,9 +135,6 @@ set repeater_family       {*/sky130_fd_sc_hd__buf_* */sky130_fd_sc_hd__clkbuf_* 
 set repeater_buffers      {}
 set repair_small_buffers  {}
 
-# Options added to every setup repair
-set setup_repair_options  {}
-
 set signal_layers     met1-met4
 set clock_layers      met3-met4
 set density_margin    0.10
