@@ -71,22 +71,9 @@ if {$repeater_spacing > 0} {
         if {[get_name $cell] ni $repeater_buffers} { lappend other_buffers [get_name $cell] }
     }
     set other_buffers [lsort -unique $other_buffers]
-    set placed {}
-    foreach inst [$block getInsts] { dict set placed [$inst getName] 1 }
     set_dont_use $other_buffers
     with_test_inputs_free { repair_design -max_wire_length $repeater_spacing }
     unset_dont_use $other_buffers
-
-    # Timing repair took out planned repeaters (6,097 buffers in all) and
-    # strung its own chains in their place, 8 to 12 buffers over 1.4 to
-    # 2.5 mm, so the planned ones are kept from it.
-    set repeater_count 0
-    foreach inst [$block getInsts] {
-        if {[dict exists $placed [$inst getName]]} continue
-        $inst setDoNotTouch 1
-        incr repeater_count
-    }
-    puts "place: $repeater_count planned repeaters kept from repair"
 }
 
 repair_electrical
