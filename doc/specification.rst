@@ -1499,8 +1499,10 @@ flop to flop:
 * The bottom tile of each column registers the column's register read
   data, and the top tile registers the column's metric sum and epoch.
 * The record fields of the north bus (record data, number and valid) are
-  not registered at the column. They carry the stream's bin handshake, and
-  each of them already runs from a channel register to a stream register.
+  not registered at the column, since they carry the stream's bin
+  handshake. The stream registers them where they arrive: the record
+  number for the header, and each bin word in the clock in which the
+  channel pops it, held until it is sent.
 
 Every stage register is clocked by the free-running core clock, never by
 a channel's gated clock, so a disabled channel still takes writes and
@@ -1510,7 +1512,9 @@ handshake and flag signals are not staged: the pending flags, the metric
 unit's ``metric_taken`` and the stream's ``dump_sent`` and ``bin_ready``
 each run from a register on one side to a register on the other, as at
 nine channels. A bin word is therefore popped in the clock in which the
-stream takes it, and a stall holds the bin buffer as before. A dump word
+stream takes it into its holding register, and the next one is popped only
+when the held word can be sent in the same clock, so a stall holds the
+bin buffer as before. A dump word
 stays in the stream's fetch register until it is sent, since the index
 moves only when a word is sent, and a channel's dump registers are held
 until both ``metric_taken`` and ``dump_sent`` have reached it, long after
@@ -1533,10 +1537,11 @@ block needs.
    Channel register write          1 clock after access    2 clocks after access
    Metric setting write            1 clock after access    2 clocks after access
    Metric prompt, early, late sum  taken 1 clock later     taken 3 clocks later
-   Record header                   sent 1 clock after      sent 2 clocks after
+   Record header                   sent 1 clock after      sent 3 clocks after
                                    the grant               the grant
    Dump payload word               2 clocks a word         4 clocks a word
-   Bin payload word                1 clock a word          1 clock a word
+   Bin payload word                1 clock a word          1 clock a word, sent
+                                                           1 clock after its pop
    ==============================  ======================  ======================
 
 The register response waits two clocks more for every address, and the

@@ -226,11 +226,15 @@ module sqm_stream #(
 
   assign selected_word = {{6{selected_data[25]}}, selected_data};
 
+  logic [15:0] header_number;
+  logic        bin_offer;
+  logic [31:0] bin_word;
+
   always_comb begin
     if (record_type == TYPE_DUMP) begin
-      header = {TYPE_DUMP, channel_index, LENGTH_DUMP, selected_number};
+      header = {TYPE_DUMP, channel_index, LENGTH_DUMP, header_number};
     end else begin
-      header = {TYPE_BIN, channel_index, LENGTH_BIN, selected_number};
+      header = {TYPE_BIN, channel_index, LENGTH_BIN, header_number};
     end
   end
 
@@ -245,20 +249,50 @@ module sqm_stream #(
   assign word_moved = push && state == PAYLOAD;
 
   if (READ_STAGE) begin : g_read_stage
-    logic [1:0] moved_before;
-    logic       header_wait;
+    logic [1:0]  moved_before;
+    logic [1:0]  header_wait;
+    logic [15:0] number_taken;
+    logic        bin_taken;
+    logic        bin_held;
+    logic [31:0] bin_word_held;
 
+    // The record bus ends in registers here, so that no crossing from a
+    // channel runs on through the output multiplexers. A header waits one
+    // clock for the channel's copy of the new select and one for its
+    // number to be taken.
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         moved_before <= '0;
-        header_wait  <= 1'b0;
+        header_wait  <= '0;
+        number_taken <= '0;
       end else begin
         moved_before <= {moved_before[0], push};
-        header_wait  <= state == IDLE;
+        header_wait  <= {header_wait[0], state == IDLE};
+        number_taken <= selected_number;
       end
     end
 
-    // A header waits one clock for the channel's copy of the new select.
+    // A bin word is taken in the clock in which the channel pops it, and is
+    // held until it is sent. It is sent or held whenever the next one is
+    // popped, since both wait for the same free skid register.
+    assign bin_taken = state == PAYLOAD && record_type == TYPE_BIN && accept && selected_valid;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        bin_held      <= 1'b0;
+        bin_word_held <= '0;
+      end else if (bin_taken) begin
+        bin_held      <= 1'b1;
+        bin_word_held <= selected_word;
+      end else if (push) begin
+        bin_held      <= 1'b0;
+      end
+    end
+
+    assign header_number = number_taken;
+    assign bin_offer     = bin_held;
+    assign bin_word      = bin_word_held;
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         fetched_dump  <= '0;
@@ -269,7 +303,7 @@ module sqm_stream #(
       end
     end
 
-    assign header_ready = !header_wait;
+    assign header_ready = header_wait == '0;
   end else begin : g_read_direct
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -281,7 +315,10 @@ module sqm_stream #(
       end
     end
 
-    assign header_ready = 1'b1;
+    assign header_ready  = 1'b1;
+    assign header_number = selected_number;
+    assign bin_offer     = selected_valid;
+    assign bin_word      = selected_word;
   end
 
   // ---------------------------------------------------------------------------
@@ -307,8 +344,8 @@ module sqm_stream #(
           push_data = ratio_data;
         end
         default: begin
-          offer     = selected_valid;
-          push_data = selected_word;
+          offer     = bin_offer;
+          push_data = bin_word;
         end
       endcase
     end
