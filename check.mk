@@ -26,7 +26,7 @@ $(error a prerequisite is missing)
 endif
 endif
 
-.PHONY: check check-function check-model check-own check-clock check-layout check-early check-eco check-gate check-banned signoff \
+.PHONY: check check-function check-model check-own check-clock check-layout check-early check-eco check-gate check-banned check-crossings signoff \
         signoff-heze_sqm signoff-heze_sqm12 \
         check-heze_sqm check-heze_sqm12 check-level-heze_sqm check-level-heze_sqm12
 
@@ -47,7 +47,7 @@ check-level-heze_sqm12:
 check-heze_sqm: check-function check-model check-kit-update check-views-case check-layout check-early check-gate \
                 check-own check-eco
 
-check-heze_sqm12: check-function check-layout check-early check-gate check-own check-banned
+check-heze_sqm12: check-function check-layout check-early check-gate check-own check-banned check-crossings
 
 # ----------------------------------------------------------------------------
 # Function: lock, design, bench, coverage and mutants by the sign-off command
@@ -66,7 +66,8 @@ check-function: $(if $(filter heze_sqm12,$(LEVEL)),$(addprefix $(KIT_UPDATE_DIR)
 check-model:
 	CLOCK_PICTURE_LEFS="$(TECH_LEF) $(SRAM_DIR)/lef/$(SRAM).lef" \
 	    $(PYTHON) -m pytest -q -p no:cacheprovider tests/test_model.py tests/test_ci_gate.py tests/test_eco_checks.py \
-	    tests/test_clock_picture.py tests/test_check_floorplan.py tests/test_banned_cells.py
+	    tests/test_clock_picture.py tests/test_check_floorplan.py tests/test_banned_cells.py \
+	    tests/test_crossing_delay.py
 
 # ----------------------------------------------------------------------------
 # Layout at full size through detailed routing
@@ -106,6 +107,14 @@ check-clock: final
 check-eco: final
 	$(PYTHON) scripts/eco_headroom.py $(BUILD)/5_final.def
 
+# Delay per mm of every wire of 1 mm or more on the 2,000 worst setup paths
+# at the slow corner (specification section 15.7).
+CROSSING_LIMIT ?= 2.0
+
+check-crossings: final
+	$(PYTHON) scripts/crossing_delay.py --paths $(REPORTS_DIR)/5_final_crossings.rpt --def $(BUILD)/5_final.def \
+	    --group core_clk --min-length 1000 --limit $(CROSSING_LIMIT)
+
 # A level built on the updated kit holds no cell of a banned family.
 BANNED_INPUT ?= $(BUILD)/5_final.def
 
@@ -119,7 +128,7 @@ check-banned: final
 # Every revision from a clean checkout, one whole sign-off run at a time:
 # the frozen layout and its own checks, the kit-update ECO and its checks,
 # the hand-off views of both and their two sign-off runs, then the
-# twelve-channel level with its own checks and its sign-off run.
+# twelve-channel level with its own checks, its views and its sign-off run.
 signoff:
 	+$(MAKE) --no-print-directory LEVEL=heze_sqm signoff-heze_sqm
 	+$(MAKE) --no-print-directory LEVEL=heze_sqm12 signoff-heze_sqm12
@@ -129,5 +138,5 @@ signoff-heze_sqm: gds check-own check-eco check-eco-own views check-views
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/heze_sqm
 	signoff run signoff/heze_sqm_eco.toml --out build/signoff/heze_sqm_eco
 
-signoff-heze_sqm12: gds check-own
+signoff-heze_sqm12: gds check-own check-banned check-crossings views check-views
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/heze_sqm12

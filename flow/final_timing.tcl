@@ -32,6 +32,13 @@ with_test_inputs_free {
 report_checks -path_delay max -group_path_count 10 -fields {slew capacitance fanout} > $reports/5_final_paths.rpt
 report_checks -path_delay min -group_path_count 10 > $reports/5_final_hold.rpt
 
+# Where long nets get planned repeaters, the worst paths with their input
+# pins give the delay per mm of each long wire.
+if {$repeater_spacing > 0} {
+    report_checks -path_delay max -corner slow -group_path_count 2000 -endpoint_path_count 1 \
+        -slack_max 3.0 -fields {input_pins} > $reports/5_final_crossings.rpt
+}
+
 # The ECO names its own summary and router report.
 set stage final
 set drc_report $reports/4_trim_drc.rpt
