@@ -1604,7 +1604,37 @@ synchronizer, a driver for each row on the west column, and a buffer at
 the middle of each region's release flop. The channel gates' enables come
 from registers of their own channel.
 
-15.7 Differences from heze_sqm
+15.7 Repeaters
+--------------
+
+A net of the level can run 5 mm or more, and every bus between tile rows
+passes through the 135 um channels between SRAM columns, since the SRAMs
+block met1 to met4. In run 50 repair had strung such nets with 6,631 slew
+buffers, mostly ``buf_2``, ``buf_1`` and ``clkbuf_1``, in chains of up to 45
+buffers at 0.15 to 0.35 ns each, about 2.5 ns/mm.
+
+The level's repeaters are planned before any other repair. Every net with
+a wire longer than 800 um gets ``buf_12`` or ``buf_16`` repeaters, at most
+800 um apart, and no electrical repair uses ``buf_1``, ``buf_2``,
+``clkbuf_1`` or ``clkbuf_2``. At the slow corner a ``buf_16`` drives 800 um
+of met4 or met3 wire (0.13 to 0.19 pF on the scaled rules) in 0.30 to
+0.43 ns by its Liberty tables, so a planned chain costs about 0.5 ns/mm.
+The wire's own RC adds under 0.05 ns/mm, since the driver's resistance
+dominates. Setup repair may still
+size, remove and add buffers on these nets. Keeping the planned repeaters
+from it, as don't-touch cells or by forbidding removal, lost about 1.5 ns of
+setup at global route (runs 52 and 53), because the planned pass also
+buffers short and high-fanout nets that repair must be free to undo.
+
+The flow checks every wire of 1 mm or more between two logic cells on the
+2,000 worst setup paths at the slow corner (``make check-crossings``),
+taking the time from the driving cell's output to the receiving cell's
+input over the Manhattan distance between them. Its limit is 2.0 ns/mm,
+which a chain of minimum buffers as in run 50 exceeds. The planned
+0.5 ns/mm is not reached on every wire where setup repair rebuilt the
+chain, and the figures of the closed layout are given in its run record.
+
+15.8 Differences from heze_sqm
 ------------------------------
 
 The differences from release 1.0 are listed below.
@@ -1626,5 +1656,6 @@ The differences from release 1.0 are listed below.
    Core reset distribution       repair                          reset trunk, then repair
    Reset release                 synchronizer                    release flop for each region
    Reads of the shared units     one clock, round trip           read stages, flop to flop
+   Repeaters on long nets        repair                          buf_12 and buf_16 at 800 um
    ECO stage                     kit update                      none
    ============================  ==============================  ==============================
