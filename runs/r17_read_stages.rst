@@ -4,7 +4,7 @@
 .. ===========================================================================
 
 =====================================================
-Runs 50 to 53: read stages, reset release, repeaters
+Runs 50 to 54: read stages, reset release, repeaters
 =====================================================
 
 1 Read stages
@@ -56,14 +56,36 @@ high-fanout nets that repair could then not take out, and run 52's clock
 trim stopped on a don't-touch cell (ODB-0368). The flow keeps run 51's
 pass.
 
-3 Figures
+3 Record bus
+============
+
+Every path left within 0.7 ns of the clock in run 51 ran from a channel's
+bin buffer, read slot or select across the die and on through the stream's
+output multiplexers into ``out_data`` and ``skid_data``. Run 54 ends the
+record bus in registers at the stream (specification section 15.5): the
+record number for the header, and each bin word in the clock in which its
+channel pops it. Setup then met with 0.187 ns to spare, the worst paths
+being the port budget of ``dump_ready``:
+
+.. code-block:: text
+
+   0.19 core_clk dump_ready -> u_core.u_stream.out_data[11]$_DFFE_PN0P_
+   1.11 asynchronous u_core.u_core_reset_sync.stage2$_DFF_PN0_ -> u_core.g_channel[3].g_reset_release.u_release.release_n$_DFF_PN0_
+
+The crossing check found 83 wires of 1 mm or more on the 2,000 worst paths,
+the worst at 1.902 ns/mm (seven repeaters over 1,351 um on a register read
+from channel 8 to its column's merge, a path with slack to spare), within
+the check's 2.0 ns/mm. The routed tree was 4.437 ns with 0.710 ns of skew,
+over the 0.7 ns limit, its earliest sink again an SRAM clock pin.
+
+4 Figures
 =========
 
 The runs are listed below. Setup is at ss_100C_1v60 and hold at
 ff_n40C_1v95, extracted with the scaled rules where the run reached the
 final stage, otherwise the flow's estimate at global route.
 
-.. table:: Runs 50 to 53
+.. table:: Runs 50 to 54
 
    ===  ==================================  ========  ========  =========  ==========  ========
    Run  Change                              Placed    CTS       Routed     Recovery    Hold
@@ -74,6 +96,7 @@ final stage, otherwise the flow's estimate at global route.
         repeaters of 800 um
    52   planned repeaters don't-touch       -0.16     -0.41     -2.12 (e)  --          --
    53   setup repair removes no buffer      +0.04     -0.40     -2.13 (e)  --          --
+   54   record bus registered at stream     +0.22     +0.66     +0.187     +1.11       +0.091
    ===  ==================================  ========  ========  =========  ==========  ========
 
 (e) global-route estimate after detailed routing; the run was stopped there.
@@ -92,9 +115,9 @@ The routed tree of run 51 reached 4.371 ns with 0.716 ns of skew, over the
 0.7 ns limit, its earliest sink being an SRAM clock pin (3.655 ns). The
 clock tree is closed in the runs that follow.
 
-4 Not checked
+5 Not checked
 =============
 
 Runs 52 and 53 were stopped after routing, so their extracted slack, tree
 and sign-off figures were not taken. The crossing delays of run 51 were
-measured on its 2,000 worst endpoints only (section 3 of the next record).
+measured on its 2,000 worst endpoints only.

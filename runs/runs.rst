@@ -82,4 +82,9 @@ the scaled rules, setup at ss_100C_1v60 and hold at ff_n40C_1v95.
    47   ``r14_derivative_pass.rst``      12: segment twins           -4.188  -166.59    0.10   0         0      5,016,698
    48   ``r15_derivative_signoff.rst``   12: sign-off of run 47      -4.185  -166.3     0.10   0         0      4,943,472
    49   ``r15_derivative_signoff.rst``   12: clusters of 16          -3.069  --         0.07   0         0      --
+   50   ``r17_read_stages.rst``          12: read stages, release    -0.797  --         0.09   0         0      5,021,119
+   51   ``r17_read_stages.rst``          12: registers, repeaters    -0.062  -0.064     0.05   0         0      5,026,620
+   52   ``r17_read_stages.rst``          12: repeaters don't-touch   --      --         --     --        --     --
+   53   ``r17_read_stages.rst``          12: no buffer removal       --      --         --     --        --     --
+   54   ``r17_read_stages.rst``          12: record bus registered   +0.187  0.00       0.09   0         0      5,058,013
    ===  ===============================  ==========================  ======  =========  =====  ========  =====  =========
