@@ -10,4 +10,11 @@
 `define SQM_TB_DESIGN       heze_sqm
 `define SQM_TB_LATER_CHECKS 1'b0
 
+// Timing of the release
+`define SQM_TB_RELEASE_EDGES      2
+`define SQM_TB_RESPONSE_CLOCKS    2
+`define SQM_TB_ENABLE_SCRUB_EDGES 8
+`define SQM_TB_PRIORITY_MARGIN    12
+`define SQM_TB_BEHIND_BIN_CHIP    890
+
 `include "sqm_tb_top.svh"

@@ -8,6 +8,7 @@
 
   localparam int MAX_SATELLITES = 16;
   localparam int APB_TIMEOUT    = 64;
+  localparam int EDGE_HISTORY   = 256;
 
   class sqm_driver;
 
@@ -75,6 +76,7 @@
     logic        drive_ready;
 
     bit          apb_busy;
+    logic [3:0]  read_strobes;
     bit          trace;
     realtime     core_period;
     longint      last_valid_cycle;
@@ -83,6 +85,10 @@
 
     // checks added after release 1.0, which its bench leaves out
     bit          later_checks;
+
+    // times of the recent clock edges
+    realtime     core_edge_times [$];
+    realtime     pclk_edge_times [$];
 
     // Every member is set here, since gate-level runs start bench variables at random values.
     function new(virtual sqm_bench_if vif);
@@ -114,6 +120,7 @@
       drive_q                 = '0;
       drive_ready             = 1'b0;
       apb_busy                = 1'b0;
+      read_strobes            = 4'h0;
       trace                   = 1'b0;
       core_period             = 9.615;
       last_valid_cycle        = 0;
@@ -316,7 +323,25 @@
     // pclk-side reset checks
     // ========================================================================
 
+    // The given edge of core_clk or pclk after a time, counted from 1, or -1 beyond the history
+    function realtime edge_after(bit pclk_side, realtime after, int number);
+      realtime times [$];
+      int      count;
+      times = pclk_side ? pclk_edge_times : core_edge_times;
+      count = 0;
+      foreach (times[n])
+        if (times[n] > after) begin
+          count++;
+          if (count == number)
+            return times[n];
+        end
+      return -1.0;
+    endfunction
+
     function void pclk_edge();
+      pclk_edge_times.push_back($realtime);
+      if (pclk_edge_times.size() > EDGE_HISTORY)
+        void'(pclk_edge_times.pop_front());
       if (trace && vif.apb_psel)
         $display("%0.1f ns pclk edge: penable %b pready %b pslverr %b, %0d edges since core reset", $realtime,
                  vif.apb_penable, vif.apb_pready, vif.apb_pslverr, vif.core_rst_n ? core_release_pclk_edges + 1 : 0);
@@ -352,13 +377,14 @@
     endfunction
 
     // APB inputs change 1 ns after a pclk edge, away from the edge the dut samples them on.
+    // Reads drive read_strobes, normally 0, and with strobes set the inverse of the shadow.
     function void apb_setup(bit write, int addr, logic [31:0] data, logic [3:0] strobes);
       vif.apb_psel    = 1'b1;
       vif.apb_penable = 1'b0;
       vif.apb_pwrite  = write;
       vif.apb_paddr   = 12'(addr);
-      vif.apb_pwdata  = write ? data : stimulus_random();
-      vif.apb_pstrb   = write ? strobes : 4'h0;
+      vif.apb_pwdata  = write ? data : read_strobes != 4'h0 ? ~shadow[(addr >> 2) & 1023] : stimulus_random();
+      vif.apb_pstrb   = write ? strobes : read_strobes;
       vif.apb_pprot   = 3'(stimulus_random());
     endfunction
 

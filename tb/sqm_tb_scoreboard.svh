@@ -4,7 +4,8 @@
 // ============================================================================
 
   localparam int COPY_MARGIN     = 8;
-  localparam int PRIORITY_MARGIN = 12;
+  localparam int PRIORITY_MARGIN = `SQM_TB_PRIORITY_MARGIN;
+  localparam int RELEASE_EDGES   = `SQM_TB_RELEASE_EDGES;
 
   class sqm_scoreboard extends sqm_driver;
 
@@ -69,6 +70,9 @@
     // ========================================================================
 
     function void core_edge();
+      core_edge_times.push_back($realtime);
+      if (core_edge_times.size() > EDGE_HISTORY)
+        void'(core_edge_times.pop_front());
       cycle++;
       edge_period = $realtime - edge_time;
       edge_time   = $realtime;
@@ -77,7 +81,7 @@
         core_release_edges = 0;
       end else if (core_in_reset) begin
         core_release_edges++;
-        if (core_release_edges > 2) begin
+        if (core_release_edges > RELEASE_EDGES) begin
           core_in_reset      = 1'b0;
           core_release_cycle = cycle;
         end
@@ -614,7 +618,7 @@
     localparam int RESET_SCRUB_EDGES = 4;
 
     // Clocks from the enable's first scrub write to the end of its transfer
-    localparam int ENABLE_SCRUB_EDGES = 8;
+    localparam int ENABLE_SCRUB_EDGES = `SQM_TB_ENABLE_SCRUB_EDGES;
 
     function bit checks_scrub_order();
       return later_checks && test_name == "workload";

@@ -337,13 +337,43 @@
 
     // The request synchronizer leaves core reset as busy, so the first access after the window
     // also waits for the core's acknowledge to fall. The bench fixes the phase of both clocks,
-    // so the count is exact.
-    localparam int FIRST_ACCESS_WAITS = 7;
+    // so the count is exact, but the steps before set that phase, so the count is worked out
+    // from the edges that both clocks made. The acknowledge falls at core edge RELEASE_EDGES + 3
+    // after core_rst_n rises, and the request rises at the third pclk edge after that, not before
+    // the setup phase. The register file takes the access at the third core edge after the
+    // request, and the acknowledge rises RESPONSE_CLOCKS + 1 edges later. apb_pready rises at the
+    // third pclk edge after that, and the bench sees it at the next.
+    localparam int RESPONSE_CLOCKS = `SQM_TB_RESPONSE_CLOCKS;
+
+    function int first_access_waits(realtime release_time, realtime setup_edge);
+      realtime fall;
+      realtime launch;
+      realtime acknowledge;
+      realtime ready;
+      int      waits;
+      fall   = edge_after(1'b0, release_time, RELEASE_EDGES + 3);
+      launch = edge_after(1'b1, fall, 3);
+      if (launch < setup_edge)
+        launch = setup_edge;
+      acknowledge = edge_after(1'b0, launch, 4 + RESPONSE_CLOCKS);
+      ready       = edge_after(1'b1, acknowledge, 3);
+      if (fall < 0.0 || launch < 0.0 || acknowledge < 0.0 || ready < 0.0) begin
+        fail("first access after core reset: the edge history does not reach its response");
+        return -1;
+      end
+      waits = 0;
+      foreach (pclk_edge_times[n])
+        if (pclk_edge_times[n] > setup_edge && pclk_edge_times[n] <= ready)
+          waits++;
+      return waits;
+    endfunction
 
     task automatic test_resets();
       logic [31:0] value;
       bit          error;
       int          waits;
+      realtime     release_time;
+      realtime     setup_edge;
       watchdog_ns = 1.5e6;
       noise_sigma = 0.8;
 
@@ -393,6 +423,7 @@
       pclk_drive_point();
       apb_access();
       #(4.0) vif.core_rst_n = 1'b1;
+      release_time = $realtime;
       @(posedge vif.pclk);
       if (vif.apb_pready !== 1'b1 || vif.apb_pslverr !== 1'b1)
         fail("access at the first pclk edge after core reset did not end at once with pslverr");
@@ -400,6 +431,7 @@
       @(posedge vif.pclk);
       #(1.0) apb_setup(1'b1, MIN_PROMPT_ADDR, 32'h0000_1234, 4'hF);
       pclk_drive_point();
+      setup_edge = pclk_edge_times[$];
       apb_access();
       apb_complete("access set up at the third pclk edge after core reset", error, waits);
       if (error)
@@ -407,8 +439,9 @@
                        waits));
       else
         apply_write(MIN_PROMPT_ADDR, 32'h0000_1234);
-      if (waits != FIRST_ACCESS_WAITS)
-        fail($sformatf("first access after core reset waited %0d cycles, expected %0d", waits, FIRST_ACCESS_WAITS));
+      if (waits != first_access_waits(release_time, setup_edge))
+        fail($sformatf("first access after core reset waited %0d cycles, expected %0d", waits,
+                       first_access_waits(release_time, setup_edge)));
       apb_release();
       expect_reset_scrub();
       check_register_map();
@@ -773,7 +806,7 @@
       logic [31:0] carr_step;
       logic [31:0] status;
       channel_ref  waiting;
-      int          start_chips [3] = '{1000, 900, 890};
+      int          start_chips [3] = '{1000, 900, `SQM_TB_BEHIND_BIN_CHIP};
       int          intervals [3] = '{1, 1, 4};
       watchdog_ns = 5.0e6;
       sink        = SINK_READY;
@@ -1029,8 +1062,10 @@
         reg_write(channel_addr(c, CH_CTRL), xorshift(stimulus_state) & ~32'h1);
         reg_read(channel_addr(c, CH_CTRL), value);
       end
-      if (later_checks)
+      if (later_checks) begin
         field_bits();
+        strobed_reads();
+      end
 
       step("byte strobes and ignored low address bits");
       for (int b = 0; b < 4; b++) begin
@@ -1139,6 +1174,21 @@
             reg_write(addr, pattern);
             reg_read(addr, value);
           end
+    endtask
+
+    // Reads have no side effects. Only a read with its strobes set can reach the write enables of
+    // the settings, so these reads drive every strobe and the inverse of each value, against
+    // APB4's rule for the requester, and the register map is read back after them.
+    task automatic strobed_reads();
+      logic [31:0] mask;
+      logic [31:0] value;
+      step("reads with every write strobe set");
+      read_strobes = 4'hF;
+      for (int addr = 0; addr < CHANNEL_BASE + CHANNEL_STRIDE * num_channels; addr += 4)
+        if (reg_kind(addr, num_channels, mask) == REG_RW)
+          reg_read(addr, value);
+      read_strobes = 4'h0;
+      check_register_map();
     endtask
 
     // Writes and reads with no idle cycle between them; each setup phase follows the previous

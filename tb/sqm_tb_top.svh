@@ -4,7 +4,10 @@
 // ============================================================================
 
 // The including file defines SQM_TB_TOP (bench top), SQM_TB_DESIGN (level under test)
-// and SQM_TB_LATER_CHECKS (1 where the checks added after release 1.0 are made).
+// and SQM_TB_LATER_CHECKS (1 where the checks added after release 1.0 are made). It also
+// gives the level's timing: SQM_TB_RELEASE_EDGES (core clock edges from the rise of
+// core_rst_n to the release of the core's registers), SQM_TB_RESPONSE_CLOCKS,
+// SQM_TB_ENABLE_SCRUB_EDGES, SQM_TB_PRIORITY_MARGIN and SQM_TB_BEHIND_BIN_CHIP.
 
 `include "sqm_bench_if.svh"
 `include "sqm_tb_pkg.svh"
@@ -77,5 +80,9 @@ module `SQM_TB_TOP;
 
   always @(posedge bench_if.pclk)
     bench.pclk_edge();
+
+`ifdef SQM_TB_PROBES
+`include "sqm_tb_probes.svh"
+`endif
 
 endmodule

@@ -16,6 +16,12 @@
 `ifndef SQM_CHANNELS
   `define SQM_CHANNELS 9
 `endif
+`ifndef SQM_RESET_RELEASE
+  `define SQM_RESET_RELEASE 0
+`endif
+`ifndef SQM_READ_STAGE
+  `define SQM_READ_STAGE 0
+`endif
 
 module scrub_restart_tb;
 
@@ -31,6 +37,15 @@ module scrub_restart_tb;
 
   // Clocks from the enable's start to the restarted scrub's first write
   localparam int RESTART_EDGES = 4;
+
+  // Edges from the release of core_rst_n to the first write of the scrub
+  // after reset. A release flop in each region adds one.
+  localparam int RESET_SCRUB_EDGES = 4 + `SQM_RESET_RELEASE;
+
+  // Edges from the enable's access in the register file to the channel's
+  // start. The register bus is registered at the channel with a read stage,
+  // so the write lands one clock later.
+  localparam int START_EDGES = 2 + `SQM_READ_STAGE;
 
   localparam logic [11:0] ADDR_CH_CTRL    = 12'h400;
   localparam logic [11:0] ADDR_CARR_FREQ  = 12'h404;
@@ -174,6 +189,13 @@ module scrub_restart_tb;
   always @(posedge core_clk)
     if (core_rst_n === 1'b1 && `SQM_CORE.g_channel[0].u_channel.start === 1'b1 && start_edge < 0)
       start_edge = edge_count();
+
+  // The enable is the case's first transfer, so the first access is its own
+  int access_edge;
+
+  always @(posedge core_clk)
+    if (core_rst_n === 1'b1 && `SQM_CORE.u_regfile.access === 1'b1 && access_edge < 0)
+      access_edge = edge_count();
 
   // ==========================================================================
   // Port 0 of channel 0 at the macro pins
@@ -321,6 +343,7 @@ module scrub_restart_tb;
     other_accesses   = 0;
     first_other_edge = -1;
     start_edge       = -1;
+    access_edge      = -1;
     for (int k = 0; k < CHANNELS; k++) begin
       idle_runs[k]     = 0;
       idle_complete[k] = 0;
@@ -359,7 +382,7 @@ module scrub_restart_tb;
              name, CHANNELS - 1, idle_complete.sum() - idle_complete[0], idle_other.sum() - idle_other[0]);
     for (int k = 1; k < CHANNELS; k++) begin
       if (idle_runs[k] != 1 || idle_complete[k] != 1 || idle_other[k] != 0
-          || idle_first[k] < 1 || idle_first[k] > RESTART_EDGES)
+          || idle_first[k] < 1 || idle_first[k] > RESET_SCRUB_EDGES)
         fail($sformatf("%s: channel %0d had %0d scrub runs, %0d whole, %0d other accesses, first write at edge %0d",
                        name, k, idle_runs[k], idle_complete[k], idle_other[k], idle_first[k]));
     end
@@ -374,10 +397,14 @@ module scrub_restart_tb;
       interrupted = (run_list.size() >= 2) && !run_list[0].complete
                     && run_list[0].first_edge < start_edge && run_list[0].last_edge >= start_edge - 2;
 
-      $display("SCRUB %s delay %0d start_edge %0d runs %0d first_run_words %0d last_run %0d..%0d words %0d status_clear %0d",
-               name, delay_clocks, start_edge, run_list.size(), run_list[0].words,
+      $display("SCRUB %s delay %0d access_edge %0d start_edge %0d runs %0d first_run_words %0d last_run %0d..%0d words %0d status_clear %0d",
+               name, delay_clocks, access_edge, start_edge, run_list.size(), run_list[0].words,
                last.first_edge, last.last_edge, last.words, status_clear_edge);
 
+      // The enable landed at its level's clock
+      if (access_edge < 0 || start_edge != access_edge + START_EDGES)
+        fail($sformatf("%s: the enable's access was at edge %0d and its start at edge %0d, expected %0d edges apart",
+                       name, access_edge, start_edge, START_EDGES));
       // The scrub after reset was running when the enable arrived
       if (!(run_list[0].first_edge < start_edge && run_list[0].words > 1))
         fail($sformatf("%s: no scrub after reset was running at the start (edge %0d)", name, start_edge));
@@ -416,6 +443,11 @@ module scrub_restart_tb;
     // A count below the core's would leave its last channels unchecked
     if (`SQM_CORE.NUM_CHANNELS != CHANNELS)
       fail($sformatf("the core has %0d channels, the check covers %0d", `SQM_CORE.NUM_CHANNELS, CHANNELS));
+
+    // The edge limits follow the level's options
+    if (`SQM_CORE.RESET_RELEASE != `SQM_RESET_RELEASE || `SQM_CORE.READ_STAGE != `SQM_READ_STAGE)
+      fail($sformatf("the core has RESET_RELEASE %0d and READ_STAGE %0d, the check expects %0d and %0d",
+                     `SQM_CORE.RESET_RELEASE, `SQM_CORE.READ_STAGE, `SQM_RESET_RELEASE, `SQM_READ_STAGE));
 
     // The enable as the first transfer after the release, and in the middle
     // of the scrub after reset
