@@ -17,7 +17,8 @@ SIMULATOR ?= poppy
 # u_core, so the inner signals that they watch lie one level deeper.
 ifeq ($(LEVEL),heze_sqm12)
 CHECKS_DIR        ?= build/checks12
-SIM_LEVEL_DEFINES := +define+SQM_TOP=heze_sqm12 +define+SQM_CORE=dut.u_core +define+SQM_CHANNELS=12
+SIM_LEVEL_DEFINES := +define+SQM_TOP=heze_sqm12 +define+SQM_CORE=dut.u_core +define+SQM_CHANNELS=12 \
+                     +define+SQM_RESET_RELEASE=1 +define+SQM_READ_STAGE=1
 endif
 
 # ----------------------------------------------------------------------------
@@ -75,6 +76,37 @@ xcheck:
 
 scrub:
 	$(call sim_check,scrub,scrub_restart_tb,,SCRUB,^SCRUB restart 2 cases$$)
+
+# ----------------------------------------------------------------------------
+# Inner checks of the derivative's testbench
+# ----------------------------------------------------------------------------
+
+# Every run of the level's bench, with the probes that the sign-off bench
+# leaves out. A run passes on exit 0 with BENCH PASS, a PROBES line and no
+# ERROR or PROBES FAIL line.
+PROBE_BENCH = $(PYTHON) -c 'import json, sys; bench = json.load(open("$(DESIGN_FILE)"))["bench"]; \
+                  print(bench[sys.argv[1]] if sys.argv[1] == "top" else "\n".join(bench[sys.argv[1]]))'
+
+.PHONY: probes
+
+probes:
+	@test "$(LEVEL)" = heze_sqm12 || { echo "probes: only heze_sqm12 has the read stages and release flops"; exit 1; }
+	@mkdir -p $(CHECKS_DIR)/probes
+	@printf '%s\n' $(SIM_DEFINES) +define+SQM_TB_PROBES +incdir+tb +incdir+tb/models $(SIM_MODELS) $(SIM_RTL) \
+	    $$($(PROBE_BENCH) files | grep -v '^tb/models/') > $(CHECKS_DIR)/probes/files.f
+	@top=$$($(PROBE_BENCH) top); $(PROBE_BENCH) plusargs | { failed=0; number=0; \
+	while read -r plusargs; do \
+	    number=$$((number + 1)); log=$(CHECKS_DIR)/probes/run$$number.log; status=0; \
+	    timeout $(SIM_TIMEOUT) $(SIMULATOR) sim -f $(CHECKS_DIR)/probes/files.f --top $$top \
+	        --seed $(SIM_SEED) --threads $(SIM_THREADS) $$plusargs > $$log 2>&1 < /dev/null || status=$$?; \
+	    if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $$log && grep -q '^PROBES resets' $$log && \
+	       ! grep -Eq '^(ERROR|PROBES FAIL)' $$log; then \
+	        echo "PROBES PASS $$plusargs: $$(grep '^PROBES resets' $$log | cut -d' ' -f2-)"; \
+	    else \
+	        grep -E '^(ERROR|PROBES FAIL)' $$log | head -5; \
+	        echo "PROBES FAIL $$plusargs: exit $$status, log in $$log"; failed=1; \
+	    fi; \
+	done; exit $$failed; }
 
 # ----------------------------------------------------------------------------
 # Scan shift on the stitched netlist
