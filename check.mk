@@ -47,7 +47,7 @@ check-level-heze_sqm12:
 check-heze_sqm: check-function check-model check-kit-update check-views-case check-layout check-early check-gate \
                 check-own check-eco
 
-check-heze_sqm12: check-function check-layout check-early check-gate check-own check-banned check-crossings
+check-heze_sqm12: check-function check-layout check-early check-gate check-own probes check-banned check-crossings
 
 # ----------------------------------------------------------------------------
 # Function: lock, design, bench, coverage and mutants by the sign-off command
@@ -138,5 +138,5 @@ signoff-heze_sqm: gds check-own check-eco check-eco-own views check-views
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/heze_sqm
 	signoff run signoff/heze_sqm_eco.toml --out build/signoff/heze_sqm_eco
 
-signoff-heze_sqm12: gds check-own check-banned check-crossings views check-views
+signoff-heze_sqm12: gds check-own probes check-banned check-crossings views check-views
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/heze_sqm12
