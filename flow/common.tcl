@@ -17,10 +17,19 @@ proc read_kit {{corners slow}} {
     foreach lib $::env(FAST_LIB_FILES) { read_liberty -corner fast $lib }
 }
 
+# Layer values, with the level's own values for estimated signal wires
+proc read_layer_rc {} {
+    source $::layer_rc_file
+    if {[llength $::signal_wire_rc]} {
+        lassign $::signal_wire_rc resistance capacitance
+        set_wire_rc -signal -resistance $resistance -capacitance $capacitance
+    }
+}
+
 # The messages of the SDC are kept, since a query that matches nothing
 # is only a warning.
 proc read_timing {} {
-    source $::layer_rc_file
+    read_layer_rc
     set_dont_use $::dont_use_cells
     set_routing_layers -signal $::signal_layers -clock $::clock_layers
     utl::teeStringBegin

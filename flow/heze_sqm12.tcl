@@ -16,6 +16,12 @@ source $::env(KIT_UPDATE_DIR)/dont_use.tcl
 lappend dont_use_cells {*}$kit_update_dont_use
 set layer_rc_file     $::env(KIT_UPDATE_DIR)/layer_rc.tcl
 
+# Placement read the worst paths 0.4 to 1.7 ns better than extraction. Its
+# wires were 1.13 times shorter than the routed ones and 1.18 times lighter
+# per um, so estimated signal wires take met1's scaled values times 1.1 in
+# resistance and 1.33 in capacitance (run record 16).
+set signal_wire_rc    {9.82e-4 2.64e-4}
+
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------

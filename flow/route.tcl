@@ -10,7 +10,7 @@ set_thread_count $thread_count
 read_kit {slow fast}
 read_db $::env(RESULTS_DIR)/3_cts.odb
 set ::clock_tree_built 1
-source $::layer_rc_file
+read_layer_rc
 estimate_parasitics -placement
 read_timing
 set_dont_use $hold_dont_use

@@ -17,8 +17,10 @@ set thread_count      8
 # holds it
 set core_path         ""
 
-# Wire values for estimated parasitics
+# Wire values for estimated parasitics, and for estimated signal wires the
+# resistance (kohm/um) and capacitance (pF/um) where the level sets its own
 set layer_rc_file     $::env(PLATFORM_DIR)/setRC.tcl
+set signal_wire_rc    {}
 
 # Cells with no logic, left out of the stage netlists
 set physical_cells    {sky130_fd_sc_hd__tapvpwrvgnd_1 sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2

@@ -87,4 +87,5 @@ the scaled rules, setup at ss_100C_1v60 and hold at ff_n40C_1v95.
    52   ``r17_read_stages.rst``          12: repeaters don't-touch   --      --         --     --        --     --
    53   ``r17_read_stages.rst``          12: no buffer removal       --      --         --     --        --     --
    54   ``r17_read_stages.rst``          12: record bus registered   +0.187  0.00       0.09   0         0      5,058,013
+   55   ``r16_prediction.rst``           12: run 51, heavier wires   +0.489  0.00       0.10   0         0      5,069,095
    ===  ===============================  ==========================  ======  =========  =====  ========  =====  =========
