@@ -68,9 +68,9 @@ def abc(script, folder, env, limit):
         return (stop.stdout or b"").decode() + "\nstopped at the time limit\n"
 
 
-def prove(name, wire, options, folder, budget):
+def prove(name, wire, options, folder, budget, design_file):
     folder.mkdir(parents=True, exist_ok=True)
-    design = json.loads((ROOT / "design.json").read_text())
+    design = json.loads(design_file.read_text())
     lemma = options.get("lemma")
     env = dict(os.environ,
                MUTANT_RTL=" ".join(str(ROOT / f) for f in design["files"]),
@@ -116,10 +116,14 @@ def main():
     parser.add_argument("list", type=Path, help="file of 'number register [option=value]' lines")
     parser.add_argument("--out", type=Path, default=ROOT / "build/mutants", help="work folder")
     parser.add_argument("--budget", type=int, default=1800, help="seconds for each PDR run")
+    parser.add_argument("--design", type=Path, default=ROOT / "design.json",
+                        help="design file of the level, whose files and top are proved")
     args = parser.parse_args()
 
+    if not args.design.is_file():
+        raise SystemExit(f"PROOF FAIL no design file {args.design}")
     entries = read_list(args.list)
-    results = [prove(number, wire, options, args.out / number, args.budget)
+    results = [prove(number, wire, options, args.out / number, args.budget, args.design)
                for number, wire, options in entries]
     passed = sum(results)
     print(f"{passed} passed, {len(results) - passed} failed")
