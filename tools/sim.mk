@@ -14,10 +14,14 @@ SIMULATOR ?= poppy
 # ----------------------------------------------------------------------------
 
 # The testbenches default to heze_sqm. heze_sqm12 wraps the same core as
-# u_core, so the inner signals that they watch lie one level deeper.
+# u_core, so the inner signals that they watch lie one level deeper. The top
+# comes from the level's design file; the core's instance, channel count and
+# stage parameters are set in the level's top module, which the design file
+# does not describe.
 ifeq ($(LEVEL),heze_sqm12)
 CHECKS_DIR        ?= build/checks12
-SIM_LEVEL_DEFINES := +define+SQM_TOP=heze_sqm12 +define+SQM_CORE=dut.u_core +define+SQM_CHANNELS=12 \
+SIM_TOP_NAME      := $(shell $(PYTHON) -c 'import json; print(json.load(open("$(DESIGN_FILE)"))["top"])')
+SIM_LEVEL_DEFINES := +define+SQM_TOP=$(SIM_TOP_NAME) +define+SQM_CORE=dut.u_core +define+SQM_CHANNELS=12 \
                      +define+SQM_RESET_RELEASE=1 +define+SQM_READ_STAGE=1
 endif
 
