@@ -277,8 +277,11 @@ release 1.0's measured figures, hunting faults against the budgets, at the
 limits and across mode changes (D1 to D4). Its floorplan and clock plan, as
 specified in section 15 of the specification, were then reviewed from the
 specification alone before routing, by a reviewer who had no part in them
-(D5 to D13). Each row is a fault shown with a failing case. Run numbers
-refer to the run table.
+(D5 to D13). The read stages, the reset release and the repeater plan of
+specification sections 15.5 to 15.7 were reviewed the same way, from the
+specification and the interface specification alone, by a reviewer who had
+no part in them (D14 to D27). Each row is a fault shown with a failing
+case. Run numbers refer to the run table.
 
 .. list-table:: Review findings, twelve-channel level
    :header-rows: 1
@@ -386,6 +389,112 @@ refer to the run table.
      - Reset recovery of +0.56 ns at placement fails with the capture branch
        0.4 ns early and the synchronizer's 0.4 ns late.
      - medium
-     - Not fixed in the first pass. The routed recovery is measured, and a
-       release flop for each region is the fix if it misses.
-     - Sign-off timing, run 46
+     - Routed recovery into the stream missed by 0.72 ns (run 47). Each
+       channel and shared unit now has a release flop one clock after the
+       synchronizer (specification section 15.6).
+     - Recovery +1.11 ns in run 54; bench probe
+       ``regions_release_together``
+   * - D14
+     - No clock is named for the stage registers. On a channel's gated
+       clock a disabled channel could take no write and answer no read, and
+       a column register would block the other channels of its column.
+     - high
+     - Every stage register runs on the free-running core clock (section
+       15.5 now says so).
+     - Bench: every test sets up channels while they are disabled, and the
+       register map check reads every register of all twelve channels while
+       they are idle
+   * - D15
+     - With the bin select registered in the channel and the record fields
+       not, the drain could learn of a stall one clock late and lose or
+       repeat a word.
+     - high
+     - ``bin_ready`` is not staged, so a word is popped in the clock in which
+       the stream takes it into a holding register, and the next only when
+       the held one can be sent in that clock (section 15.5).
+     - Bench runs with a random sink (15% of clocks not ready) and the
+       stall tests, every bin word checked against the bench's own sums
+   * - D16
+     - A dump word that arrives three clocks after it is asked for may meet a
+       full skid register.
+     - medium
+     - The index moves only when a word is sent, and the fetch register holds
+       the word until then (section 15.5).
+     - Bench probe ``dump_word_is_channel_word_of_index``; scoreboard
+       comparison of every dump record
+   * - D17
+     - If a pending flag or its clear were staged, an epoch end could mix two
+       epochs in one ratio record, or a dump could be granted twice.
+     - high
+     - No flag or clear is staged; the channel's dump registers are held
+       until both ``metric_taken`` and ``dump_sent`` reach it (section 15.5).
+     - Bench probe ``metric_read_takes_selected_tap_sum``; scoreboard checks
+       of every ratio and dump record and of epoch numbers
+   * - D18
+     - Switching the metric unit off during a staged read leaves the outcome
+       open.
+     - medium
+     - As at nine channels, the unit returns to IDLE and releases the
+       channel; the write lands two clocks after its access.
+     - Not tested: no bench run turns the unit off while a ratio is in
+       progress, at either level
+   * - D19
+     - Throughput figures: the dump wait counted 12 other channels and 514
+       words a bin record.
+     - low
+     - Corrected to 11 channels and 513 words (1,712 clocks, 7.2% load).
+     - Specification section 15.5
+   * - D20
+     - Sections 2.3, 5 and the interface's APB timing give nine-channel
+       latencies that the level changes.
+     - low
+     - Section 15.5 states that its table overrides them for the level; the
+       integration notes give both levels.
+     - Bench per-level latencies (register response, enable to scrub, first
+       access after reset)
+   * - D21
+     - The stated 80,000 reset pins do not follow from the chain figures.
+     - low
+     - The level has 8,671 reset pins, counted from the netlist.
+     - Specification section 15.6
+   * - D22
+     - Release at one edge needs recovery and removal met on all 17 legs, and
+       the placement of the release flops is not stated.
+     - medium
+     - The release flops are placed in their own tile or unit region; static
+       timing checks the legs at every corner.
+     - Recovery in sign-off timing; bench probes ``regions_release_together``
+       and ``regions_release_one_edge_after_synchronizer``
+   * - D23
+     - The release flops are not scanned and are unknown until reset is
+       asserted in test mode.
+     - medium
+     - A test starts with ``core_rst_n`` asserted and one clock released
+       (section 15.6). The chains stay balanced without them.
+     - Scan shift of all 24 chains on the final netlist; floorplan check of
+       chain balance
+   * - D24
+     - Reset values of the stage flops are not stated; an unknown select
+       makes a whole column merge unknown.
+     - high
+     - Every stage register has an asynchronous reset to zero (section 15.5).
+     - Four-state reset check (``xcheck``) on the level
+   * - D25
+     - No run shows the staged legs meeting the clock, and the repeater
+       change is not described.
+     - medium
+     - Section 15.7 describes the repeaters; the routed runs give slack per
+       path and the crossing check the delay per mm.
+     - Runs 51 to 55; ``make check-crossings``
+   * - D26
+     - The figures of section 15.2 predate the stages.
+     - low
+     - The stages and release flops add about 1,300 flops; the count after
+       them is given with the closed layout.
+     - Unit count of each synthesis; floorplan check
+   * - D27
+     - The bit-identical claim names only ``READ_STAGE``.
+     - low
+     - Both parameters at 0 keep release 1.0's netlist (section 15.5).
+     - SHA-256 of the nine-channel synthesis (1e4e77e8...) and the rebuilt
+       release DEFs
