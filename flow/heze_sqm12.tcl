@@ -50,6 +50,11 @@ set extraction_rules [dict create \
 
 set reset_trunk_sources {u_core.u_core_reset_sync}
 
+# Repair strung the synchronizer's legs to the release flops with up to 35
+# buffers against crosstalk, 9 ns over 4.5 mm (run 56), so the trunk places
+# its own repeaters and keeps their nets from repair.
+set reset_repeater_spacing 700
+
 # The reset release flops hold their region through shift.
 set scan_plain_patterns {*release.release_n*}
 

@@ -16,6 +16,33 @@ proc reset_buffer {name x y input} {
     return $output
 }
 
+# Repeaters every reset_repeater_spacing um along the way from one trunk
+# cell to the next, horizontal leg first, returning the net that reaches the
+# far end. Their nets are kept from repair too, which had strung 35 buffers
+# of its own over 4.5 mm against neighbours that could flip the net.
+proc reset_leg {name from_x from_y to_x to_y input} {
+    set spacing [expr {$::reset_repeater_spacing * $::dbu}]
+    set length [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
+    if {$spacing <= 0 || $length <= $spacing} { return $input }
+    set count [expr {int(ceil($length / double($spacing))) - 1}]
+    set net $input
+    for {set index 1} {$index <= $count} {incr index} {
+        set along [expr {$length * $index / double($count + 1)}]
+        set run [expr {abs($to_x - $from_x)}]
+        if {$along <= $run} {
+            set x [expr {$from_x + ($to_x >= $from_x ? $along : -$along)}]
+            set y $from_y
+        } else {
+            set x $to_x
+            set y [expr {$from_y + ($to_y >= $from_y ? $along - $run : $run - $along)}]
+        }
+        $net setDoNotTouch 1
+        set net [reset_buffer ${name}_leg_$index $x $y $net]
+    }
+    $net setDoNotTouch 1
+    return $net
+}
+
 proc grid_index {value edges} {
     set index 0
     foreach edge $edges { if {$value >= $edge} { incr index } }
@@ -93,7 +120,9 @@ foreach source $reset_trunk_sources {
                 incr count
             }
         }
-        set rib [reset_buffer ${name}_row_$row $spine_x [expr {$row_y / $count}] $root]
+        set rib_y [expr {$row_y / $count}]
+        set rib_input [reset_leg ${name}_row_$row $driver_x $driver_y $spine_x $rib_y $root]
+        set rib [reset_buffer ${name}_row_$row $spine_x $rib_y $rib_input]
 
         foreach key $keys {
             set iterms [dict get $regions $key]
@@ -105,7 +134,10 @@ foreach source $reset_trunk_sources {
                 set sum_y [expr {$sum_y + $y}]
             }
             set count [llength $iterms]
-            set tile [reset_buffer ${name}_tile_[join $key _] [expr {$sum_x / $count}] [expr {$sum_y / $count}] $rib]
+            set tile_x [expr {$sum_x / $count}]
+            set tile_y [expr {$sum_y / $count}]
+            set tile_input [reset_leg ${name}_tile_[join $key _] $spine_x $rib_y $tile_x $tile_y $rib]
+            set tile [reset_buffer ${name}_tile_[join $key _] $tile_x $tile_y $tile_input]
             foreach iterm $iterms { $iterm connect $tile }
             puts [format "reset_trunk: %s row %d column %d, %5d pins" $name {*}$key $count]
         }

@@ -147,6 +147,9 @@ set place_seed        1
 set reset_trunk_sources {}
 set reset_trunk_buffer  sky130_fd_sc_hd__buf_16
 
+# Longest trunk wire between reset repeaters in um; 0 places none
+set reset_repeater_spacing 0
+
 # ----------------------------------------------------------------------------
 # Clock tree and repair
 # ----------------------------------------------------------------------------
