@@ -272,7 +272,7 @@ clock-picture: $(CLOCK_PICTURE_FILE)
 
 $(CLOCK_PICTURE_FILE): $(BUILD)/5_final.def scripts/clock_picture.py $(TECH_LEF) $(SRAM_DIR)/lef/$(SRAM).lef
 	$(PYTHON) scripts/clock_picture.py --def $(BUILD)/5_final.def --lef $(TECH_LEF) $(SRAM_DIR)/lef/$(SRAM).lef \
-	    --trunk clock_root_clock --trunk 'clock_rib_*_clock' --out $@
+	    --trunk clock_root_clock --trunk 'clock_root_*_clock' --trunk 'clock_rib_*_clock' --out $@
 
 # ----------------------------------------------------------------------------
 # Supply feed points for sign-off

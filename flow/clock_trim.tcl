@@ -157,6 +157,77 @@ proc next_size {master direction} {
 set places_before [cell_places]
 set pins_before [net_pins]
 
+# ----------------------------------------------------------------------------
+# Early branches
+# ----------------------------------------------------------------------------
+
+# Sinks of a branch are the register and SRAM clock pins behind it.
+proc tree_sinks {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master getName] eq $::sram_master
+            || ([[$iterm getMTerm] getName] eq "CLK" && [$master findMTerm Q] ne "NULL")} {
+            lappend sinks $iterm
+            continue
+        }
+        set output [$inst findITerm X]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} { lappend sinks {*}[tree_sinks [$output getNet]] }
+    }
+    return $sinks
+}
+
+# The pads of the tree build were placed from placement estimates, and on
+# the routed layout some branches came 0.7 ns before the latest sink, which
+# set the skew. With a skew in the settings, each branch of the core clock
+# whose earliest sink comes more than that before the latest sink gets pads
+# behind its gate or split buffer, one for each 0.21 ns of the gap (a
+# clkbuf_8 pad beside its driver on the routed layouts), as many as its own
+# latest sink can take without passing the latest, three at most.
+set routed_pads 0
+if {$clock_trim_skew ne ""} {
+    set core_sinks {}
+    foreach pin [core_clock_sinks] { dict set core_sinks [get_full_name $pin] 1 }
+    set spans {}
+    set latest 0.0
+    foreach inst [$block getInsts] {
+        set output [$inst findITerm GCLK]
+        if {$output eq "NULL" && [string match clock_direct_* [$inst getName]]} { set output [$inst findITerm X] }
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+        set arrivals {}
+        foreach sink [tree_sinks [$output getNet]] {
+            set pin [get_pins -quiet [string cat [[$sink getInst] getName] / [[$sink getMTerm] getName]]]
+            if {$pin eq "" || ![dict exists $core_sinks [get_full_name $pin]]} continue
+            lappend arrivals [get_property $pin arrival_max_rise]
+        }
+        if {![llength $arrivals]} continue
+        set last [tcl::mathfunc::max {*}$arrivals]
+        dict set spans [[$output getNet] getName] [list [tcl::mathfunc::min {*}$arrivals] $last]
+        set latest [expr {max($latest, $last)}]
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    dict for {name span} $spans {
+        lassign $span first last
+        set count [expr {min(3, int(ceil(($latest - $clock_trim_skew - $first) / 0.21)),
+                             int(floor(($latest - $last) / 0.21)))}]
+        if {$count <= 0} continue
+        lassign [[[[$block findNet $name] getFirstOutput] getInst] getLocation] x y
+        for {set index 0} {$index < $count} {incr index} {
+            insert_buffer -buffer_cell $balance_buffer -net [get_nets $name] \
+                -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+                -buffer_name clock_pad_routed_$routed_pads -net_name clock_pad_routed_$routed_pads
+            incr routed_pads
+        }
+    }
+    puts [format "clock_trim: latest sink %.3f ns, %d pads added to early branches" $latest $routed_pads]
+}
+
+# ----------------------------------------------------------------------------
+# Slew misses
+# ----------------------------------------------------------------------------
+
 # The router moves neighbouring wires when it routes the merged nets, so
 # misses are looked for against a tighter limit than the design's.
 set_max_transition $route_fix_slew [current_design]

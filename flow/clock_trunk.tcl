@@ -84,12 +84,33 @@ lassign [$clock_port getFirstPinLocation] found pin_x pin_y
 set sinks {}
 foreach iterm [$clock_net getITerms] { lappend sinks $iterm }
 
+# With spine_count above one, the rows are shared in order among that many
+# spine nets, each driven from its own root buffer stacked above the first.
+# One clkbuf_16 over heze_sqm12's whole spine, 2.5 mm routed, gave 0.754 ns
+# of slew at the top rib driver.
 set root_x [expr {max($pin_x / double($dbu), $core_left)}]
-set spine [trunk_buffer $trunk_master clock_root $root_x $core_bottom $clock_net]
+set spines [list [trunk_buffer $trunk_master clock_root $root_x $core_bottom $clock_net]]
+for {set index 1} {$index < $spine_count} {incr index} {
+    lappend spines [trunk_buffer $trunk_master clock_root_$index $root_x \
+        [expr {$core_bottom + 2 * $index * $trunk_inset}] $clock_net]
+}
+
+# A spine listed in spine_repeaters gets a repeater halfway to its first
+# rib. The north strip's spine alone, 2.53 mm with 62% of its 0.53 pF in
+# coupling to the west column's buses, gave 0.89 ns of slew at its rib.
+foreach index $spine_repeaters {
+    set spine_rows {}
+    for {set row 0} {$row < [llength $rib_rows]} {incr row} {
+        if {$row * [llength $spines] / [llength $rib_rows] == $index} { lappend spine_rows [lindex $rib_rows $row] }
+    }
+    set half_y [expr {($core_bottom + 2 * $index * $trunk_inset + [lindex $spine_rows 0]) / 2.0}]
+    lset spines $index [trunk_buffer $trunk_master clock_root_${index}_repeater $root_x $half_y [lindex $spines $index]]
+}
 
 set taps {}
 set row 0
 foreach rib_y $rib_rows {
+    set spine [lindex $spines [expr {$row * [llength $spines] / [llength $rib_rows]}]]
     set rib [trunk_buffer $trunk_master clock_rib_$row $spine_x $rib_y $spine]
     set column 0
     foreach tap_x $tap_columns {
@@ -257,9 +278,12 @@ if {$leaf_cluster_size > 0} { source flow/clock_leaves.tcl }
 # Spine and ribs get double width and spacing. With single width the far
 # end of the spine came 0.2 ns after its driver, and once every tile had
 # its segment buffer the rib slew could spare the added capacitance.
+# The router keeps the rule, but the kit update's extraction rules hold one
+# width per layer, so the extraction (and sign-off's) counts these wires at
+# single-width resistance and only the spacing shows, as less coupling.
 create_ndr -name clock_trunk -width *2 -spacing *2
 foreach net [$block getNets] {
-    if {[$net getName] eq "clock_root_clock" || [string match clock_rib_*_clock [$net getName]]} {
+    if {[string match clock_root*_clock [$net getName]] || [string match clock_rib_*_clock [$net getName]]} {
         assign_ndr -ndr clock_trunk -net [$net getName]
     }
 }

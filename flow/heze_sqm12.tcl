@@ -88,6 +88,35 @@ set balance_window       0.3
 # The spine, ribs and segments stay on met3 and met4.
 set trunk_layers         met3-met4
 
+# Leaf clusters also keep to a span and an estimated load, which held the
+# clock-pin slew at the typical corner to 123 ps, and branches of more
+# than four leaf buffers get twin branch buffers.
+set leaf_load_max        0.100
+set leaf_span_max        200
+set leaf_wire_cap        0.00017
+set branch_leaves_max    4
+
+# Rows 0 and 1 share a spine net and rows 2 and 3 have one each; the north
+# strip's spine gets a repeater halfway.
+set spine_count          3
+set spine_repeaters      {2}
+set trunk_nets           {clock_root_clock clock_root_*_clock clock_rib_*_clock}
+
+# The far column's segment buffers stand at their tile, behind a leg buffer.
+set tile_leg_column      3
+
+# Trunk nets route first, within 15% of their pins' half perimeter.
+set trunk_length_margin  0.15
+
+# After routing, early branches get pads until the skew is within 0.45 ns.
+set clock_trim_skew      0.45
+
+# Clock report at the typical corner, where sign-off holds the clock-pin
+# slew, and in the tree at the slow corner
+dict set extraction_rules typical $::env(KIT_UPDATE_DIR)/rules.nom.calibre
+set typical_lib          $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+set clock_tree_slew_max  0.75
+
 # After routing, pads come out of branches later than the planned
 # insertion delay.
 set clock_trim_target    4.2

@@ -192,6 +192,25 @@ set cts_cluster_size     40
 set cts_cluster_diameter 100
 set cts_skew_bound       0.3
 
+# Trunk and leaf limits of a level that builds its own leaf level; these
+# defaults leave the trunk script and the trim as heze_sqm has them.
+set spine_count          1
+set spine_repeaters      {}
+set tile_leg_column      0
+set trunk_length_margin  ""
+set leaf_load_max        0
+set leaf_span_max        0
+set leaf_wire_cap        0.0
+set branch_leaves_max    0
+set clock_trim_skew      ""
+
+# Clock report: the typical Liberty for the clock-pin slew (empty skips
+# it) and its limit, and the slew limit in the tree at the slow corner
+# (empty skips it)
+set typical_lib          ""
+set clock_pin_slew_max   0.150
+set clock_tree_slew_max  ""
+
 # Repair aims past the 0.4 ns that the frozen design keeps for the kit
 # update's added wire capacitance.
 set setup_margin         0.5

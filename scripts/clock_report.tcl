@@ -1,6 +1,6 @@
 # ============================================================================
 # clock_report.tcl
-# Core clock insertion delay and skew at the slow corner
+# Core clock insertion, skew and clock-pin slew
 # ============================================================================
 
 source flow/settings.tcl
@@ -140,10 +140,72 @@ puts "clock_report: stages to the earliest sink"
 clock_stages $earliest_pin
 
 # ----------------------------------------------------------------------------
-# Verdict
+# Slew in the tree at the slow corner
 # ----------------------------------------------------------------------------
 
 set failed 0
+if {$clock_tree_slew_max ne ""} {
+    set tree_worst 0.0
+    set tree_over {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set pin [get_pins -quiet [string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]]]
+            if {$pin eq ""} continue
+            set slew [get_property $pin slew_max]
+            set tree_worst [expr {max($tree_worst, $slew)}]
+            if {$slew > $clock_tree_slew_max} { lappend tree_over [list [get_full_name $pin] $slew] }
+        }
+    }
+    puts [format "CLOCK tree_slew_ns %.3f pins_over %d" $tree_worst [llength $tree_over]]
+    foreach entry [lrange [lsort -real -index 1 -decreasing $tree_over] 0 9] {
+        puts [format "  %.3f  %s" [lindex $entry 1] [lindex $entry 0]]
+    }
+    if {[llength $tree_over]} {
+        puts [format "CLOCK FAIL %d pins of the tree over %.3f ns" [llength $tree_over] $clock_tree_slew_max]
+        set failed 1
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Clock-pin slew at the typical corner
+# ----------------------------------------------------------------------------
+
+# Sign-off holds register clock pins to a slew limit at the typical corner,
+# on parasitics from the nominal rules. The layout is extracted with them
+# as for the other corners, and the typical Liberty is read in a session of
+# its own, since this one holds the slow corner.
+if {$typical_lib ne "" && $routed} {
+    set stem [file rootname $::env(CLOCK_DB)]
+    set spef ${stem}_typical.spef
+    if {![file exists $spef] || [file mtime $spef] < [file mtime $stem.def]} {
+        set kit_tech_lef $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+        if {[info exists ::env(KIT_TECH_LEF)]} { set kit_tech_lef $::env(KIT_TECH_LEF) }
+        set ::env(EXTRACT_DEF)   $stem.def
+        set ::env(EXTRACT_RULES) [dict get $extraction_rules typical]
+        set ::env(EXTRACT_SPEF)  $spef
+        set ::env(KIT_TECH_LEF)  $kit_tech_lef
+        puts "clock_report: extracting $stem.def with [dict get $extraction_rules typical]"
+        exec openroad -no_splash -exit flow/extract.tcl > ${stem}_typical_extract.log 2>@1
+    }
+
+    # The macros have typical views only, which serve here unchanged.
+    set ::env(CLOCK_LIBS) [list $typical_lib {*}[lsearch -all -inline -not $::env(LIB_FILES) *sky130_fd_sc_hd__*]]
+    set ::env(CLOCK_SPEF) $spef
+    set ::env(CLOCK_SLEW_MAX) $clock_pin_slew_max
+    if {[catch {exec [info nameofexecutable] -exit scripts/clock_slew.tcl 2>@1} text]} { set failed 1 }
+    foreach line [split $text \n] {
+        if {[string match "CLOCK*" $line] || [string match "clock_slew*" $line] || [string match "  *" $line]} {
+            puts $line
+        }
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Verdict
+# ----------------------------------------------------------------------------
+
 if {$insertion > $::env(CLOCK_INSERTION_MAX)} {
     puts [format "CLOCK FAIL insertion %.3f ns over %.3f ns" $insertion $::env(CLOCK_INSERTION_MAX)]
     set failed 1
