@@ -26,6 +26,7 @@ proc reset_leg {name from_x from_y to_x to_y input} {
     if {$spacing <= 0 || $length <= $spacing} { return $input }
     set count [expr {int(ceil($length / double($spacing))) - 1}]
     set net $input
+    lappend ::reset_leg_nets $input
     for {set index 1} {$index <= $count} {incr index} {
         set along [expr {$length * $index / double($count + 1)}]
         set run [expr {abs($to_x - $from_x)}]
@@ -36,10 +37,9 @@ proc reset_leg {name from_x from_y to_x to_y input} {
             set x $to_x
             set y [expr {$from_y + ($to_y >= $from_y ? $along - $run : $run - $along)}]
         }
-        $net setDoNotTouch 1
         set net [reset_buffer ${name}_leg_$index $x $y $net]
+        lappend ::reset_leg_nets $net
     }
-    $net setDoNotTouch 1
     return $net
 }
 
@@ -80,6 +80,7 @@ set spine_x      [expr {([$core xMin] + [lindex $column_edges 0]) / 2}]
 # trunk buffers are kept from repair, which had moved and bypassed them;
 # repair may still add repeaters along their nets.
 set reset_trunk_cells {}
+set reset_leg_nets {}
 foreach source $reset_trunk_sources {
     set net ""
     foreach inst [$block getInsts] {
@@ -145,3 +146,4 @@ foreach source $reset_trunk_sources {
 }
 global_connect
 foreach inst $reset_trunk_cells { $inst setDoNotTouch 1 }
+foreach net [lsort -unique $reset_leg_nets] { $net setDoNotTouch 1 }
