@@ -107,13 +107,13 @@ check-clock: final
 check-eco: final
 	$(PYTHON) scripts/eco_headroom.py $(BUILD)/5_final.def
 
-# Delay per mm of every wire of 1 mm or more on the 2,000 worst setup paths
-# at the slow corner (specification section 15.7).
+# Delay per mm of every wire of 1 mm or more between two units on the 2,000
+# worst setup paths at the slow corner (specification section 15.7).
 CROSSING_LIMIT ?= 2.0
 
 check-crossings: final
 	$(PYTHON) scripts/crossing_delay.py --paths $(REPORTS_DIR)/5_final_crossings.rpt --def $(BUILD)/5_final.def \
-	    --group core_clk --min-length 1000 --limit $(CROSSING_LIMIT)
+	    --group core_clk --min-length 1000 --limit $(CROSSING_LIMIT) --crossings --core-prefix u_core.
 
 # A level built on the updated kit holds no cell of a banned family.
 BANNED_INPUT ?= $(BUILD)/5_final.def

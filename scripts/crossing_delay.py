@@ -105,6 +105,17 @@ def stages(points):
     return result
 
 
+# A cell belongs to the unit named by the first part of its path below the
+# core (a channel, or a shared unit); cells that repair added at the top
+# belong to none, and a wire between them counts as a crossing.
+def unit(instance, core_prefix):
+    if core_prefix and instance.startswith(core_prefix):
+        return instance[len(core_prefix):].split(".", 1)[0]
+    if not core_prefix and "." in instance:
+        return instance.split(".", 1)[0]
+    return None
+
+
 def wires(path, locations):
     found = []
     chain = stages(path)
@@ -136,6 +147,9 @@ def main():
     parser.add_argument("--limit", type=float, required=True, help="largest delay per mm, ns")
     parser.add_argument("--show", type=int, default=10, help="worst wires listed")
     parser.add_argument("--group", action="append", default=[], help="path group judged, all if none")
+    parser.add_argument("--core-prefix", default="", help="instance path of the core, such as u_core.")
+    parser.add_argument("--crossings", action="store_true",
+                        help="judge only wires between two units, or with a cell of no unit")
     args = parser.parse_args()
 
     try:
@@ -150,6 +164,10 @@ def main():
         for wire in wires(path, locations):
             if wire["length_um"] < args.min_length:
                 continue
+            if args.crossings:
+                units = (unit(wire["from"], args.core_prefix), unit(wire["to"], args.core_prefix))
+                if units[0] is not None and units[0] == units[1]:
+                    continue
             key = (wire["from"], wire["to"])
             if key not in long_wires or wire["delay_ns"] > long_wires[key]["delay_ns"]:
                 long_wires[key] = wire

@@ -56,3 +56,28 @@ def test_missing_report_fails(tmp_path):
     result = run_check("--limit", "0.6", paths=tmp_path / "none.rpt")
     assert result.returncode == 1
     assert "missing path report" in result.stdout
+
+
+def test_wire_inside_one_unit_is_no_crossing(tmp_path):
+    layout = tmp_path / "layout.def"
+    paths = tmp_path / "paths.rpt"
+    layout.write_text((CASES / "layout.def").read_text().replace("gate_a", "u_core.u_stream.gate_a")
+                      .replace("gate_b", "u_core.u_stream.gate_b"))
+    paths.write_text((CASES / "paths.rpt").read_text().replace("gate_a", "u_core.u_stream.gate_a")
+                     .replace("gate_b", "u_core.u_stream.gate_b"))
+    result = run_check("--limit", "0.3", "--crossings", "--core-prefix", "u_core.", paths=paths, layout=layout)
+    assert result.returncode == 1
+    assert "no wire of 1000 um or more" in result.stdout
+    result = run_check("--limit", "0.3", paths=paths, layout=layout)
+    assert "CROSSING FAIL 1 wires over 0.300 ns/mm" in result.stdout
+
+
+def test_wire_between_units_is_a_crossing(tmp_path):
+    layout = tmp_path / "layout.def"
+    paths = tmp_path / "paths.rpt"
+    layout.write_text((CASES / "layout.def").read_text().replace("gate_a", "u_core.g_channel[0].gate_a")
+                      .replace("gate_b", "u_core.u_stream.gate_b"))
+    paths.write_text((CASES / "paths.rpt").read_text().replace("gate_a", "u_core.g_channel[0].gate_a")
+                     .replace("gate_b", "u_core.u_stream.gate_b"))
+    result = run_check("--limit", "0.3", "--crossings", "--core-prefix", "u_core.", paths=paths, layout=layout)
+    assert "CROSSING FAIL 1 wires over 0.300 ns/mm, worst 0.389 ns/mm" in result.stdout

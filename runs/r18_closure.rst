@@ -1,0 +1,88 @@
+.. ===========================================================================
+.. r18_closure.rst
+.. heze_sqm12 clock tree closure, reset legs and the closed layout
+.. ===========================================================================
+
+=====================================================
+Runs 56 to 64: heze_sqm12 closure
+=====================================================
+
+1 Clock tree trials
+===================
+
+Runs 57 to 61 (trials A to E) rebuilt the tree on run 47's placement, from
+the tree step through routing, the clock trim and extraction, on 6 threads.
+The clock-pin slew at the typical corner was taken on parasitics extracted
+with the scaled nominal rules and the tt_025C_1v80 Liberty. Every trial
+routed with no router violation.
+
+.. table:: Clock tree trials on run 47's placement
+
+   ===  ====================================  ==============  ===========  ============  =============
+   Run  Change                                Insertion/skew  tt worst,    Tree pins     Setup/hold
+                                                              pins over    over 0.75 ns
+   ===  ====================================  ==============  ===========  ============  =============
+   47   clusters of 32 by count               4.365 / 0.677   219 ps,      25 (sign-off) -4.188/+0.096
+                                                              2,160
+   57   A: clusters by span (200 um) and      4.396 / 0.742   136.5 ps, 0  22            -1.294/+0.089
+        load (0.105 pF), twin branches
+        above 6 leaves
+   58   B: A, parts at 80% of the bound,      4.349 / 0.767   129.6 ps, 0  17            -1.035/+0.087
+        two spines, far ribs
+   59   C: one rib a row, three spines,       4.430 / 0.760   147.2 ps, 0  1             -1.196/+0.089
+        far-column legs
+   60   D: C, 0.100 pF, twins above 4         4.359 / 0.449   123.4 ps, 0  5             -1.473/+0.057
+        leaves, pads after routing
+   61   E: D without a length rule for        4.358 / 0.448   123.4 ps, 0  5             -1.473/+0.057
+        one-load nets
+   ===  ====================================  ==============  ===========  ============  =============
+
+Setup in these trials is that of run 47's RTL and placement. A leaf
+buffer's slew at the typical corner follows its load, about 0.036 ns +
+0.88 ns/pF, so bounding each cluster by its span and estimated load (pins
+from Liberty, wire 0.92 um per um of half perimeter plus 6.6 um a sink, as
+on run 47's routed leaf nets) held the worst pin to 123 ps with 1,434 leaf
+and 409 branch buffers, against 843 and 182 in run 47. Branches with more
+than four leaf buffers get twin branch buffers, so no gate needs a third
+level. Far ribs (run 58) added spine load and did not make the far column
+earlier, and were taken out. Pads after routing took trial C's skew from
+0.760 to 0.452 ns at unchanged insertion.
+
+The north-strip segment net that detoured under the top SRAM row is
+``clock_rib_3_3_clock``: its buffer sat halfway along the strip, 1.7 mm
+from its only loads, and the strip over column 2 had no horizontal track
+left, so the router took it down the channel at x = 1,686 um, along y =
+1,832 to 1,862 um and back up at x = 2,487 um, 2,963 um routed against
+1,740 um of half perimeter. Trunk nets are now held to their half
+perimeter plus 15% and routed first, and with the far column's leg buffer
+the net is 368 um.
+
+The router keeps the double width and spacing of the trunk nets, but the
+scaled extraction rules hold one width a layer, so the spine's 762 um of
+met4 extracts at the single-width 177.17 ohm and only the lower coupling
+counts. In trial E the north strip's spine (``clock_root_2_clock``, 2.53 mm,
+0.53 pF of which 62% is coupling to the west column's buses) still reached
+0.89 ns of slew at ``clock_rib_3/A``; it now gets a repeater halfway.
+
+2 Estimate and reset legs
+=========================
+
+Run 56 built run 54's RTL with the heavier placement estimate of run record
+16. Placement read +0.24 ns on the register paths against +0.19 ns after
+extraction, but recovery into the north strip's release flops missed by
+0.14 ns: repair had put 35 buffers of 0.2 to 0.28 ns on the 4.5 mm leg from
+the synchronizer, against neighbours that could flip the net.
+
+.. code-block:: text
+
+   6.04 ^ u_core_u_core_reset_sync_root/X (sky130_fd_sc_hd__buf_16)
+   6.31 ^ load_slew210973/X (sky130_fd_sc_hd__buf_16)
+   ...
+  13.66 ^ u_core_u_core_reset_sync_tile_3_3/X (sky130_fd_sc_hd__buf_16)
+  13.67 ^ u_core.g_reset_release.u_metric_release.release_n$_DFF_PN0_/RESET_B
+  -0.14   slack (VIOLATED)
+
+The reset trunk now places ``buf_16`` repeaters at most 700 um apart on each
+leg and keeps those nets from repair. Run 62 stopped in placement
+(ODB-0373), since a row driver's net was made don't-touch before its second
+tile was connected; run 63 repeats it with the nets marked last.
