@@ -1405,23 +1405,35 @@ of section 15.4 met the clock budget with three rows, so that array stays.
 15.4 Clock tree
 ---------------
 
-The trunk is that of section 11.1: a ``clkbuf_16`` at the pin drives the
-spine, a rib driver on the spine serves each logic row and the north strip,
-and a segment buffer drives each tile's tap. The trunk nets are routed on
-met3 and met4 only, since the routing step's clock layer range leaves out
-nets that reach a clock pin, as the segment nets do.
+The trunk is that of section 11.1, split for the larger die. Three
+``clkbuf_16`` root buffers at the pin drive three spine nets: rows 0 and 1
+share one, row 2 and the north strip have one each, and the north strip's
+spine has a repeater halfway, since alone it gave 0.89 ns of slew at its
+rib driver. A rib driver on the spine serves each logic row and the north
+strip, and a segment buffer drives each tile's tap. In the far column the
+segment buffers stand at their tile, behind a leg buffer halfway along the
+rib. The trunk nets are routed on met3 and met4 only, with double width and
+spacing, each held to its pins' half perimeter plus 15% and routed ahead
+of the signal nets, since a north-strip segment net had detoured 1.2 mm
+round the top SRAM row.
 
 Below the trunk every branch has two levels. Each gate, gate clone and
-stand-in buffer stands at the middle of its registers, with one
-``clkbuf_16`` beside it that drives the branch's leaf buffers. Each leaf
-buffer (``clkbuf_16``) drives a cluster of at most 32 registers, cut by
-recursive bisection of the branch's registers along the longer side of
-their box. A gate is cloned when it has more than 160 registers, a segment
-net of more than seven gates and buffers is shared among twins of its
-segment buffer, and the tree builder serves pclk alone. Branches more than
-0.3 ns before the latest are padded with ``clkbuf_8`` pads. A padded branch
-can still end up to 0.05 ns after the latest, so after routing the clock
-trim takes pads out of branches later than 4.2 ns.
+stand-in buffer stands at the middle of its registers, with a ``clkbuf_16``
+beside it that drives the branch's leaf buffers, and twin branch buffers
+where a branch has more than four leaf buffers. Each leaf buffer
+(``clkbuf_16``) drives a cluster of registers cut by recursive bisection of
+the branch's registers along the longer side of their box, until each
+cluster spans at most 200 um and its estimated load is at most 0.100 pF
+(pin capacitance from Liberty, wire 0.92 um per um of half perimeter plus
+6.6 um a register, as measured on routed leaf nets). A leaf buffer's slew
+at the typical corner follows its load, about 0.036 ns + 0.88 ns/pF, which
+the bound keeps under 0.125 ns. A gate is cloned when it has more than 160
+registers, a segment net of more than seven gates and buffers is shared
+among twins of its segment buffer, and the tree builder serves pclk alone.
+Branches more than 0.3 ns before the latest are padded with ``clkbuf_8``
+pads. After routing the clock trim takes pads out of branches later than
+4.2 ns and adds pads to branches whose earliest register comes more than
+0.45 ns before the latest.
 
 The budget is each stage of release 1.0 (section 11.4) times 1.06 for the
 update, with the trunk also scaled by 1.15 for the wider outline (2.08 x
@@ -1430,50 +1442,54 @@ latest branch and 0.4 ns of reserve. The stages are taken on release 1.0's
 boundaries: the trunk ends at the segment buffer's output, and the gate
 stage holds the segment wire to the gate. The latest sink of the trial tree
 (run 43 of the run table, placement with estimated wires on the scaled
-layer RC) and of the routed layout (run 47, extracted with the scaled
-rules) are given below against the budget, at the slow corner with the
-constraints' derates.
+layer RC), of the first routed layout (run 47) and of the closed layout
+(run 63, both extracted with the scaled rules) are given below against the
+budget, at the slow corner with the constraints' derates.
 
 .. table:: Clock budget of heze_sqm12, slow corner, in ns
 
-   ======================================  ============  ===========  ===========  ===========
-   Stage                                   Release 1.0   Budget       Trial tree   Routed
-   ======================================  ============  ===========  ===========  ===========
-   Pin, spine, rib and segment buffer      2.08          2.5          2.484        2.728
-   Clock gate and segment wire             0.50          0.53         0.621        0.737
-   Leaf tree                               1.08 (3)      0.8 (2)      0.902 (2)    0.900 (2)
-   Pads on the latest branch               0.75 (3)      none         none         none
+   ======================================  ============  ===========  ===========  ===========  ===========
+   Stage                                   Release 1.0   Budget       Trial tree   Run 47       Run 63
+   ======================================  ============  ===========  ===========  ===========  ===========
+   Pin, spine, rib and segment buffer      2.08          2.5          2.484        2.728        3.206
+   Clock gate and segment wire             0.50          0.53         0.621        0.737        0.516
+   Leaf tree                               1.08 (3)      0.8 (2)      0.902 (2)    0.900 (2)    0.700 (2)
+   Pads on the latest branch               0.75 (3)      none         none         none         none
    Reserve for balance error                             0.4
-   Insertion delay                         4.40          4.2 planned  4.007        4.365
-   Skew                                    0.23          0.5 planned  0.468        0.677
-   ======================================  ============  ===========  ===========  ===========
+   Insertion delay                         4.40          4.2 planned  4.007        4.365        4.422
+   Skew                                    0.23          0.5 planned  0.468        0.677        0.483
+   Typical clock-pin slew, ps              pass          150          --           219          121.7
+   ======================================  ============  ===========  ===========  ===========  ===========
 
-The routed tree meets the limits of 4.5 and 0.7 ns but misses the plan by
-0.165 and 0.177 ns. Routing added 0.64 ns to the estimate of the same tree
-(run 44 against run 43), nearly all of it in trunk wire: 0.15 to 0.20 ns on
-the spine, 0.17 ns on a rib and 0.17 to 0.30 ns on a segment net to the
-gates. A ``clkbuf_16`` drives the spine's 0.52 pF with 0.78 ns of slew at
-the slow corner, and a segment net of more than seven gates is shared among
-twin segment buffers for the same reason. The stages of the latest and the
-earliest sink of the routed layout are listed below, as arrival at each
-stage's output.
+The closed layout meets the 4.5 and 0.7 ns limits and the planned skew,
+and misses the planned insertion by 0.222 ns. Its leaf tree is 0.2 ns
+faster than the budget and its gate stage on budget, but its trunk takes
+0.7 ns more: the split spine, the north strip's repeater and the far
+column's leg buffer each add a stage, which keeps every tree pin under the
+0.75 ns slew limit (0.674 ns at most), where run 47's single spine net had
+reached 0.87 ns and its far segment net 0.95 ns. The stages of the latest and the earliest sink of run 63
+are listed below, as arrival at each stage's output.
 
-.. table:: Clock stages of the routed layout (run 47), arrival in ns
+.. table:: Clock stages of the closed layout (run 63), arrival in ns
 
-   =====================  =============================  =============================
-   Stage                  Latest sink                    Earliest sink
-   =====================  =============================  =============================
-   Root (spine)           0.692                          0.692
-   Rib driver             1.708 (row 2)                  1.576 (row 0)
-   Segment buffer         2.728 (column 3)               2.209 (column 0, twin)
-   Gate                   3.465 (channel gate, 11)       2.560 (gate clone)
-   Pads                   none                           2.988 (2 pads)
-   Branch buffer          3.859                          3.304
-   Leaf buffer            4.351                          3.687
-   Sink                   4.365 (flop)                   3.688 (flop)
-   =====================  =============================  =============================
+   =====================  ===================================  ===================================
+   Stage                  Latest sink                          Earliest sink
+   =====================  ===================================  ===================================
+   Root (spine)           0.678 (spine 1)                      0.564 (spine 0)
+   Rib driver             1.647 (row 2)                        1.299 (row 0)
+   Leg buffer             2.514 (column 3)                     2.124 (column 3)
+   Segment buffer         3.206 (twin)                         2.708
+   Gate                   3.722 (gate clone)                   3.080 (channel gate, 3)
+   Pads                   none                                 3.350 (1 pad)
+   Branch buffer          4.053                                3.652
+   Leaf buffer            4.413                                3.939
+   Sink                   4.422 (flop, channel 11)             3.940 (flop, channel 3)
+   =====================  ===================================  ===================================
 
-The insertion and skew script measures both on every routed layout.
+The insertion and skew script measures both on every routed layout, with
+the worst clock-pin slew at the typical corner (on parasitics extracted
+with the scaled nominal rules) and every tree pin's slew at the slow
+corner, and fails above their limits.
 
 15.5 Read stages
 ----------------
@@ -1649,9 +1665,11 @@ The differences from release 1.0 are listed below.
    Core, um                      2,917.3 x 2,083.5               3,359.84 x 2,399.04
    Kit                           installed, then the ECO         updated, from synthesis on
    Instance path of the core     top                             ``u_core``
-   Leaf trees                    tree builder, three levels      trunk script, two levels
+   Spine                         one net                         three nets, north repeater
+   Leaf trees                    tree builder, three levels      trunk script, two levels,
+                                                                 200 um and 0.100 pF a cluster
    Gate clones                   above 480 registers             above 160 registers
-   Balance window                0.15 ns                         0.3 ns
+   Balance window                0.15 ns                         0.3 ns, pads after routing
    Trunk layers                  clock layer range               met3 and met4 by name
    Core reset distribution       repair                          reset trunk, then repair
    Reset release                 synchronizer                    release flop for each region
