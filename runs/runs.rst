@@ -88,4 +88,12 @@ the scaled rules, setup at ss_100C_1v60 and hold at ff_n40C_1v95.
    53   ``r17_read_stages.rst``          12: no buffer removal       --      --         --     --        --     --
    54   ``r17_read_stages.rst``          12: record bus registered   +0.187  0.00       0.09   0         0      5,058,013
    55   ``r16_prediction.rst``           12: run 51, heavier wires   +0.489  0.00       0.10   0         0      5,069,095
+   56   ``r18_closure.rst``              12: run 54, heavier wires   -0.141  --         0.09   0         0      5,067,432
+   57   ``r18_closure.rst``              12: tree A, run 47's place  -1.294  --         0.09   0         0      --
+   58   ``r18_closure.rst``              12: tree B                  -1.035  --         0.09   0         0      --
+   59   ``r18_closure.rst``              12: tree C                  -1.196  --         0.09   0         0      --
+   60   ``r18_closure.rst``              12: tree D                  -1.473  --         0.06   0         0      --
+   61   ``r18_closure.rst``              12: tree E                  -1.473  --         0.06   0         0      --
+   62   ``r18_closure.rst``              12: reset legs, stopped     --      --         --     --        --     --
+   63   ``r18_closure.rst``              12: closed layout           +0.444  0.00       0.05   0         0      5,128,984
    ===  ===============================  ==========================  ======  =========  =====  ========  =====  =========
