@@ -736,16 +736,23 @@ def check_scan(layout, report):
         pins_of = layout.macros.get(master, {}).get("pins", set())
         if {"Q", "CLK"} <= pins_of:
             flops[name.replace("\\", "")] = "SCD" in pins_of
+    # Flops that the settings keep out of the chains must be plain and
+    # unstitched; every other flop must be a scan flop in one chain.
+    kept_out = {name for name in flops
+                if any(fnmatch.fnmatchcase(name, pattern) for pattern in settings["scan_plain_patterns"].split())}
     stitched = [flop for chain in chains for flop in chain["flops"]]
     twice = len(stitched) - len(set(stitched))
-    missing = sorted(set(flops) - set(stitched))
+    missing = sorted(set(flops) - set(stitched) - kept_out)
     stranger = sorted(set(stitched) - set(flops))
-    plain = sorted(name for name, scan in flops.items() if not scan)
-    report.check("scan flops", not (twice or missing or stranger or plain),
-                 f"{len(set(stitched))} of {len(flops)} flops in one chain each, {len(plain)} without scan input"
+    plain = sorted(name for name, scan in flops.items() if not scan and name not in kept_out)
+    kept_in = sorted(name for name in kept_out if flops[name] or name in stitched)
+    report.check("scan flops", not (twice or missing or stranger or plain or kept_in),
+                 f"{len(set(stitched))} of {len(flops)} flops in one chain each, {len(kept_out)} kept out by the settings, "
+                 f"{len(plain)} other without scan input"
                  + (f", {twice} twice" if twice else "")
                  + (f", first left out {missing[0]}" if missing else "")
-                 + (f", first not in the DEF {stranger[0]}" if stranger else ""))
+                 + (f", first not in the DEF {stranger[0]}" if stranger else "")
+                 + (f", first kept out but scanned {kept_in[0]}" if kept_in else ""))
 
     pattern = settings["scan_sync_first_stage"]
     ends = [chain["index"] for chain in chains if chain["flops"] and fnmatch.fnmatchcase(chain["flops"][-1], pattern)]

@@ -111,6 +111,7 @@ FAULTS = [
     ("scan balance", dict(scan="scan_balance.json"), {"scan balance"}),
     ("scan flop left out", dict(scan="scan_missing.json"), {"scan flops"}),
     ("scan chain end", dict(scan="scan_ends.json"), {"scan chain ends"}),
+    ("scan flop kept out but scanned", dict(settings="settings_scan_plain.tcl"), {"scan flops"}),
 ]
 
 

@@ -63,6 +63,7 @@ set pins_south_west   {pclk presetn}
 
 set scan_core_chains      2
 set scan_sync_first_stage {*_sync.stage1*}
+set scan_plain_patterns   {}
 
 # ----------------------------------------------------------------------------
 # Placement
