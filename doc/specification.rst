@@ -1386,6 +1386,12 @@ unit's and the stream's arbiters. The core is 3,359.84 x 2,399.04 um
 (aspect ratio 1.400) at 56.0% utilization of the synthesized area, and the
 die is 3,370.88 x 2,409.92 um, 8,123,551 um2.
 
+With the read stages and reset release flops of sections 15.5 and 15.6,
+synthesis of the closed layout (run 63) gives 108,623 cells (8,433 per
+channel and 7,427 shared), 25,792 registers and about 1.133 mm2 of
+standard cells, 2.9% over the area that fixed the outline. The outline
+stays, and the floorplan check holds its densities on that layout.
+
 The west column and the north strip are set by their bus terms (281 and 477
 buses). The north strip's cell term gives 33.1 um and its minimum 40 um,
 so it comes out at 108.1 um, above the plan's 73 um, which counted its
