@@ -361,42 +361,42 @@ level is built on the updated kit, so every corner of its views is
 extracted with the scaled rules of ``build/heze_sqm12/kit`` and no
 separate ECO revision exists.
 
-Figures marked "run 47" are read from the views of the routed layout of
-run 47, made from commit 4eeaf3f. That layout predates the read stages and
-the release flops of the core reset (Heze-SQM specification, sections 15.5
-and 15.6). Section 8.6 describes the level with both, and every run 47
-figure is to be taken again from the views of the level's next layout.
+Figures marked "run 63" are read from the views of the closed layout of
+run 63, made from commit aac04b5 in ``build/r12h``. That layout has the
+read stages and the release flops of the core reset (Heze-SQM
+specification, sections 15.5 and 15.6), which section 8.6 describes.
 
 8.2 Views
 ---------
 
 The views are written into ``build/heze_sqm12/views`` and are named for
-the level, as listed below with their size (run 47).
+the level, as listed below with their size (run 63).
 
-.. table:: Views of heze_sqm12 (run 47)
+.. table:: Views of heze_sqm12 (run 63)
 
    ==========================  =================================  ========
    View                        File                               Size
    ==========================  =================================  ========
-   Layout                      ``heze_sqm12.gds``                 246.3 MB
-   Netlist                     ``heze_sqm12.v``                   37.6 MB
+   Layout                      ``heze_sqm12.gds``                 239.6 MB
+   Netlist                     ``heze_sqm12.v``                   38.4 MB
    Abstract                    ``heze_sqm12.lef``                 39 kB
-   Netlist with supplies       ``heze_sqm12.pwr.v``               95.4 MB
+   Netlist with supplies       ``heze_sqm12.pwr.v``               94.4 MB
    Model, ss_100C_1v60         ``heze_sqm12.ss_100C_1v60.lib``    149 kB
-   Parasitics, ss_100C_1v60    ``heze_sqm12.ss_100C_1v60.spef``   212.9 MB
+   Parasitics, ss_100C_1v60    ``heze_sqm12.ss_100C_1v60.spef``   204.7 MB
    Model, tt_025C_1v80         ``heze_sqm12.tt_025C_1v80.lib``    149 kB
-   Parasitics, tt_025C_1v80    ``heze_sqm12.tt_025C_1v80.spef``   210.4 MB
+   Parasitics, tt_025C_1v80    ``heze_sqm12.tt_025C_1v80.spef``   202.6 MB
    Model, ff_n40C_1v95         ``heze_sqm12.ff_n40C_1v95.lib``    149 kB
-   Parasitics, ff_n40C_1v95    ``heze_sqm12.ff_n40C_1v95.spef``   208.0 MB
-   Constraints, ``func``       ``heze_sqm12.func.sdc``            86 kB
-   Constraints, ``shift``      ``heze_sqm12.shift.sdc``           86 kB
+   Parasitics, ff_n40C_1v95    ``heze_sqm12.ff_n40C_1v95.spef``   200.8 MB
+   Constraints, ``func``       ``heze_sqm12.func.sdc``            88 kB
+   Constraints, ``shift``      ``heze_sqm12.shift.sdc``           88 kB
    ==========================  =================================  ========
 
 ``make views LEVEL=heze_sqm12`` writes them and ``make check-views
-LEVEL=heze_sqm12`` checks them, with the checks of section 7. On one
-thread a session, two sessions at a time, the whole set and its check took
-12 minutes (run 47). The largest sessions, those of the two modes with all
-three corners loaded, took 3.4 GB each and 6.9 GB together (run 47).
+LEVEL=heze_sqm12`` checks them, with the checks of section 7. On two
+threads a session, one session at a time, the whole set and its check took
+31.5 minutes while a sign-off run shared the machine (run 63). The
+sessions of the two modes, which load all three corners, peaked at 3.4 GB
+each (run 63). The memory of the other sessions was not measured.
 
 8.3 Pins
 --------
@@ -404,28 +404,28 @@ three corners loaded, took 3.4 GB each and 6.9 GB together (run 47).
 The pins keep the edges, layers and shapes of section 3.1, and the pin
 placer ordered them anew for the larger die. They are listed below by edge,
 in their order along it, as pin centres in um from the southwest corner of
-the die (run 47).
+the die (run 63).
 
-.. table:: Signal pins of heze_sqm12 by edge (run 47)
+.. table:: Signal pins of heze_sqm12 by edge (run 63)
 
    =====  =====  ==========================================================  ====  ========  ========
    Edge   Layer  Ports, in order                                             Pins  From      To
    =====  =====  ==========================================================  ====  ========  ========
-   South  met2   ``core_rst_n``, ``core_clk``                                2     63.71     64.63
-   South  met2   ``presetn``, ``pclk``                                       2     69.23     70.15
+   South  met2   ``core_rst_n``, ``core_clk``                                2     40.71     64.63
+   South  met2   ``presetn``, ``pclk``                                       2     65.55     66.47
    South  met2   ``apb_paddr[11:2]``, ``apb_penable``, ``apb_prdata``,       83    126.27    201.71
                  ``apb_pready``, ``apb_psel``, ``apb_pslverr``,
                  ``apb_pstrb``, ``apb_pwdata``, ``apb_pwrite``
-   South  met2   ``apb_paddr[1:0]``, ``apb_pprot[0]``                        3     655.27    657.11
-   South  met2   ``apb_pprot[2:1]``                                          2     773.03    773.95
-   North  met2   ``dump_last``, ``dump_ready``, ``dump_valid``,              36    1,754.67  1,965.35
-                 ``dump_data``, ``dump_first``
+   South  met2   ``apb_paddr[1:0]``, ``apb_pprot``                           5     767.51    772.11
+   North  met2   ``dump_last``, ``dump_first``, ``dump_ready``,              5     1,065.59  1,076.63
+                 ``dump_valid``, ``dump_data[28]``
+   North  met2   ``dump_data[31:29]``, ``dump_data[27:0]``                   31    1,523.75  1,887.15
    East   met3   ``scan_out``                                                24    1.70      32.98
-   East   met3   ``test_mode``                                               1     970.02    970.02
-   East   met3   ``scan_en``                                                 1     1,171.30  1,171.30
+   East   met3   ``test_mode``                                               1     972.74    972.74
+   East   met3   ``scan_en``                                                 1     1,107.38  1,107.38
    East   met3   ``scan_in[0]``, ``scan_in[12:10]``                          4     2,294.66  2,298.74
    East   met3   ``scan_in[23:13]``, ``scan_in[9:1]``                        20    2,381.70  2,407.54
-   West   met3   ``smp_i``, ``smp_q``, ``smp_valid``                         9     273.70    306.34
+   West   met3   ``smp_valid``, ``smp_q``, ``smp_i``                         9     352.58    374.34
    =====  =====  ==========================================================  ====  ========  ========
 
 That is again 92 pins on the south edge, 36 on the north, 50 on the east
@@ -440,7 +440,7 @@ east edge, on the grid of section 3.2 (met4 straps of 1.6 um at a 55.2 um
 pitch, met1 rails of 0.48 um, and the ``vccd1`` and ``vssd1`` pins of every
 SRAM). The straps of the taller die are listed below.
 
-.. table:: Supply straps of heze_sqm12 (run 47)
+.. table:: Supply straps of heze_sqm12 (run 63)
 
    ========  =====  ======  ==========  ==========  =================  =================
    Net       Layer  Straps  Width (um)  Pitch (um)  First centre y     Last centre y
@@ -463,27 +463,27 @@ mW, and the block 222.4 mW in all (run 48).
 ----------
 
 The chip balances ``core_clk`` against the block's insertion delay as in
-section 4.2. The insertion and skew script measured the tree of run 47 at
-each corner with the parasitics of that corner's view, which the scaled
-rules extract, and with the constraints' derates, from the ``core_clk`` pin
-to all 24,354 core-clock registers and SRAM clock pins. The figures are
-listed below with the latency that each corner's model carries on its clock
-pins (rising edge).
+section 4.2. The insertion and skew script measured the tree of run 63 at
+each corner with that corner's cell Liberty, the SRAM's typical view, the
+parasitics of that corner's view, which the scaled rules extract, and the
+constraints' derates, from the ``core_clk`` pin to all 25,727 core-clock
+registers and SRAM clock pins. The figures are listed below with the
+latency that each corner's model carries on its clock pins (rising edge).
 
-.. table:: Clock latency of heze_sqm12, in ns (run 47)
+.. table:: Clock latency of heze_sqm12, in ns (run 63)
 
    ==============  ========  ========  =====  ==============  ==============  ==========  ==========
    Corner          Latest    Earliest  Skew   Model           Model           Model       Model
                    sink      sink             ``core_clk``    ``core_clk``    ``pclk``    ``pclk``
                                               min             max             min         max
    ==============  ========  ========  =====  ==============  ==============  ==========  ==========
-   ss_100C_1v60    4.365     3.688     0.677  3.423           4.067           0.708       0.735
-   tt_025C_1v80    2.482     2.003     0.479  1.859           2.316           0.401       0.419
-   ff_n40C_1v95    1.637     1.313     0.324  1.219           1.528           0.275       0.287
+   ss_100C_1v60    4.422     3.940     0.483  3.633           4.093           0.563       0.570
+   tt_025C_1v80    2.452     2.182     0.271  2.012           2.270           0.324       0.328
+   ff_n40C_1v95    1.617     1.435     0.183  1.322           1.496           0.223       0.226
    ==============  ========  ========  =====  ==============  ==============  ==========  ==========
 
 At ss_100C_1v60 the tree meets the limits of 4.5 and 0.7 ns. Its skew is
-nearly three times that of the frozen layout, so the chip's tree must be
+about twice that of the frozen layout, so the chip's tree must be
 balanced to these figures and not to those of section 4.2.
 
 8.6 Resets and reads
@@ -511,16 +511,17 @@ section 15.5).
 Each corner's model and parasitics are written in a session of their own,
 with only that corner's Liberty and the scaled rules of that corner
 loaded, as in section 6.1. Each model is therefore characterized on its
-own corner's delays. At 10 fF the latest clock-to-output is 8.231 ns at
-ss_100C_1v60, 4.573 ns at tt_025C_1v80 and 2.999 ns at ff_n40C_1v95 (run
-47).
+own corner's delays. At 10 fF the latest clock-to-output is 7.569 ns at
+ss_100C_1v60, 4.191 ns at tt_025C_1v80 and 2.755 ns at ff_n40C_1v95 (run
+63).
 
 The caveats of section 6.2 hold unchanged. Every corner's model rests on
 the SRAM's typical view wherever a path or the clock tree touches one of
 the twelve SRAMs, and sign-off's 10% SRAM derate is not in the models. The
 mode files count the port budgets from
-``u_core.g_channel[3].u_channel.u_taps.sum_q[99]$_DFF_P_`` for ``core_clk``
-and ``u_core.u_apb_bridge.apb_prdata[2]$_DFFE_PP_`` for ``pclk`` (run 47).
+``u_core.g_channel[2].u_channel.u_taps.sum_q[190]$_DFF_P_`` for
+``core_clk`` and ``u_core.u_apb_bridge.u_acknowledge_sync.stage1$_DFF_PN1_``
+for ``pclk`` (run 63).
 
 8.8 Differences from release 1.0
 --------------------------------
@@ -539,7 +540,7 @@ What the chip sees differently in ``heze_sqm12`` is listed below.
    Extraction at every corner      kit's rules (frozen layout)     scaled rules of the level
    Pin positions                   section 3.1                     section 8.3
    met5 straps per supply          30                              35
-   Insertion delay, skew at        4.400, 0.231 ns (run 31)        4.365, 0.677 ns (run 47)
+   Insertion delay, skew at        4.400, 0.231 ns (run 31)        4.422, 0.483 ns (run 63)
    ss_100C_1v60
    Core reset release              second ``core_clk`` edge        third ``core_clk`` edge
                                    after ``core_rst_n`` rises      after ``core_rst_n`` rises
