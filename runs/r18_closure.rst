@@ -135,3 +135,78 @@ inside one unit and failed on a fanout tree of the stream's output enable,
 six buffers over 1,003 um at 2.743 ns/mm; the check now judges crossings
 between units, as its name says. The planned 0.5 ns/mm is reached on the
 planned chains only: setup repair still rebuilds the others.
+
+4 Whole sign-off
+================
+
+Run 64 is ``signoff run signoff/heze_sqm12.toml -D layout=build/r12h
+--record`` on run 63's layout, from a checkout of commit aac04b5 with
+nothing uncommitted. It took 1 h 46 min (DRC 106 minutes of it, on one
+core) and at most 15.2 GB in its largest process. Its verdict and figures:
+
+.. code-block:: text
+
+   PASS  slack        48 of 48 items passed, 1675 s
+   PASS  clocks       16 of 16 items passed, 2134 s
+   PASS  electrical   19 of 19 items passed, 1608 s
+   PASS  drc          3 of 3 items passed, 6337 s
+   PASS  lvs          10 of 10 items passed, 3378 s
+   PASS  goals        3 of 3 items passed, 0 s
+   figures: bench_samples_per_kcycle=250 synth_cells=1.0862e+05 die_area_um2=8.1236e+06 ... power_mw=255.35 period_ns=9.615 setup_slack_ns=0.44394 hold_slack_ns=0.049549
+   SIGNOFF PASS heze_sqm12: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The timing of both modes at the three corners is listed below, with the
+specification's 5% OCV and uncertainties.
+
+.. table:: Worst slack of run 64 by mode and corner, in ns
+
+   ==============  ======  ======  =======  =======
+   Mode, corner    Setup   Hold    Recovery Removal
+   ==============  ======  ======  =======  =======
+   func, ss        0.444   0.364   2.267    0.216
+   func, tt        2.220   0.132   4.700    0.120
+   func, ff        2.876   0.050   4.714    0.077
+   shift, ss       6.972   0.364   14.924   0.216
+   shift, tt       8.385   0.132   17.127   0.120
+   shift, ff       8.888   0.050   18.111   0.077
+   ==============  ======  ======  =======  =======
+
+The worst clock-pin slew at tt_025C_1v80 is 121.65 ps on 0 of 25,792
+register pins over 150 ps, and no pin is over 0.75 ns at any corner. The
+port skew is 0.158 ns on ``core_clk`` and 0.004 ns on ``pclk``. Static IR
+drop is 0.797% on VGND and 0.791% on VPWR (14.3 mV), and the block draws
+255.4 mW on the workload at tt_025C_1v80. The twelve SRAMs draw 2.866 to
+3.002 mW: channel 10's is 0.0016 mW over the 3 mW budget that the IR
+analysis adds to each SRAM, with port 1's clock gate open through the
+drains that the stalled sink holds longer behind the slower dump records
+(specification section 8.3). Coverage reached 99.60% of lines and 97.16%
+of branches, and the mutants check caught 30 of 30 mutants and 20 of 20
+control mutants. Equivalence, crossings, the grid, antennas, routing, DRC
+(236 rules, no marker) and LVS (597,124 instances, no fault) passed, and
+the outline goal holds (8,123,551 um2 within 8,122,300 to 8,124,800).
+
+5 Rebuilds
+==========
+
+On a clean clone of commit b7ec55e with an empty HOME, ``.ci/run`` passed
+(``CHECK PASS``) in 28 minutes, and its ``make -j2 check`` rebuilt
+``build/heze_sqm12/5_final.def`` with SHA-256
+``4401bcb0bd36c5d586fa8a768f8eed985a53062f77127e158fd3df217704a91e``, the
+DEF of runs 63 and 64, and the frozen layout's DEF with
+``95911439918be84a...``. From commit 17ee4db, which holds every change of
+the closure to the shared scripts, ``make`` and ``make eco`` in a folder of
+their own wrote the frozen and ECO DEFs with ``95911439918be84a...`` and
+``6a30682bad189569...``; the later commits leave the release's inputs as
+they are. The gate-level simulation of both release layouts
+(``signoff run ... --only gatesim``, each with its own ``--out``) passed
+22 of 22 items each with the SRAM bench model that changes read data at
+the falling edge.
+
+6 Not checked
+=============
+
+Runs 57 to 61 used run 47's placement and RTL, so their setup figures say
+nothing of the closed layout. The clock plan's 4.2 ns of insertion is
+missed by 0.222 ns and stays pending (``heze_sqm12_clock_plan``). The
+crossing check judges the 2,000 worst setup paths only. No bench run turns
+the metric unit off during a staged read (review row D18).

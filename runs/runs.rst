@@ -96,4 +96,5 @@ the scaled rules, setup at ss_100C_1v60 and hold at ff_n40C_1v95.
    61   ``r18_closure.rst``              12: tree E                  -1.473  --         0.06   0         0      --
    62   ``r18_closure.rst``              12: reset legs, stopped     --      --         --     --        --     --
    63   ``r18_closure.rst``              12: closed layout           +0.444  0.00       0.05   0         0      5,128,984
+   64   ``r18_closure.rst``              12: sign-off of run 63      +0.444  0.00       0.05   0         0      5,128,984
    ===  ===============================  ==========================  ======  =========  =====  ========  =====  =========
