@@ -141,8 +141,10 @@ planned chains only: setup repair still rebuilds the others.
 
 Run 64 is ``signoff run signoff/heze_sqm12.toml -D layout=build/r12h
 --record`` on run 63's layout, from a checkout of commit aac04b5 with
-nothing uncommitted. It took 1 h 46 min (DRC 106 minutes of it, on one
-core) and at most 15.2 GB in its largest process. Its verdict and figures:
+nothing uncommitted. It took 1 h 46 min, the DRC deck finishing last
+after running on one core from the 28th minute, and at most 15.2 GB in its
+largest process; the machine's memory in use peaked at 32 GB while the
+views and own checks of run 63 ran beside it. Its verdict and figures:
 
 .. code-block:: text
 
