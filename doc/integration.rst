@@ -452,12 +452,13 @@ SRAM). The straps of the taller die are listed below.
 The chip's met5 straps must join each strap at its east and west ends,
 which are the feed points in ``signoff/heze_sqm12.sources.toml``. From
 them the static drop is held to 3% per rail, and the sign-off run on the
-layout of run 47 read at most 0.68% (12.2 mV on ``VGND``, run 48). The
+layout of run 63 read at most 0.80% (14.3 mV on ``VGND``, run 64). The
 abstract blocks met5 over the whole outline.
 
-Each SRAM has a power budget of 3 mW (Heze-SQM specification, section
-8.3). On the sign-off workload at tt_025C_1v80 each SRAM drew 2.87 to 2.95
-mW, and the block 222.4 mW in all (run 48).
+Each SRAM has a power budget of 3 mW for the IR analysis (Heze-SQM
+specification, section 8.3). On the sign-off workload at tt_025C_1v80 the
+SRAMs drew 2.866 to 3.002 mW, channel 10's 0.0016 mW over the budget, and
+the block 255.4 mW in all (run 64).
 
 8.5 Clocks
 ----------
