@@ -18,24 +18,24 @@ routed with no router violation.
 
 .. table:: Clock tree trials on run 47's placement
 
-   ===  ====================================  ==============  ===========  ============  =============
-   Run  Change                                Insertion/skew  tt worst,    Tree pins     Setup/hold
-                                                              pins over    over 0.75 ns
-   ===  ====================================  ==============  ===========  ============  =============
-   47   clusters of 32 by count               4.365 / 0.677   219 ps,      25 (sign-off) -4.188/+0.096
+   ===  ====================================  ==============  ============  ==============  =============
+   Run  Change                                Insertion/skew  tt worst,     Tree pins over  Setup/hold
+                                                              pins over     0.75 ns
+   ===  ====================================  ==============  ============  ==============  =============
+   47   clusters of 32 by count               4.365 / 0.677   219 ps,       25 (sign-off)   -4.188/+0.096
                                                               2,160
-   57   A: clusters by span (200 um) and      4.396 / 0.742   136.5 ps, 0  22            -1.294/+0.089
+   57   A: clusters by span (200 um) and      4.396 / 0.742   136.5 ps, 0   22              -1.294/+0.089
         load (0.105 pF), twin branches
         above 6 leaves
-   58   B: A, parts at 80% of the bound,      4.349 / 0.767   129.6 ps, 0  17            -1.035/+0.087
+   58   B: A, parts at 80% of the bound,      4.349 / 0.767   129.6 ps, 0   17              -1.035/+0.087
         two spines, far ribs
-   59   C: one rib a row, three spines,       4.430 / 0.760   147.2 ps, 0  1             -1.196/+0.089
+   59   C: one rib a row, three spines,       4.430 / 0.760   147.2 ps, 0   1               -1.196/+0.089
         far-column legs
-   60   D: C, 0.100 pF, twins above 4         4.359 / 0.449   123.4 ps, 0  5             -1.473/+0.057
+   60   D: C, 0.100 pF, twins above 4         4.359 / 0.449   123.4 ps, 0   5               -1.473/+0.057
         leaves, pads after routing
-   61   E: D without a length rule for        4.358 / 0.448   123.4 ps, 0  5             -1.473/+0.057
+   61   E: D without a length rule for        4.358 / 0.448   123.4 ps, 0   5               -1.473/+0.057
         one-load nets
-   ===  ====================================  ==============  ===========  ============  =============
+   ===  ====================================  ==============  ============  ==============  =============
 
 Setup in these trials is that of run 47's RTL and placement. A leaf
 buffer's slew at the typical corner follows its load, about 0.036 ns +
