@@ -162,16 +162,16 @@ specification's 5% OCV and uncertainties.
 
 .. table:: Worst slack of run 64 by mode and corner, in ns
 
-   ==============  ======  ======  =======  =======
-   Mode, corner    Setup   Hold    Recovery Removal
-   ==============  ======  ======  =======  =======
-   func, ss        0.444   0.364   2.267    0.216
-   func, tt        2.220   0.132   4.700    0.120
-   func, ff        2.876   0.050   4.714    0.077
-   shift, ss       6.972   0.364   14.924   0.216
-   shift, tt       8.385   0.132   17.127   0.120
-   shift, ff       8.888   0.050   18.111   0.077
-   ==============  ======  ======  =======  =======
+   ==============  ======  ======  ========  =======
+   Mode, corner    Setup   Hold    Recovery  Removal
+   ==============  ======  ======  ========  =======
+   func, ss        0.444   0.364   2.267     0.216
+   func, tt        2.220   0.132   4.700     0.120
+   func, ff        2.876   0.050   4.714     0.077
+   shift, ss       6.972   0.364   14.924    0.216
+   shift, tt       8.385   0.132   17.127    0.120
+   shift, ff       8.888   0.050   18.111    0.077
+   ==============  ======  ======  ========  =======
 
 The worst clock-pin slew at tt_025C_1v80 is 121.65 ps on 0 of 25,792
 register pins over 150 ps, and no pin is over 0.75 ns at any corner. The
