@@ -70,7 +70,7 @@ define sim_check
 	fi
 endef
 
-.PHONY: latency xcheck scrub
+.PHONY: latency xcheck scrub metric-off
 
 latency:
 	$(call sim_check,latency,latency_tb,+limit=$(LATENCY_LIMIT),LATENCY,^LATENCY max_edges [0-9]+$$)
@@ -80,6 +80,9 @@ xcheck:
 
 scrub:
 	$(call sim_check,scrub,scrub_restart_tb,,SCRUB,^SCRUB restart 2 cases$$)
+
+metric-off:
+	$(call sim_check,metric_off,metric_off_tb,,METRICOFF,^METRICOFF PASS [0-9]+ cases$$)
 
 # ----------------------------------------------------------------------------
 # Inner checks of the derivative's testbench
