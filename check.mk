@@ -17,8 +17,9 @@ CHECK_OUT      := build/check/$(LEVEL)
 # otherwise show only after a long build.
 PREREQUISITE_ARGS := $(addprefix --command ,signoff openroad klayout verilator yosys yosys-abc tclsh \
                          $(SYNTH) $(PNR) $(SIMULATOR) $(EQUIV)) \
-                     --module pytest --python-module $(PYTHON_EXE) klayout \
-                     --path $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd --path $(SRAM_DIR) --path $(FLOW_HOME)
+                     --module pytest --module numpy --python-module $(PYTHON_EXE) klayout \
+                     --path $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd --path $(SRAM_DIR) --path $(FLOW_HOME) \
+                     $(foreach rc,max nom min,--path $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$(rc).calibre)
 
 ifneq ($(filter check signoff,$(MAKECMDGOALS)),)
 ifneq ($(shell $(PYTHON) scripts/prerequisites.py $(PREREQUISITE_ARGS) >&2; echo $$?),0)
@@ -89,7 +90,7 @@ check-gate: final
 # Own checks on the last netlist and layout
 # ----------------------------------------------------------------------------
 
-check-own: final latency xcheck scrub equiv-synth equiv-final scan-shift check-clock
+check-own: final latency xcheck scrub metric-off equiv-synth equiv-final scan-shift check-clock
 
 # The insertion and skew script; a miss passes only while signoff/pending
 # lists it under the level's own key, and a listed key that no miss uses

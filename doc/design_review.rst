@@ -280,7 +280,8 @@ specification alone before routing, by a reviewer who had no part in them
 (D5 to D13). The read stages, the reset release and the repeater plan of
 specification sections 15.5 to 15.7 were reviewed the same way, from the
 specification and the interface specification alone, by a reviewer who had
-no part in them (D14 to D27). Each row is a fault shown with a failing
+no part in them (D14 to D27). D28 is a figure that the switch-off check
+of the metric unit measured. Each row is a fault shown with a failing
 case. Run numbers refer to the run table.
 
 .. list-table:: Review findings, twelve-channel level
@@ -436,8 +437,8 @@ case. Run numbers refer to the run table.
      - medium
      - As at nine channels, the unit returns to IDLE and releases the
        channel; the write lands two clocks after its access.
-     - Not tested: no bench run turns the unit off while a ratio is in
-       progress, at either level
+     - Switch-off check (``make metric-off``), seven cases at both levels,
+       own checks section 19
    * - D19
      - Throughput figures: the dump wait counted 12 other channels and 514
        words a bin record.
@@ -498,3 +499,12 @@ case. Run numbers refer to the run table.
      - Both parameters at 0 keep release 1.0's netlist (section 15.5).
      - SHA-256 of the nine-channel synthesis (1e4e77e8...) and the rebuilt
        release DEFs
+   * - D28
+     - A channel with five pairs takes 291 clocks in the metric unit at
+       twelve channels, against the 290 that section 5 allows.
+     - low
+     - None. The read stages add 22 clocks to the 269 of the nine-channel
+       unit. The limit's reason holds: 14 channels with the idle clock
+       between them take 4,088 of the 4,092 clocks of the shortest epoch,
+       and 12 take 3,504. Listed as open.
+     - Switch-off check, which reports the figure without judging it

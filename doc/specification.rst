@@ -484,8 +484,9 @@ Q1.15 range would overflow.
 
 One sequential divider serves every ratio of every channel. It divides
 magnitudes and produces one quotient bit per clock, 17 bits per ratio (16
-and one more to detect saturation), in about 20 clocks with its setup. A
-channel's ten ratios take about 200 clocks. A low prompt (including P = 0)
+and one more to detect saturation), in 25 clocks with its setup and
+compare. A channel's ten ratios take 269 clocks with five pairs, measured
+by the switch-off check. A low prompt (including P = 0)
 is detected before any division, and no ratio of that dump is divided.
 
 The metric settings (``METRIC_CTRL``, ``METRIC_MIN_PROMPT`` and the pair
@@ -1570,8 +1571,11 @@ The register response waits two clocks more for every address, and the
 metric unit's own read data waits with it, so all reads keep one latency.
 The APB transfer is two core clocks longer. The metric unit waits in each
 read state until the new index has reached the channel and the sum has come
-back, so a channel takes 22 clocks more with five pairs, about 222 clocks,
-within the 290 of section 5. A dump record occupies the stream for about
+back, so a channel takes 22 clocks more with five pairs, 291 clocks as
+measured by the switch-off check. That misses the 290 of section 5 by one
+clock. The reason for that limit still holds: with the idle clock between
+channels, 14 channels take 14 x 292 = 4,088 of the 4,092 clocks of the
+shortest epoch, and the 12 of this level take 3,504. A dump record occupies the stream for about
 100 clocks, so a dump waits at most for one bin record and for the dump
 and ratio records of the other 11 channels, 513 + 11 x 109 = 1,712
 clocks, well within the shortest epoch of 4,092 clocks. At the GPS code
