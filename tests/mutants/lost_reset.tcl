@@ -3,7 +3,8 @@
 # Miter of the RTL against a copy with one reset removed
 # ============================================================================
 
-# Environment: MUTANT_RTL (source files), MUTANT_TOP (top module), MUTANT_WIRE
+# Environment: MUTANT_RTL (source files), MUTANT_TOP (top module),
+# MUTANT_PARAMETERS (the top's parameters, as -G NAME=VALUE), MUTANT_WIRE
 # (register, as a select pattern), MUTANT_DIR (work folder), MUTANT_CELLS
 # (proof views), MUTANT_EDGES (clock edge model), MUTANT_KEEP (instances of
 # the top kept, all when empty), MUTANT_LOOSE (registers left out of the
@@ -11,6 +12,7 @@
 
 set rtl   $::env(MUTANT_RTL)
 set top   $::env(MUTANT_TOP)
+set parameters $::env(MUTANT_PARAMETERS)
 set wire  $::env(MUTANT_WIRE)
 set dir   $::env(MUTANT_DIR)
 set cells $::env(MUTANT_CELLS)
@@ -24,10 +26,10 @@ set lemma $::env(MUTANT_LEMMA)
 # ----------------------------------------------------------------------------
 
 proc build {name mutate} {
-  global rtl top wire dir cells keep loose
+  global rtl top parameters wire dir cells keep loose
   yosys design -reset
   yosys read_verilog -sv $cells
-  yosys read_slang --top $top --keep-hierarchy --single-unit --ignore-timing \
+  yosys read_slang --top $top {*}$parameters --keep-hierarchy --single-unit --ignore-timing \
       --ignore-assertions --unroll-limit 100000 {*}$rtl
   yosys hierarchy -top $top
 

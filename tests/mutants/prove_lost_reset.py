@@ -24,7 +24,7 @@ BMC_SCRIPT = ("read_aiger {aig}; &get; &scl; &put; &get; &scorr; &put; "
               "bmc3 -F 30 -T 300; print_status")
 PDR_SCRIPT = "read_aiger {reduced}; pdr -T {budget}; print_status"
 
-OPTIONS = ("keep", "loose", "lemma")
+OPTIONS = ("keep", "loose", "lemma", "core")
 
 
 def read_list(path):
@@ -68,13 +68,52 @@ def abc(script, folder, env, limit):
         return (stop.stdout or b"").decode() + "\nstopped at the time limit\n"
 
 
+def literal(value):
+    """Value of a Verilog number such as 12, 1'b1 or 4'hF."""
+    sized = re.fullmatch(r"\d*'([bdho])([0-9a-fA-F_]+)", value)
+    if sized:
+        return int(sized.group(2).replace("_", ""), {"b": 2, "d": 10, "h": 16, "o": 8}[sized.group(1)])
+    return int(value)
+
+
+def core_scope(design, instance):
+    """Module and parameters of the top's instance INSTANCE, read from the RTL.
+
+    A level whose top only wraps its core with parameters is proved at the
+    core, so that a scope can be cut below it. The parameters are taken from
+    the instance as written, and every one must be a plain number.
+    """
+    top = design["top"]
+    for source in design["files"]:
+        text = re.sub(r"//[^\n]*", "", (ROOT / source).read_text())
+        if not re.search(rf"\bmodule\s+{top}\b", text):
+            continue
+        found = re.search(rf"\b(\w+)\s*#\s*\((.*?)\)\s*{instance}\s*\(", text, re.S)
+        if not found:
+            raise SystemExit(f"PROOF FAIL no instance {instance} with parameters in module {top}")
+        parameters = {}
+        for name, value in re.findall(r"\.(\w+)\s*\(\s*([^()\s]+)\s*\)", found.group(2)):
+            try:
+                parameters[name] = literal(value)
+            except ValueError:
+                raise SystemExit(f"PROOF FAIL parameter {name} of {instance} is not a number: {value}")
+        return found.group(1), parameters
+    raise SystemExit(f"PROOF FAIL no module {top} in the design's files")
+
+
 def prove(name, wire, options, folder, budget, design_file):
     folder.mkdir(parents=True, exist_ok=True)
     design = json.loads(design_file.read_text())
     lemma = options.get("lemma")
+    top, parameters = design["top"], {}
+    if "core" in options:
+        top, parameters = core_scope(design, options["core"])
+        print(f"PROOF {name} at {options['core']}: module {top}, " +
+              ", ".join(f"{key} = {value}" for key, value in parameters.items()))
     env = dict(os.environ,
                MUTANT_RTL=" ".join(str(ROOT / f) for f in design["files"]),
-               MUTANT_TOP=design["top"],
+               MUTANT_TOP=top,
+               MUTANT_PARAMETERS=" ".join(f"-G {key}={value}" for key, value in parameters.items()),
                MUTANT_WIRE=wire,
                MUTANT_DIR=str(folder),
                MUTANT_CELLS=str(HERE / "cells.v"),
@@ -119,6 +158,9 @@ def main():
     parser.add_argument("--design", type=Path, default=ROOT / "design.json",
                         help="design file of the level, whose files and top are proved")
     args = parser.parse_args()
+    # The tools run in the work folder, so a relative folder is taken from
+    # where the script was called.
+    args.out = args.out.resolve()
 
     if not args.design.is_file():
         raise SystemExit(f"PROOF FAIL no design file {args.design}")
