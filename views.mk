@@ -9,6 +9,11 @@ ifeq ($(and $(SRAM_LIB),$(DESIGN_NAME)),)
 $(error views.mk must be included after the kit and design variables)
 endif
 
+# A make of another level passes its own layout folder down in the
+# environment, which must not stand for this level's.
+ifeq ($(origin VIEW_LAYOUT),environment)
+VIEW_LAYOUT   := $(BUILD)
+endif
 VIEW_LAYOUT   ?= $(BUILD)
 VIEWS         := $(VIEW_LAYOUT)/views
 VIEW_STAMPS   := $(VIEWS)/stamps
