@@ -137,7 +137,8 @@ sample, are copied to the dump registers, and the sums restart from zero
 with the next sample. The copy is skipped, and ``DUMP_SKIP`` counted, while
 the previous dump record is still unsent, or still unread by the metric unit
 while ratio records are enabled. Every dump copy raises a dump record and,
-when ``METRIC_CTRL.ENABLE`` is 1, a ratio record.
+when ``METRIC_CTRL.ENABLE`` is 1, a ratio record, unless ENABLE is cleared
+before that record is complete.
 
 4.4 Data sign
 -------------
@@ -459,6 +460,10 @@ part of the interface.
                                                 still stored.
    Interval end while the last drain runs       Binning stops and BIN_DROP counts, until the drain finishes.
    Records of several channels or types         Dump, then ratio, then bin; round robin among channels.
-   APB write to a metric setting while a ratio  The record may use the old value for some steps and the new
-   record is computed                           one for later steps.
+   APB write to a metric setting other than     The record may use the old value for some steps and the new
+   ENABLE while a ratio record is computed      one for later steps.
+   METRIC_CTRL.ENABLE cleared while a ratio     The record is dropped, and every pending ratio of the other
+   record is computed                           channels with it. A record that is complete and waits for the
+                                                stream is sent once, while ENABLE is 0 or after it is set
+                                                again.
    ===========================================  =============================================================
