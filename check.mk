@@ -28,7 +28,8 @@ endif
 endif
 
 .PHONY: check check-function check-model check-own check-clock check-layout check-early check-eco check-gate check-banned check-crossings signoff \
-        signoff-heze_sqm signoff-heze_sqm12 \
+        signoff-runs signoff-prepare-heze_sqm signoff-prepare-heze_sqm_eco signoff-prepare-heze_sqm12 \
+        signoff-run-heze_sqm signoff-run-heze_sqm_eco signoff-run-heze_sqm12 \
         check-heze_sqm check-heze_sqm12 check-level-heze_sqm check-level-heze_sqm12
 
 # Both levels run side by side, each in a make of its own.
@@ -126,18 +127,73 @@ check-banned: final
 # Whole sign-off from a clean checkout, outside CI
 # ----------------------------------------------------------------------------
 
-# Every revision from a clean checkout, one whole sign-off run at a time:
-# the frozen layout and its own checks, the kit-update ECO and its checks,
-# the hand-off views of both and their two sign-off runs, then the
-# twelve-channel level with its own checks, its views and its sign-off run.
+# Every revision from a clean checkout: the frozen layout with its own
+# checks, the kit-update ECO with its checks, the twelve-channel level with
+# its own checks, the hand-off views of all three with their check, and the
+# three whole sign-off runs under the release bars. Each preparation runs in
+# a make of its own, in order, and each sign-off run waits only for its own
+# revision's preparation; the ECO's waits for the frozen layout's, which it
+# starts from.
+#
+# Whole sign-off runs go side by side only as far as memory allows. The
+# peaks below are the proportional set size of a whole run's process tree
+# at SIGNOFF_CORES cores, measured by scripts/peak_memory.py (runs 65 to 67),
+# and a preparation took at most 3.3 GiB. Up to three jobs run at once, so
+# that the preparations go beside the sign-off runs. The two nine-channel
+# runs go one after the other. The twelve-channel run goes beside them only
+# when the two largest peaks and one preparation fit the machine's memory,
+# and after them otherwise.
+SIGNOFF_CORES      ?= 4
+SIGNOFF_PEAK_GIB   := heze_sqm:23.2 heze_sqm_eco:27.8 heze_sqm12:26.2
+SIGNOFF_BESIDE_GIB ?= 4
+MACHINE_GIB        := $(shell awk '/^MemTotal:/ {printf "%.1f", $$2 / 1048576}' /proc/meminfo)
+SIGNOFF_PEAKS      := $(foreach peak,$(SIGNOFF_PEAK_GIB),$(lastword $(subst :, ,$(peak))))
+SIGNOFF_PAIR_GIB   := $(shell printf '%s\n' $(SIGNOFF_PEAKS) | sort -n | tail -2 | awk '{sum += $$1} END {printf "%.1f", sum}')
+SIGNOFF_ONE_GIB    := $(shell printf '%s\n' $(SIGNOFF_PEAKS) | sort -n | tail -1)
+SIGNOFF_SIDE       ?= $(shell awk 'BEGIN {print ($(SIGNOFF_PAIR_GIB) + $(SIGNOFF_BESIDE_GIB) <= $(MACHINE_GIB)) ? 2 : 1}')
+SIGNOFF_JOBS       ?= $(shell awk 'BEGIN {print ($(SIGNOFF_ONE_GIB) + 2 * $(SIGNOFF_BESIDE_GIB) <= $(MACHINE_GIB)) ? 3 : 1}')
+
+# A run's log and the memory it took stand beside its report folder, which
+# the run empties first.
+SIGNOFF_RUN = $(PYTHON) scripts/peak_memory.py --log build/signoff/$(1).mem -- \
+                  signoff run $(2) --release -j $(SIGNOFF_CORES) --out build/signoff/$(1) 2>&1 | \
+                  tee build/signoff/$(1).log; exit $${PIPESTATUS[0]}
+
 signoff:
-	+$(MAKE) --no-print-directory LEVEL=heze_sqm signoff-heze_sqm
-	+$(MAKE) --no-print-directory LEVEL=heze_sqm12 signoff-heze_sqm12
+	@echo "signoff: $(SIGNOFF_JOBS) job(s) and $(SIGNOFF_SIDE) whole sign-off run(s) at a time" \
+	    "(largest peak $(SIGNOFF_ONE_GIB) GiB, two largest $(SIGNOFF_PAIR_GIB) GiB," \
+	    "$(SIGNOFF_BESIDE_GIB) GiB for a preparation, $(MACHINE_GIB) GiB in the machine)"
+	+$(MAKE) -j$(SIGNOFF_JOBS) --no-print-directory signoff-runs
+	@for name in heze_sqm heze_sqm_eco heze_sqm12; do \
+	    echo "$$name: $$(grep '^SIGNOFF' build/signoff/$$name.log)," \
+	        "peak $$(awk '/^peak_pss_gib/ {print $$2}' build/signoff/$$name.mem) GiB," \
+	        "$$(awk '/^wall_s/ {printf "%d min", $$2 / 60}' build/signoff/$$name.mem)"; \
+	done
 
-signoff-heze_sqm: gds check-own check-eco check-eco-own views check-views
-	$(MAKE) --no-print-directory views check-views VIEW_LAYOUT=$(ECO_LAYOUT)
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/heze_sqm
-	signoff run signoff/heze_sqm_eco.toml --out build/signoff/heze_sqm_eco
+signoff-runs: signoff-run-heze_sqm signoff-run-heze_sqm_eco signoff-run-heze_sqm12
 
-signoff-heze_sqm12: gds check-own probes check-banned check-crossings views check-views
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/heze_sqm12
+signoff-prepare-heze_sqm:
+	+$(MAKE) -j1 --no-print-directory LEVEL=heze_sqm gds check-own views check-views
+
+signoff-prepare-heze_sqm_eco: signoff-prepare-heze_sqm
+	+$(MAKE) -j1 --no-print-directory LEVEL=heze_sqm check-eco check-eco-own
+	+$(MAKE) -j1 --no-print-directory LEVEL=heze_sqm views check-views VIEW_LAYOUT=$(ECO_LAYOUT)
+
+signoff-prepare-heze_sqm12:
+	+$(MAKE) -j1 --no-print-directory LEVEL=heze_sqm12 gds check-own probes check-banned check-crossings \
+	    views check-views
+
+signoff-run-heze_sqm: SHELL := /bin/bash
+signoff-run-heze_sqm: signoff-prepare-heze_sqm
+	@mkdir -p build/signoff
+	$(call SIGNOFF_RUN,heze_sqm,signoff/heze_sqm.toml)
+
+signoff-run-heze_sqm_eco: SHELL := /bin/bash
+signoff-run-heze_sqm_eco: signoff-prepare-heze_sqm_eco | signoff-run-heze_sqm
+	@mkdir -p build/signoff
+	$(call SIGNOFF_RUN,heze_sqm_eco,signoff/heze_sqm_eco.toml)
+
+signoff-run-heze_sqm12: SHELL := /bin/bash
+signoff-run-heze_sqm12: signoff-prepare-heze_sqm12 $(if $(filter 1,$(SIGNOFF_SIDE)),| signoff-run-heze_sqm_eco)
+	@mkdir -p build/signoff
+	$(call SIGNOFF_RUN,heze_sqm12,signoff/heze_sqm12.toml)
