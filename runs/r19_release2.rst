@@ -57,6 +57,23 @@ simulation took. Its last lines were as follows:
    timed_endpoints=1.2654e+05 exceptions=16 excepted_endpoints=570 max_delays_ns=34.415
    SIGNOFF PASS heze_sqm12: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
+The last lines of runs 66 and 67 were as follows:
+
+.. code-block:: text
+
+   PASS  lvs          10 of 10 items passed, 2010 s
+   PASS  drc          3 of 3 items passed, 3997 s
+   PASS  record       16 of 16 items passed, 0 s
+   figures: ... power_mw=176.69 period_ns=9.615 setup_slack_ns=0.21545 hold_slack_ns=0.072771 ...
+   SIGNOFF PASS heze_sqm: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+   PASS  frozen       4 of 4 items passed, 744 s
+   PASS  lvs          10 of 10 items passed, 2009 s
+   PASS  drc          3 of 3 items passed, 4230 s
+   PASS  record       16 of 16 items passed, 0 s
+   figures: ... power_mw=178.89 period_ns=9.615 setup_slack_ns=0.12907 hold_slack_ns=0.054814 ...
+   SIGNOFF PASS heze_sqm_eco: 31 passed; not applicable: rebuilt, levels, faults
+
 The nine-channel runs gave release 1.0's figures, with the differences
 listed below. Slack, area, wire length, cell counts, endpoints, exceptions
 and mutants are those of runs 36 and 37. ``frozen`` passed 4 of 4 and
