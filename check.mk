@@ -137,14 +137,14 @@ check-banned: final
 #
 # Whole sign-off runs go side by side only as far as memory allows. The
 # peaks below are the proportional set size of a whole run's process tree
-# at SIGNOFF_CORES cores, measured by scripts/peak_memory.py (runs 65 to 67),
+# at SIGNOFF_CORES cores, measured by scripts/peak_memory.py (runs 65 to 68),
 # and a preparation took at most 3.3 GiB. Up to three jobs run at once, so
 # that the preparations go beside the sign-off runs. The two nine-channel
 # runs go one after the other. The twelve-channel run goes beside them only
 # when the two largest peaks and one preparation fit the machine's memory,
 # and after them otherwise.
 SIGNOFF_CORES      ?= 4
-SIGNOFF_PEAK_GIB   := heze_sqm:23.2 heze_sqm_eco:27.8 heze_sqm12:26.2
+SIGNOFF_PEAK_GIB   := heze_sqm:23.2 heze_sqm_eco:27.8 heze_sqm12:29.4
 SIGNOFF_BESIDE_GIB ?= 4
 MACHINE_GIB        := $(shell awk '/^MemTotal:/ {printf "%.1f", $$2 / 1048576}' /proc/meminfo)
 SIGNOFF_PEAKS      := $(foreach peak,$(SIGNOFF_PEAK_GIB),$(lastword $(subst :, ,$(peak))))

@@ -4,7 +4,7 @@
 .. ===========================================================================
 
 =============================================
-Runs 65 to 67: release runs and memory
+Runs 65 to 68: release runs and memory
 =============================================
 
 1 Runs
@@ -120,18 +120,27 @@ side. The peaks of the three runs are listed below.
    65   ``heze_sqm12``      26.20 GiB  66 min      sign-off 12.0, timing 11.4, DRC 2.8 GiB
    66   ``heze_sqm``        23.20 GiB  40 min      timing 10.1, sign-off 8.8, DRC 2.4 GiB
    67   ``heze_sqm_eco``    27.84 GiB  32 min      sign-off 12.0, timing 10.2, LVS 3.7 GiB
+   68   ``heze_sqm12``      29.37 GiB  71 min      sign-off 12.3, timing 11.7, DRC 5.3 GiB
    ===  ==================  =========  ==========  ==========================================
 
+Run 68 repeated run 65 alone, from commit 6de0f77, to time it, with the
+CI command beside it for its first 25 minutes. It was stopped after 85
+minutes, at the end of the session's time, before its DRC and mutants
+checks had ended; every check that had ended passed. Its DRC deck, alone,
+had grown to 5.3 GiB while the timing session still ran, so its peak lies
+above run 65's, and 29.4 GiB is a lower bound. ``check.mk`` takes that
+figure for ``heze_sqm12``.
+
 The sign-off command itself keeps the layout and its reports in memory,
-and its timing session holds both modes at three corners. The ECO's run is
-the largest, although its layout is the smaller one, since it extracts and
+and its timing session holds both modes at three corners. The ECO's run
+peaked above run 65, although its layout is the smaller one, since it extracts and
 times every corner with the scaled rules and compares the layout with the
 frozen one. The DRC deck runs on one core from the first half hour to the
 end and sets each run's length.
 
 A preparation, the build of a revision with its own checks and views, took
 at most 3.26 GiB (``heze_sqm12``, in its views) and 2.56 GiB (``heze_sqm``
-with its ECO). With the largest peak of 27.8 GiB and two preparations of 4
+with its ECO). With the largest peak of 29.4 GiB and two preparations of 4
 GiB beside it, one whole run fits; two runs do not. ``make signoff``
 therefore runs up to three jobs at once, of which only one is a whole
 sign-off run: the frozen layout's, then the ECO's, then ``heze_sqm12``'s,
