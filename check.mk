@@ -29,7 +29,7 @@ endif
 
 .PHONY: check check-function check-model check-own check-clock check-layout check-early check-eco check-gate check-banned check-crossings signoff \
         signoff-runs signoff-prepare-heze_sqm signoff-prepare-heze_sqm_eco signoff-prepare-heze_sqm12 \
-        signoff-run-heze_sqm signoff-run-heze_sqm_eco signoff-run-heze_sqm12 \
+        signoff-run-heze_sqm signoff-run-heze_sqm_eco signoff-run-heze_sqm12 signoff-compare \
         check-heze_sqm check-heze_sqm12 check-level-heze_sqm check-level-heze_sqm12
 
 # Both levels run side by side, each in a make of its own.
@@ -69,7 +69,7 @@ check-model:
 	CLOCK_PICTURE_LEFS="$(TECH_LEF) $(SRAM_DIR)/lef/$(SRAM).lef" \
 	    $(PYTHON) -m pytest -q -p no:cacheprovider tests/test_model.py tests/test_ci_gate.py tests/test_eco_checks.py \
 	    tests/test_clock_picture.py tests/test_check_floorplan.py tests/test_banned_cells.py \
-	    tests/test_crossing_delay.py
+	    tests/test_crossing_delay.py tests/test_report_tools.py
 
 # ----------------------------------------------------------------------------
 # Layout at full size through detailed routing
@@ -168,6 +168,17 @@ signoff:
 	    echo "$$name: $$(grep '^SIGNOFF' build/signoff/$$name.log)," \
 	        "peak $$(awk '/^peak_pss_gib/ {print $$2}' build/signoff/$$name.mem) GiB," \
 	        "$$(awk '/^wall_s/ {printf "%d min", $$2 / 60}' build/signoff/$$name.mem)"; \
+	done
+	+$(MAKE) --no-print-directory signoff-compare
+
+# Each revision's report against the committed digest of its release run:
+# verdict, check statuses, figures and inputs' SHA-256 (the time a step took
+# and the time-stamped GDS may differ).
+signoff-compare:
+	@for name in heze_sqm heze_sqm_eco heze_sqm12; do \
+	    echo "$$name: against runs/reports/$$name.json"; \
+	    $(PYTHON) scripts/compare_reports.py runs/reports/$$name.json \
+	        build/signoff/$$name/report.json --ignore-input '*.gds' || exit 1; \
 	done
 
 signoff-runs: signoff-run-heze_sqm signoff-run-heze_sqm_eco signoff-run-heze_sqm12
