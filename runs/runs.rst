@@ -101,4 +101,7 @@ the scaled rules, setup at ss_100C_1v60 and hold at ff_n40C_1v95.
    66   ``r19_release2.rst``             release run, rebuilt 31     0.22    0.00       0.07   0         0      3,788,141
    67   ``r19_release2.rst``             release run, rebuilt 32     0.13    0.00       0.05   0         0      3,798,084
    68   ``r19_release2.rst``             12: run 65 alone, stopped   --      --         --     --        --     --
+   69   ``r20_one_call.rst``             one call, frozen layout     0.22    0.00       0.07   0         0      3,788,141
+   70   ``r20_one_call.rst``             one call, ECO revision      0.13    0.00       0.05   0         0      3,798,084
+   71   ``r20_one_call.rst``             12: one call                +0.444  0.00       0.05   0         0      5,128,984
    ===  ===============================  ==========================  ======  =========  =====  ========  =====  =========
