@@ -8,7 +8,9 @@ module heze_sqm #(
   // Flop-to-flop crossings for the reads of the shared units
   parameter bit READ_STAGE    = 1'b0,
   // A reset release flop in each channel and shared unit
-  parameter bit RESET_RELEASE = 1'b0
+  parameter bit RESET_RELEASE = 1'b0,
+  // Clock gates for the sample stages, the settings and the metric datapath
+  parameter bit STAGE_GATES   = 1'b0
 ) (
   // Core clock and reset
   input  logic        core_clk,
@@ -311,8 +313,9 @@ module heze_sqm #(
     end
 
     sqm_channel #(
-      .CHANNEL    (c),
-      .READ_STAGE (READ_STAGE)
+      .CHANNEL     (c),
+      .READ_STAGE  (READ_STAGE),
+      .STAGE_GATES (STAGE_GATES)
     ) u_channel (
       .clk            (core_clk),
       .rst_n          (channel_rst_n[c]),
@@ -439,12 +442,43 @@ module heze_sqm #(
   // Metric unit
   // ===========================================================================
 
+  // The metric datapath loads only while a channel waits for a ratio or is
+  // served (its metric-pending flag stays set until it is released), and on
+  // a write to a metric setting, which reaches the unit a clock after the
+  // register file's select when the bus has a read stage. The gate stands
+  // here because the unit has no scan enable.
+  logic metric_clk;
+
+  if (STAGE_GATES) begin : g_metric_gate
+    logic reset_open;
+    logic setting_write;
+
+    always_ff @(posedge core_clk or negedge metric_rst_n) begin
+      if (!metric_rst_n) begin
+        reset_open    <= 1'b1;
+        setting_write <= 1'b0;
+      end else begin
+        reset_open    <= 1'b0;
+        setting_write <= metric_sel && metric_write;
+      end
+    end
+
+    sqm_clock_gate u_gate (
+      .clk       (core_clk),
+      .enable    (reset_open || metric_pending != '0
+                  || (READ_STAGE ? setting_write : metric_sel && metric_write)),
+      .scan_en   (scan_en),
+      .gated_clk (metric_clk)
+    );
+  end
+
   sqm_metric #(
     .NUM_CHANNELS (NUM_CHANNELS),
     .COLUMNS      (COLUMNS),
-    .READ_DELAY   (READ_DELAY)
+    .READ_DELAY   (READ_DELAY),
+    .STAGE_GATES  (STAGE_GATES)
   ) u_metric (
-    .clk            (core_clk),
+    .clk            (STAGE_GATES ? {metric_clk, core_clk} : core_clk),
     .rst_n          (metric_rst_n),
     .reg_sel        (metric_sel),
     .reg_write      (metric_write),

@@ -44,7 +44,8 @@ module heze_sqm12 (
   heze_sqm #(
     .NUM_CHANNELS  (12),
     .READ_STAGE    (1'b1),
-    .RESET_RELEASE (1'b1)
+    .RESET_RELEASE (1'b1),
+    .STAGE_GATES   (1'b1)
   ) u_core (
     .core_clk    (core_clk),
     .core_rst_n  (core_rst_n),

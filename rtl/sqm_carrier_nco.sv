@@ -3,8 +3,11 @@
 // Carrier phase accumulator, table and mixer
 // ============================================================================
 
-module sqm_carrier_nco (
-  input  logic              clk,
+module sqm_carrier_nco #(
+  // Phase and mixer on the step clock, clk[1]
+  parameter bit STAGE_GATES = 1'b0
+) (
+  input  logic [STAGE_GATES:0] clk,
   input  logic              rst_n,
   input  logic              start,
   input  logic              step,
@@ -47,12 +50,15 @@ module sqm_carrier_nco (
   // --------------------------------------------------------------------------
   logic [31:0] phase;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // clk[0] is the channel clock. With stage gates the phase and the mixer
+  // take clk[1], which passes only the edges of a step or a start, so they
+  // need no hold select.
+  always_ff @(posedge clk[STAGE_GATES] or negedge rst_n) begin
     if (!rst_n) begin
       phase <= '0;
     end else if (start) begin
       phase <= '0;
-    end else if (step) begin
+    end else if (STAGE_GATES || step) begin
       phase <= phase + carrier_freq;
     end
   end
@@ -75,7 +81,7 @@ module sqm_carrier_nco (
   assign index_sin = phase[31:28] - 4'd4;
   assign flip      = {data_sign, 3'd0};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk[0]) begin
     cos_value     <= cosine(index_cos);
     sin_value     <= cosine(index_sin);
     bin_cos_value <= cosine(index_cos ^ flip);
@@ -85,8 +91,8 @@ module sqm_carrier_nco (
   // --------------------------------------------------------------------------
   // Mixer
   // --------------------------------------------------------------------------
-  always_ff @(posedge clk) begin
-    if (step) begin
+  always_ff @(posedge clk[STAGE_GATES]) begin
+    if (STAGE_GATES || step) begin
       mix_i <= sample_i * cos_value + sample_q * sin_value;
       mix_q <= sample_q * cos_value - sample_i * sin_value;
       bin_i <= sample_i * bin_cos_value + sample_q * bin_sin_value;

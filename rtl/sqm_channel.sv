@@ -9,7 +9,9 @@ module sqm_channel #(
   parameter int CHANNEL = 0,
   /* verilator lint_on UNUSEDPARAM */
   // Register the buses from the shared units at the channel
-  parameter bit READ_STAGE = 1'b0
+  parameter bit READ_STAGE = 1'b0,
+  // Clock gates of their own for the sample stages and the settings
+  parameter bit STAGE_GATES = 1'b0
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -126,9 +128,13 @@ module sqm_channel #(
   logic [15:0]       epoch_count;
   logic [15:0]       dump_skip;
   logic [15:0]       bin_drop;
+  logic              settings_clk;
+  logic              step_clk;
 
-  sqm_channel_regs u_regs (
-    .clk             (clk),
+  sqm_channel_regs #(
+    .STAGE_GATES (STAGE_GATES)
+  ) u_regs (
+    .clk             (STAGE_GATES ? {settings_clk, clk} : clk),
     .rst_n           (rst_n),
     .reg_sel         (local_reg_sel),
     .reg_write       (local_reg_write),
@@ -191,6 +197,30 @@ module sqm_channel #(
   );
 
   // --------------------------------------------------------------------------
+  // Stage clock gates
+  // --------------------------------------------------------------------------
+  // Each enable is exactly the load condition of the registers behind the
+  // gate, and none is ANDed with the channel gate's, so the settings take
+  // writes while the channel is disabled. The settings gate is also open
+  // while reset_open is set, so that its reset flops see clock edges in
+  // reset as the channel gate's do. The sums' gate is in the tap bank.
+  if (STAGE_GATES) begin : g_stage_gates
+    sqm_clock_gate u_step_gate (
+      .clk       (clk),
+      .enable    (sample_valid || start),
+      .scan_en   (scan_en),
+      .gated_clk (step_clk)
+    );
+
+    sqm_clock_gate u_settings_gate (
+      .clk       (clk),
+      .enable    (reset_open || (local_reg_sel && local_reg_write)),
+      .scan_en   (scan_en),
+      .gated_clk (settings_clk)
+    );
+  end
+
+  // --------------------------------------------------------------------------
   // Broadcast register
   // --------------------------------------------------------------------------
   logic       code_loaded;
@@ -222,8 +252,10 @@ module sqm_channel #(
   logic signed [7:0] bin_i;
   logic signed [7:0] bin_q;
 
-  sqm_carrier_nco u_carrier (
-    .clk          (gated_clk),
+  sqm_carrier_nco #(
+    .STAGE_GATES (STAGE_GATES)
+  ) u_carrier (
+    .clk          (STAGE_GATES ? {step_clk, gated_clk} : gated_clk),
     .rst_n        (rst_n),
     .start        (start),
     .step         (sample_valid),
@@ -246,8 +278,10 @@ module sqm_channel #(
   logic [7:0]  bin_word;
   logic        epoch_last;
 
-  sqm_code_gen u_code (
-    .clk         (gated_clk),
+  sqm_code_gen #(
+    .STAGE_GATES (STAGE_GATES)
+  ) u_code (
+    .clk         (STAGE_GATES ? {step_clk, gated_clk} : gated_clk),
     .rst_n       (rst_n),
     .start       (start),
     .step        (sample_valid),
@@ -271,9 +305,11 @@ module sqm_channel #(
   logic [23:0] dump_data;
   logic [23:0] tap_sum;
 
-  sqm_tap_bank u_taps (
+  sqm_tap_bank #(
+    .STAGE_GATES (STAGE_GATES)
+  ) u_taps (
     .clk            (clk),
-    .gated_clk      (gated_clk),
+    .gated_clk      (STAGE_GATES ? {step_clk, gated_clk} : gated_clk),
     .rst_n          (rst_n),
     .scan_en        (scan_en),
     .enable         (enable),
@@ -319,7 +355,9 @@ module sqm_channel #(
   logic        bin_valid;
   logic [25:0] bin_data;
 
-  sqm_shape_acc u_shape (
+  sqm_shape_acc #(
+    .STAGE_GATES (STAGE_GATES)
+  ) u_shape (
     .clk             (clk),
     .gated_clk       (gated_clk),
     .rst_n           (rst_n),

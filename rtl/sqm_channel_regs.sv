@@ -3,8 +3,11 @@
 // Channel registers, enable edge and status read-back
 // ============================================================================
 
-module sqm_channel_regs (
-  input  logic              clk,
+module sqm_channel_regs #(
+  // Settings on a clock of their own, clk[1]
+  parameter bit STAGE_GATES = 1'b0
+) (
+  input  logic [STAGE_GATES:0] clk,
   input  logic              rst_n,
   // register bus
   input  logic              reg_sel,
@@ -70,10 +73,24 @@ module sqm_channel_regs (
   assign ctrl_word       = {8'd0, interval_length, 3'd0, prn_index, 7'd0, enable};
   assign code_start_word = {start_phase, 6'd0, start_chip};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The enable and its one-clock start pulse stay on the free clock, clk[0].
+  // The settings load only on a write to the channel, so with stage gates
+  // they take clk[1], which is gated by the channel's write select.
+  always_ff @(posedge clk[0] or negedge rst_n) begin
     if (!rst_n) begin
-      enable          <= 1'b0;
-      start           <= 1'b0;
+      enable <= 1'b0;
+      start  <= 1'b0;
+    end else begin
+      start <= word_write[WORD_CTRL] && reg_wstrb[0] && reg_wdata[0] && !enable;
+
+      if (word_write[WORD_CTRL] && reg_wstrb[0]) begin
+        enable <= reg_wdata[0];
+      end
+    end
+  end
+
+  always_ff @(posedge clk[STAGE_GATES] or negedge rst_n) begin
+    if (!rst_n) begin
       prn_index       <= '0;
       interval_length <= '0;
       carrier_freq    <= '0;
@@ -81,10 +98,7 @@ module sqm_channel_regs (
       start_chip      <= '0;
       start_phase     <= '0;
     end else begin
-      start <= word_write[WORD_CTRL] && reg_wstrb[0] && reg_wdata[0] && !enable;
-
       if (word_write[WORD_CTRL]) begin
-        if (reg_wstrb[0]) enable          <= reg_wdata[0];
         if (reg_wstrb[1]) prn_index       <= reg_wdata[12:8];
         if (reg_wstrb[2]) interval_length <= reg_wdata[23:16];
       end
@@ -107,7 +121,7 @@ module sqm_channel_regs (
   end
 
   // tap offsets, two per word
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk[STAGE_GATES] or negedge rst_n) begin
     if (!rst_n) begin
       tap_offsets <= '0;
     end else begin

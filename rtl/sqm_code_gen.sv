@@ -3,8 +3,11 @@
 // Code NCO, C/A generator and bin decision
 // ============================================================================
 
-module sqm_code_gen (
-  input  logic        clk,
+module sqm_code_gen #(
+  // Code phase on the step clock, clk[1]
+  parameter bit STAGE_GATES = 1'b0
+) (
+  input  logic [STAGE_GATES:0] clk,
   input  logic        rst_n,
   input  logic        start,
   input  logic        step,
@@ -113,7 +116,7 @@ module sqm_code_gen (
   assign {carry, phase_sum} = {1'b0, phase} + {1'b0, code_freq};
   assign advance            = !filling && step && carry;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk[0] or negedge rst_n) begin
     if (!rst_n) begin
       g1         <= '1;
       g2         <= '1;
@@ -140,14 +143,17 @@ module sqm_code_gen (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The generators fill at two chips a clock after a start, so they stay on
+  // the channel clock, clk[0]. With stage gates the code phase and chip
+  // count take the step clock, clk[1], and need no hold select.
+  always_ff @(posedge clk[STAGE_GATES] or negedge rst_n) begin
     if (!rst_n) begin
       phase <= '0;
       chip  <= '0;
     end else if (start) begin
       phase <= {start_phase, 16'd0};
       chip  <= first_chip;
-    end else if (step) begin
+    end else if (STAGE_GATES || step) begin
       phase <= phase_sum;
       if (carry) begin
         chip <= (chip == 10'd1022) ? '0 : chip + 10'd1;

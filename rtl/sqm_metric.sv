@@ -7,9 +7,12 @@ module sqm_metric #(
   parameter int NUM_CHANNELS = 12,
   parameter int COLUMNS      = 4,
   // Clocks that the read buses take beyond the first
-  parameter int READ_DELAY   = 0
+  parameter int READ_DELAY   = 0,
+  // Settings and sequencer on a gated clock, clk[1]
+  parameter bit STAGE_GATES  = 1'b0
 ) (
-  input  logic                          clk,
+  // clk[0] runs free; with stage gates clk[1] is gated while the unit is idle
+  input  logic [STAGE_GATES:0]          clk,
   input  logic                          rst_n,
 
   // Register bus from the register file
@@ -144,7 +147,7 @@ module sqm_metric #(
   // With read stages the bus from the register file is registered here, so
   // that the read-back decode and multiplexer start from local flops.
   if (READ_DELAY > 0) begin : g_bus_stage
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge clk[0] or negedge rst_n) begin
       if (!rst_n) begin
         bus_sel   <= 1'b0;
         bus_write <= 1'b0;
@@ -188,7 +191,7 @@ module sqm_metric #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk[STAGE_GATES] or negedge rst_n) begin
     if (!rst_n) begin
       metric_enable <= 1'b0;
       prompt_tap    <= '0;
@@ -246,7 +249,7 @@ module sqm_metric #(
 
   // The register file ORs this into its response without a select, so it
   // holds zero in every clock but the one after an access to a setting.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk[0] or negedge rst_n) begin
     if (!rst_n) begin
       reg_rdata <= '0;
     end else begin
@@ -314,7 +317,7 @@ module sqm_metric #(
 
     // Counts down in each read state, so that the sum is taken once the
     // new tap index has reached the channel and its sum has come back.
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge clk[STAGE_GATES] or negedge rst_n) begin
       if (!rst_n) begin
         read_wait <= 2'(READ_DELAY);
       end else if (reading && !read_ready) begin
@@ -391,15 +394,47 @@ module sqm_metric #(
   // Sequencer
   // ---------------------------------------------------------------------------
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The taken pulses and the ratio flag change while the unit is idle, so
+  // they stay on the free clock. This block and the next keep the branch
+  // structure of the single block they were split from, so that a level
+  // without stage gates synthesizes to the same netlist as before.
+  always_ff @(posedge clk[0] or negedge rst_n) begin
+    if (!rst_n) begin
+      metric_taken  <= '0;
+      ratio_pending <= 1'b0;
+    end else begin
+      metric_taken <= '0;
+
+      if (ratio_done) begin
+        ratio_pending <= 1'b0;
+      end
+
+      if (!metric_enable && state != IDLE) begin
+      end else begin
+        case (state)
+          IDLE: begin
+            if (!metric_enable) begin
+              metric_taken <= metric_pending & ~metric_taken;
+            end
+          end
+          RELEASE: begin
+            metric_taken  <= metric_select;
+            ratio_pending <= 1'b1;
+          end
+          default: begin
+          end
+        endcase
+      end
+    end
+  end
+
+  always_ff @(posedge clk[STAGE_GATES] or negedge rst_n) begin
     if (!rst_n) begin
       state          <= IDLE;
       metric_select  <= '0;
       last_grant     <= '0;
       limited        <= '0;
       metric_tap     <= '0;
-      metric_taken   <= '0;
-      ratio_pending  <= 1'b0;
       epoch          <= '0;
       prompt         <= '0;
       low_prompt     <= 1'b0;
@@ -424,12 +459,6 @@ module sqm_metric #(
       diff_saturated <= '0;
       sum_saturated  <= '0;
     end else begin
-      metric_taken <= '0;
-
-      if (ratio_done) begin
-        ratio_pending <= 1'b0;
-      end
-
       // Switching the unit off drops a ratio in progress. Its channel is then
       // released from IDLE with the other pending channels.
       if (!metric_enable && state != IDLE) begin
@@ -438,7 +467,6 @@ module sqm_metric #(
         case (state)
           IDLE: begin
             if (!metric_enable) begin
-              metric_taken <= metric_pending & ~metric_taken;
             end else if (!ratio_pending && metric_pending != '0) begin
               state          <= READ_PROMPT;
               metric_select  <= grant;
@@ -594,8 +622,6 @@ module sqm_metric #(
           end
 
           RELEASE: begin
-            metric_taken  <= metric_select;
-            ratio_pending <= 1'b1;
             state         <= IDLE;
           end
 

@@ -3,7 +3,10 @@
 // Chip-shape bins: update, refresh, scrub and drain
 // ============================================================================
 
-module sqm_shape_acc (
+module sqm_shape_acc #(
+  // Port 1 clocked only for a read issued or in flight
+  parameter bit STAGE_GATES = 1'b0
+) (
   input  logic        clk,
   input  logic        gated_clk,
   input  logic        rst_n,
@@ -145,10 +148,12 @@ module sqm_shape_acc (
   assign port1_csb  = !issue;
   assign port1_addr = drain_addr;
 
-  // Port 1 clock runs from the drain start to one clock after the last read.
+  // Port 1 clock runs from the drain start to one clock after the last
+  // read, or with stage gates only in the clocks that issue a read or take
+  // its data, so that a stalled drain stops it.
   sqm_clock_gate u_port1_gate (
     .clk       (clk),
-    .enable    (reading || in_flight),
+    .enable    (STAGE_GATES ? (issue || in_flight) : (reading || in_flight)),
     .scan_en   (scan_en),
     .gated_clk (port1_clk)
   );

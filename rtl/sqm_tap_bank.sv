@@ -3,9 +3,12 @@
 // Twelve correlator taps, dump registers and data sign
 // ============================================================================
 
-module sqm_tap_bank (
+module sqm_tap_bank #(
+  // Replica on the step clock, gated_clk[1], and sums behind their own gate
+  parameter bit STAGE_GATES = 1'b0
+) (
   input  logic              clk,
-  input  logic              gated_clk,
+  input  logic [STAGE_GATES:0] gated_clk,
   input  logic              rst_n,
   input  logic              scan_en,
   input  logic              enable,
@@ -69,7 +72,7 @@ module sqm_tap_bank (
   logic            last_in_epoch;
   logic            epoch_done;
 
-  always_ff @(posedge gated_clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk[0] or negedge rst_n) begin
     if (!rst_n) begin
       accumulate    <= 1'b0;
       last_in_epoch <= 1'b0;
@@ -81,8 +84,8 @@ module sqm_tap_bank (
     end
   end
 
-  always_ff @(posedge gated_clk) begin
-    if (step) begin
+  always_ff @(posedge gated_clk[STAGE_GATES]) begin
+    if (STAGE_GATES || step) begin
       replica <= replica_next;
     end
   end
@@ -93,8 +96,11 @@ module sqm_tap_bank (
   // --------------------------------------------------------------------------
   // Accumulators
   // --------------------------------------------------------------------------
-  // The sums load every clock with a zero addend between samples, which
-  // costs less than a hold select on 576 flops.
+  // On the channel clock the sums load every clock with a zero addend
+  // between samples, which costs less than a hold select on 576 flops. With
+  // stage gates they have a gate of their own, open exactly for an add or a
+  // clear. A clear alone adds zero, and the start clears the sums before the
+  // first sample, so no value of the mixer from before it enters a sum.
   logic [TAPS-1:0][23:0] sum_i;
   logic [TAPS-1:0][23:0] sum_q;
   logic                  clear;
@@ -109,7 +115,18 @@ module sqm_tap_bank (
   assign neg_add_i = -add_i;
   assign neg_add_q = -add_q;
 
-  always_ff @(posedge gated_clk) begin
+  logic accumulate_clk;
+
+  if (STAGE_GATES) begin : g_accumulate_gate
+    sqm_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (accumulate || clear),
+      .scan_en   (scan_en),
+      .gated_clk (accumulate_clk)
+    );
+  end
+
+  always_ff @(posedge (STAGE_GATES ? accumulate_clk : gated_clk[0])) begin
     for (int t = 0; t < TAPS; t++) begin
       sum_i[t] <= (sum_i[t] & {24{!clear}}) + 24'(replica[t] ? neg_add_i : add_i);
       sum_q[t] <= (sum_q[t] & {24{!clear}}) + 24'(replica[t] ? neg_add_q : add_q);
@@ -136,7 +153,7 @@ module sqm_tap_bank (
                                             sum_i[3][23],  sum_i[2][23],  sum_i[1][23], sum_i[0][23]});
 
   // The sign is stored at every epoch end, also when the copy is skipped.
-  always_ff @(posedge gated_clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk[0] or negedge rst_n) begin
     if (!rst_n) begin
       data_sign   <= 1'b0;
       epoch_count <= '0;
