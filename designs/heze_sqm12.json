@@ -14,6 +14,7 @@
     "rtl/sqm_channel.sv",
     "rtl/sqm_column_merge.sv",
     "rtl/sqm_sample_in.sv",
+    "rtl/sqm_metric_gate.sv",
     "rtl/sqm_metric.sv",
     "rtl/sqm_stream.sv",
     "rtl/sqm_apb_bridge.sv",

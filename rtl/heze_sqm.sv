@@ -442,33 +442,21 @@ module heze_sqm #(
   // Metric unit
   // ===========================================================================
 
-  // The metric datapath loads only while a channel waits for a ratio or is
-  // served (its metric-pending flag stays set until it is released), and on
-  // a write to a metric setting, which reaches the unit a clock after the
-  // register file's select when the bus has a read stage. The gate stands
-  // here because the unit has no scan enable.
+  // The metric unit has no scan enable, so the gate of its datapath stands
+  // here beside it.
   logic metric_clk;
 
   if (STAGE_GATES) begin : g_metric_gate
-    logic reset_open;
-    logic setting_write;
-
-    always_ff @(posedge core_clk or negedge metric_rst_n) begin
-      if (!metric_rst_n) begin
-        reset_open    <= 1'b1;
-        setting_write <= 1'b0;
-      end else begin
-        reset_open    <= 1'b0;
-        setting_write <= metric_sel && metric_write;
-      end
-    end
-
-    sqm_clock_gate u_gate (
-      .clk       (core_clk),
-      .enable    (reset_open || metric_pending != '0
-                  || (READ_STAGE ? setting_write : metric_sel && metric_write)),
-      .scan_en   (scan_en),
-      .gated_clk (metric_clk)
+    sqm_metric_gate #(
+      .NUM_CHANNELS (NUM_CHANNELS),
+      .WRITE_STAGE  (READ_STAGE)
+    ) u_metric_gate (
+      .clk            (core_clk),
+      .rst_n          (metric_rst_n),
+      .scan_en        (scan_en),
+      .metric_pending (metric_pending),
+      .setting_write  (metric_sel && metric_write),
+      .gated_clk      (metric_clk)
     );
   end
 
