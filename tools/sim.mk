@@ -116,6 +116,37 @@ probes:
 	done; exit $$failed; }
 
 # ----------------------------------------------------------------------------
+# Workload activity of a netlist for the register census
+# ----------------------------------------------------------------------------
+
+# The bench's workload run on a synthesized or final netlist, with the toggle
+# counts of every net of the design written as SAIF. The activity file is
+# kept only when the run exits 0 with BENCH PASS and no ERROR line.
+CENSUS_NETLIST  ?= $(BUILD)/synth.v
+CENSUS_DIR      ?= build/census/$(notdir $(patsubst %/,%,$(dir $(CENSUS_NETLIST))))
+CENSUS_STEM     := $(CENSUS_DIR)/$(basename $(notdir $(CENSUS_NETLIST)))
+CENSUS_ACTIVITY ?= $(CENSUS_STEM)_workload.saif
+CENSUS_RUN      ?= +test=workload
+CENSUS_TIMEOUT  ?= 1800
+
+$(CENSUS_STEM)_workload.stamp: FORCE
+	@$(PYTHON) scripts/stamp.py $@ $(CENSUS_NETLIST) $(SIM_MODELS) $(DESIGN_FILE) \
+	    $(wildcard tb/*.sv tb/*.svh) '=$(CENSUS_RUN)' '=$(SIM_DEFINES)' =$(SIM_SEED)
+
+$(CENSUS_ACTIVITY): $(CENSUS_STEM)_workload.stamp
+	@printf '%s\n' $(SIM_DEFINES) +incdir+tb +incdir+tb/models $(SIM_MODELS) $(CENSUS_NETLIST) \
+	    $$($(PROBE_BENCH) files | grep -v '^tb/models/') > $(CENSUS_STEM)_workload.f
+	@top=$$($(PROBE_BENCH) top); log=$(CENSUS_STEM)_workload.log; status=0; rm -f $@ $@.part; \
+	timeout $(CENSUS_TIMEOUT) $(SIMULATOR) sim -f $(CENSUS_STEM)_workload.f --top $$top --timescale 1ns/1ps \
+	    --seed $(SIM_SEED) --threads $(SIM_THREADS) $(CENSUS_RUN) \
+	    --activity $@.part --activity-scope $$top.dut > $$log 2>&1 < /dev/null || status=$$?; \
+	if [ $$status -ne 0 ] || ! grep -q '^BENCH PASS' $$log || grep -q '^ERROR' $$log || [ ! -s $@.part ]; then \
+	    grep -E '^(ERROR|BENCH)' $$log | head -5; rm -f $@.part; \
+	    echo "census: workload run failed, exit $$status, log in $$log"; exit 1; \
+	fi; \
+	mv $@.part $@; echo "census: activity of $(CENSUS_NETLIST) in $@"
+
+# ----------------------------------------------------------------------------
 # Scan shift on the stitched netlist
 # ----------------------------------------------------------------------------
 
