@@ -299,3 +299,4 @@ include check.mk
 include kit_update.mk
 include eco.mk
 include views.mk
+include census.mk

@@ -69,7 +69,8 @@ check-model:
 	CLOCK_PICTURE_LEFS="$(TECH_LEF) $(SRAM_DIR)/lef/$(SRAM).lef" \
 	    $(PYTHON) -m pytest -q -p no:cacheprovider tests/test_model.py tests/test_ci_gate.py tests/test_eco_checks.py \
 	    tests/test_clock_picture.py tests/test_check_floorplan.py tests/test_banned_cells.py \
-	    tests/test_crossing_delay.py tests/test_report_tools.py
+	    tests/test_crossing_delay.py tests/test_report_tools.py tests/test_register_census.py \
+	    tests/test_power_by_unit.py tests/test_sram_power.py
 
 # ----------------------------------------------------------------------------
 # Layout at full size through detailed routing
