@@ -1,6 +1,6 @@
 // ============================================================================
 // xcheck_tb.sv
-// Four-state check of the outputs after reset
+// Four-state check of outputs and gate enables after reset
 // ============================================================================
 
 `timescale 1ns/1ps
@@ -137,6 +137,19 @@ module xcheck_tb;
     samples++;
   endfunction
 
+  // Gate enables, reported by the probe bound into every clock gate
+  int gate_count;
+  int gates_unknown;
+
+  function automatic void count_gate();
+    gate_count++;
+  endfunction
+
+  function automatic void gate_enable_unknown(string gate);
+    gates_unknown++;
+    $display("ERROR %0.1f ns enable of %s is unknown after reset", $realtime, gate);
+  endfunction
+
   // Sample both domains mid-cycle and catch any change in between
   always @(negedge core_clk) if (checking) check_outputs();
   always @(negedge pclk)     if (checking) check_outputs();
@@ -186,6 +199,12 @@ module xcheck_tb;
       names = {names, " ", name};
     $display("XCHECK samples %0d", samples);
     $display("XCHECK data outputs unknown:%s", (names == "") ? " none" : names);
+    $display("XCHECK gates %0d, enables unknown %0d", gate_count, gates_unknown);
+    if (gate_count == 0) begin
+      failed.push_back("no clock gate probed");
+    end else if (gates_unknown != 0) begin
+      failed.push_back("gate enables");
+    end
 
     if (failed.size() == 0) begin
       $display("XCHECK PASS");
@@ -200,3 +219,32 @@ module xcheck_tb;
   end
 
 endmodule
+
+// ============================================================================
+// Gate enable probe
+// ============================================================================
+
+// The enable is latched while the clock is low, so it is sampled at each
+// falling edge, once per gate and run.
+module xcheck_gate_probe (
+  input logic clk,
+  input logic enable
+);
+
+  bit reported;
+
+  initial xcheck_tb.count_gate();
+
+  always @(negedge clk) begin
+    if (xcheck_tb.checking && !reported && $isunknown(enable)) begin
+      reported = 1'b1;
+      xcheck_tb.gate_enable_unknown($sformatf("%m"));
+    end
+  end
+
+endmodule
+
+bind sqm_clock_gate xcheck_gate_probe u_xcheck_probe (
+  .clk    (clk),
+  .enable (enable)
+);
