@@ -257,6 +257,17 @@ foreach line [split $text \n] {
     puts "clock_trim: [$inst getName] to $master for the slew at $name"
 }
 
+# ----------------------------------------------------------------------------
+# Setup by sizing
+# ----------------------------------------------------------------------------
+
+# Cells on late paths may change size, within the tightened slew limit. No
+# buffer is added or removed and the tree stays, so hold only loses what
+# faster cells take, which the final timing shows.
+if {$trim_setup_margin ne ""} {
+    repair_timing -setup -setup_margin $trim_setup_margin -sequence size -skip_last_gasp
+}
+
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]

@@ -149,6 +149,26 @@ proc drives_port1 {inst} {
     return 0
 }
 
+# A gate of a shared unit goes to the tap nearest the middle of its
+# registers, not of its own placed location. The metric unit's gate, placed
+# beside its enable logic at the west end of the north strip, took that
+# tap, and its clones reached 0.87 ns of slew and its leaf trees 4.64 ns of
+# insertion on the way to the unit's registers.
+proc sink_middle {inst} {
+    set count 0
+    set sum_x 0
+    set sum_y 0
+    foreach sink [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {![$sink isInputSignal]} continue
+        lassign [[$sink getInst] getLocation] x y
+        incr count
+        incr sum_x $x
+        incr sum_y $y
+    }
+    if {$count == 0} { return [$inst getLocation] }
+    return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+
 set tap_gates {}
 set tap_registers {}
 foreach iterm $sinks {
@@ -156,14 +176,15 @@ foreach iterm $sinks {
     set master [$inst getMaster]
     lassign [$inst getLocation] x y
     set tap ""
-    if {[$master findMTerm GCLK] ne "NULL"} {
+    set gate [expr {[$master findMTerm GCLK] ne "NULL"}]
+    if {$gate} {
         set tile [tile_of [$inst getName]]
         if {$tile ne ""} {
             lassign $tile row column
             if {[drives_port1 $inst]} { incr row }
             set tap tile_${row}_$column
-            lassign [dict get $taps $tap] tap_x tap_y
-            $inst setLocation [um $tap_x] [um [expr {$tap_y + $trunk_inset}]]
+        } else {
+            lassign [sink_middle $inst] x y
         }
     }
     if {$tap eq ""} {
@@ -173,6 +194,10 @@ foreach iterm $sinks {
             set gap [distance [um $tap_x] [um $tap_y] $x $y]
             if {$tap eq "" || $gap < $best} { set tap $name; set best $gap }
         }
+    }
+    if {$gate} {
+        lassign [dict get $taps $tap] tap_x tap_y
+        $inst setLocation [um $tap_x] [um [expr {$tap_y + $trunk_inset}]]
     }
     if {[$master findMTerm GCLK] ne "NULL"} {
         dict lappend tap_gates $tap $iterm

@@ -33,7 +33,7 @@ set channel_pattern   {u_core.g_channel*}
 set west_patterns     {u_core.u_sample_in* u_core.u_apb_bridge* u_core.u_regfile* u_core.u_*_sync*
                        u_core.g_reset_release.u_sample_in_* u_core.g_reset_release.u_apb_bridge_*
                        u_core.g_reset_release.u_regfile_*}
-set north_patterns    {u_core.u_metric* u_core.u_stream*
+set north_patterns    {u_core.u_metric* u_core.u_stream* u_core.g_metric_gate*
                        u_core.g_reset_release.u_metric_* u_core.g_reset_release.u_stream_*}
 
 # ----------------------------------------------------------------------------
@@ -110,6 +110,11 @@ set trunk_length_margin  0.15
 
 # After routing, early branches get pads until the skew is within 0.45 ns.
 set clock_trim_skew      0.45
+
+# After routing, setup misses are sized on the extracted wires. Hold repair
+# on global routes strung the dump_ready inputs with five buffers, 0.9 ns
+# at the slow corner, for a hold miss that the extraction does not show.
+set trim_setup_margin    0.05
 
 # Clock report at the typical corner, where sign-off holds the clock-pin
 # slew, and in the tree at the slow corner
