@@ -71,8 +71,11 @@ set repair_small_buffers {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2 sky130_f
 # ----------------------------------------------------------------------------
 
 # Gates are cloned at a lower register count than in heze_sqm, so that
-# every leaf tree has two levels.
-set branch_sinks_max     160
+# every leaf tree has two levels. With the stage gates, clones of 148
+# registers left the far column's dump branches 400 um wide, and one of
+# them set the insertion delay at 4.537 ns; clones of at most 128 gave
+# 4.400 ns.
+set branch_sinks_max     128
 
 # The tree builder gave these branches four levels below their gates, so
 # the trunk script builds their leaf level from clusters of this size.
@@ -111,10 +114,12 @@ set trunk_length_margin  0.15
 # After routing, early branches get pads until the skew is within 0.45 ns.
 set clock_trim_skew      0.45
 
-# After routing, setup misses are sized on the extracted wires. Hold repair
+# After routing, late paths are sized on the extracted wires. Hold repair
 # on global routes strung the dump_ready inputs with five buffers, 0.9 ns
 # at the slow corner, for a hold miss that the extraction does not show.
-set trim_setup_margin    0.05
+# The pads that the trim adds move the final slack by up to 0.1 ns, so the
+# sizing aims at 0.15 ns.
+set trim_setup_margin    0.15
 
 # Clock report at the typical corner, where sign-off holds the clock-pin
 # slew, and in the tree at the slow corner

@@ -10,6 +10,13 @@ design  = "designs/heze_sqm12.json"
 # about 100 minutes, so every tool's time-out is doubled.
 patience = 2
 
+# Power on the workload run, the goal of release 2.1: 18% below release
+# 2.0's 255.4 mW. The figure holds 36 mW of SRAM IR budget (3 mW each),
+# which no gating recovers.
+[[goal]]
+figure = "power_mw"
+max    = 210
+
 # Layout folder; another copy can be judged with -D layout=FOLDER
 [vars]
 layout = "build/heze_sqm12"
