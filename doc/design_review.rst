@@ -508,3 +508,128 @@ case. Run numbers refer to the run table.
        between them take 4,088 of the 4,092 clocks of the shortest epoch,
        and 12 take 3,504. Listed as open.
      - Switch-off check, which reports the figure without judging it
+
+4 Power recovery of the twelve-channel level
+============================================
+
+The plan of release 2.1, which adds the stage clock gates of specification
+section 15.9 to ``heze_sqm12``, was read against the requirements, the
+signed-off specification and RTL and the figures of release 2.0, hunting
+faults at the limits, on errors and at mode changes (P1 to P5), before the
+RTL changed. The gating as then specified in section 15.9 was reviewed from
+the specification and the interface specification alone, by a reviewer who
+had no part in it (G1 to G7). Each row is a fault shown with a failing case,
+and each changed the plan or the specification as stated.
+
+.. list-table:: Review findings, power recovery
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - P1
+     - A settings gate enabled with the channel gate's enable is closed for a
+       disabled, idle channel, so writes made before the enable are lost and
+       the workload hangs. The one-clock ``start`` pulse would stay set
+       until the next write.
+     - high
+     - No new gate is ANDed with the channel gate. The settings gate's enable
+       is the channel's registered write select, and ``enable`` and
+       ``start`` stay on the free clock (section 15.9).
+     - Bench runs ``workload``, ``reenable`` and ``apb``
+   * - P2
+     - One sample gate open for the step and the add passes two edges a
+       sample, and three at the epoch end. Without hold selects the NCOs
+       step twice a sample, the binned sample reloads before the bin update
+       reads it, and the sums add the last sample twice and restart from it.
+     - high
+     - Separate step and accumulate gates, each enabled by its registers'
+       load condition, the clear a load of the zero addend, and the sums
+       cleared at the start before any sample (section 15.9).
+     - Bench runs ``golden``, ``workload``, ``databits`` and ``resets``;
+       four-state reset check (``xcheck``)
+   * - P3
+     - Behind a once-a-sample gate the C/A generator, which fills at two chips
+       a clock for up to 514 clocks after a start, never finishes, and the
+       carrier table misses a data-sign change at the epoch end.
+     - high
+     - The generators, window and fill counter and the 16 table flops stay
+       on the channel gate (section 15.9).
+     - Bench runs ``workload``, ``golden``, ``databits`` and ``reenable``
+   * - P4
+     - A metric unit gated to its working clocks leaves ``ratio_pending`` set
+       after a record, so the stream resends it forever, and ``reg_rdata``
+       keeps its last value.
+     - high
+     - ``reg_rdata``, ``metric_taken`` and ``ratio_pending`` stay on the free
+       clock, and the register file is not gated (section 15.9).
+     - Bench runs ``ratios``, ``stall`` and ``apb``; metric switch-off
+       check
+   * - P5
+     - The first power estimate counted leakage twice and the SRAMs' 36 mW IR
+       budget as recoverable, and assumed one edge in four where its gate
+       passed two, so its low end missed its own 210 mW target.
+     - medium
+     - The 36 mW is stated as fixed, the per-stage gates restore one edge in
+       four, and the estimate is refined by a census of register clock
+       edges (section 15.10).
+     - Register census and power by unit (run record 21)
+   * - G1
+     - The specification had the metric unit clear a channel's metric-pending
+       flag when it has read the sums. The metric gate, enabled by those
+       flags, would then stop the unit before its last divisions, and the
+       record would wait for the next epoch end.
+     - high
+     - The flag is released after the channel's last ratio, as the unit has
+       always done; sections 3.3 and 15.9 and the interface, section 4.3,
+       now say so.
+     - Bench runs ``ratios``, ``stall`` and ``workload``; metric switch-off
+       check
+   * - G2
+     - The metric gate passes every clock in which any channel is pending, so
+       a setting without its own write select would take the bus's held data
+       at those clocks.
+     - medium
+     - The metric settings and sequencer keep their full selects, and the
+       rule of section 15.9 says which registers keep them.
+     - Bench runs ``apb`` and ``ratios``; equivalence of the netlists with
+       the RTL
+   * - G3
+     - The metric gate's enable comes from the twelve channels across the die,
+       not from registers beside the gate, so the tile gates' budget does not
+       cover its gating check.
+     - medium
+     - The path is timed as a gating check with the rest, and its slack on
+       the routed layout is given in run record 22.
+     - Sign-off setup in both modes; crossing check of long wires
+   * - G4
+     - The placement of the new gates at the tap conflicted with section
+       15.4, which stands every gate at the middle of its registers, and no
+       clock figures were given for the gated tree.
+     - medium
+     - Section 15.9 states the placement of section 15.4; the routed
+       insertion, skew and slews are given in run record 22.
+     - Insertion and skew script on the routed layout
+   * - G5
+     - With the in-flight edge an isolated read costs two port-1 edges, so a
+       very slow sink gives 1,024 edges a drain, not 513.
+     - low
+     - The bound is restated as 2.87 mW x (1 + 1,024 / T), within the budget
+       above 22,600 clocks.
+     - SRAM power check on the workload
+   * - G6
+     - ``sample_valid`` and ``accumulate`` were not defined, and read as the
+       port's valid they would step the NCOs during the scrub.
+     - low
+     - Both are defined in section 15.9 as the channel's accepted sample and
+       that sample a clock later.
+     - Bench runs ``golden`` and ``workload``
+   * - G7
+     - A reference to a missing section, a register count left out, and a
+       delay register whose clock was not stated.
+     - low
+     - Corrected; the delay register runs on the free clock.
+     - Specification section 15.9

@@ -135,10 +135,10 @@ Each tap adds ``r*mi`` to its 24-bit I sum and ``r*mq`` to its Q sum, where
 At the end of each epoch the twelve I and Q sums, including the epoch's last
 sample, are copied to the dump registers, and the sums restart from zero
 with the next sample. The copy is skipped, and ``DUMP_SKIP`` counted, while
-the previous dump record is still unsent, or still unread by the metric unit
-while ratio records are enabled. Every dump copy raises a dump record and,
-when ``METRIC_CTRL.ENABLE`` is 1, a ratio record, unless ENABLE is cleared
-before that record is complete.
+the previous dump record is still unsent, or, while ratio records are
+enabled, not yet released by the metric unit after its last ratio. Every
+dump copy raises a dump record and, when ``METRIC_CTRL.ENABLE`` is 1, a
+ratio record, unless ENABLE is cleared before that record is complete.
 
 4.4 Data sign
 -------------

@@ -227,8 +227,8 @@ At each epoch end the sums, including the epoch's last sample, are copied to
 the dump registers and the accumulators restart with the next sample. The
 copy raises the channel's dump-pending flag and, while ratio records are
 enabled, its metric-pending flag. The stream clears the first when the dump
-record has been sent, and the metric unit clears the second when it has read
-the sums. While either flag is set, the next copy is skipped and counted in
+record has been sent, and the metric unit clears the second when it releases
+the channel, after the channel's last ratio. While either flag is set, the next copy is skipped and counted in
 ``DUMP_SKIP``, so a dump record never mixes two epochs.
 
 The sums wrap modulo 2^24. They cannot wrap while an epoch has fewer than
@@ -1434,8 +1434,8 @@ cluster spans at most 200 um and its estimated load is at most 0.100 pF
 (pin capacitance from Liberty, wire 0.92 um per um of half perimeter plus
 6.6 um a register, as measured on routed leaf nets). A leaf buffer's slew
 at the typical corner follows its load, about 0.036 ns + 0.88 ns/pF, which
-the bound keeps under 0.125 ns. A gate is cloned when it has more than 160
-registers, a segment net of more than seven gates and buffers is shared
+the bound keeps under 0.125 ns. A gate is cloned when it has more than 128
+registers (160 in release 2.0, section 15.9), a segment net of more than seven gates and buffers is shared
 among twins of its segment buffer, and the tree builder serves pclk alone.
 Branches more than 0.3 ns before the latest are padded with ``clkbuf_8``
 pads. After routing the clock trim takes pads out of branches later than
@@ -1678,7 +1678,8 @@ The differences from release 1.0 are listed below.
    Spine                         one net                         three nets, north repeater
    Leaf trees                    tree builder, three levels      trunk script, two levels,
                                                                  200 um and 0.100 pF a cluster
-   Gate clones                   above 480 registers             above 160 registers
+   Gate clones                   above 480 registers             above 128 registers (160 in
+                                                                 release 2.0)
    Balance window                0.15 ns                         0.3 ns, pads after routing
    Trunk layers                  clock layer range               met3 and met4 by name
    Core reset distribution       repair                          reset trunk, then repair
@@ -1686,4 +1687,165 @@ The differences from release 1.0 are listed below.
    Reads of the shared units     one clock, round trip           read stages, flop to flop
    Repeaters on long nets        repair                          buf_12 and buf_16 at 800 um
    ECO stage                     kit update                      none
+   Clock gates per channel       channel, dump, port 1           also step, accumulate and
+                                                                 settings (release 2.1)
+   Metric datapath clock         free                            gated while idle (release 2.1)
    ============================  ==============================  ==============================
+
+15.9 Stage clock gates
+----------------------
+
+In release 2.0 the sample logic of each channel of ``heze_sqm12`` had one
+clock gate, open whenever the channel is enabled, beside the dump and
+port-1 gates, so that on the workload most registers took four clock edges
+for each value they loaded. With ``STAGE_GATES`` set,
+as in ``heze_sqm12`` from release 2.1, registers that load once a sample,
+on a write or only while their unit works have gates of their own. The
+function, ports, latencies, register map, outline and tile array are those
+of release 2.0.
+
+Every gate is an ``sqm_clock_gate`` with the scan enable, so every gate is
+open in shift and the chains keep their count and balance. A register
+loses its hold select only where the gate's enable is exactly the condition
+on which that register loads (step and accumulate gates). Registers that
+load on fewer edges than their gate passes keep their selects: the channel
+settings, whose write loads only its word's bytes, and the metric settings
+and sequencer. No enable is ANDed with the channel gate's. Here
+``sample_valid`` is the channel's accepted sample, the registered broadcast
+valid of an enabled channel whose code generator is loaded and which is not
+starting or scrubbing, and ``accumulate`` is ``sample_valid`` a clock
+later. The gates are listed below.
+
+.. table:: Stage clock gates of heze_sqm12
+
+   ================  ==========================================  ================================  =========
+   Gate              Enable                                      Registers                         Per unit
+   ================  ==========================================  ================================  =========
+   Step              ``sample_valid`` or ``start``               carrier phase, mixer, code        118
+                                                                 phase and chip count, replica
+   Accumulate        ``accumulate`` or clear (start, epoch end)  tap sums                          576
+   Settings          channel write select, or ``reset_open``     NCO words, code start, PRN,       259
+                                                                 interval, tap offsets
+   Metric datapath   any metric-pending flag, a metric setting   metric settings and sequencer     852
+                     write, or the unit's ``reset_open``
+   Port 1            read issued or in flight                    SRAM port-1 clock                 1 pin
+   ================  ==========================================  ================================  =========
+
+The step and accumulate gates sit in the channel and its tap bank, the
+settings gate in the channel, and the metric gate in the core beside the
+unit. The step clock reaches the carrier NCO, the code NCO and the tap
+bank, and the settings clock the channel registers, as a second bit of
+their clock port, so that with ``STAGE_GATES`` at 0 each unit is written
+exactly as in release 1.0. The nine-channel netlist synthesizes to the
+same SHA-256 as release 1.0's (``1e4e77e8...``).
+
+The rules behind each gate are as follows.
+
+* Step. The phase accumulators and the chip count load at a start and at
+  each step, the mixer and the replica at each step. The mixer and the
+  replica also load at a start, which no sum uses, because the sums are
+  cleared at that edge and add only after the next step. The C/A
+  generators, their mask, the chip window and the fill counter fill at two
+  chips a clock for up to 514 clocks after a start, and the 16 carrier
+  table flops load every clock so that a data-sign change at the epoch end
+  and a re-enable take effect at once. Both stay on the channel gate.
+* Accumulate. The sums load only to add a sample or to clear. A clear
+  without a sample adds the zero addend, and the start clears the sums
+  before the first sample, so no value of the unreset mixer and replica
+  enters a sum.
+* Settings. A write loads only the bytes of its word, so each field keeps
+  its select, and the gate passes every write to the channel, enabled or
+  not, at the same edge as in release 2.0. ``enable`` and the one-clock
+  ``start`` pulse stay on the free clock.
+* Metric datapath. The unit leaves ``IDLE`` only for a pending channel, and
+  a channel's metric-pending flag stays set until the unit releases it, so
+  any flag set covers every clock in which the unit works, the divisions
+  after the last read included. A write to a metric setting reaches the
+  unit through its bus register a clock after the register file's select,
+  and a register on the free clock beside the gate delays the select to
+  match. ``reg_rdata``, ``metric_taken`` and
+  ``ratio_pending`` return to zero or clear while the unit is idle, so they
+  stay on the free clock, as do the unit's bus registers and the whole
+  register file, which load on every access.
+* Port 1. The gate opens only in clocks that issue a read (chip select low)
+  or that follow one. The record buffer takes the read data on the free
+  clock at the second of those edges, so a drain that the sink stalls no
+  longer clocks the SRAM. A drain whose reads come back to back takes 513
+  edges as before. A sink so slow that every read stands alone costs two
+  edges a word, 1,024 a drain, so the draw of section 8.3 is at most
+  2.87 mW x (1 + 1,024 / T), within the budget for intervals above 22,600
+  clocks (0.22 ms) and 2.898 mW at the GPS code rate, whatever the sink
+  does.
+
+The settings and metric gates also open while their region's
+``reset_open`` flop is set, during reset and for one clock after its
+release, as the channel gate does, so that their reset flops see clock edges
+in reset when a simulation starts with the reset low and no falling edge.
+The registers behind the step gate have asynchronous resets and are loaded
+by the start before any sample uses them, so that gate takes no reset term.
+
+Each new gate hangs on its tile's segment buffer beside the channel gate,
+at the same level of the tree, and like every gate of section 15.4 stands
+with its clones at the middle of its registers. A gate outside the tiles, the metric gate, hangs on the segment
+buffer of the north-strip tap nearest the middle of its registers. With
+the stage gates a tile has about twice as many gates and clones, and
+clones of up to 160 registers left the far column's dump branches 400 um
+wide and the insertion delay at 4.537 ns, so the level clones its gates at
+128 registers (run record 22). A channel's gate enables leave registers of
+its own tile at the leaves, up to about 1.2 ns after the gate's clock. The
+metric gate's enable is the OR of the twelve channels' metric-pending
+flags, which cross the die as they do to the unit's arbiter. The gating
+checks of run 80 at the slow corner are listed below.
+
+.. table:: Gating check slack of the new gates, run 80, ss_100C_1v60
+
+   ===============  =====  ==========
+   Gate             Gates  Worst slack
+   ===============  =====  ==========
+   Step             12     3.495 ns
+   Accumulate       12     2.802 ns
+   Settings         12     4.744 ns
+   Metric datapath  1      2.335 ns
+   Port 1           12     1.960 ns
+   ===============  =====  ==========
+
+15.10 Power estimate
+--------------------
+
+On the workload of the testbench every channel is enabled and takes a
+sample every fourth clock. Release 2.0 drew 255.4 mW there (run 64): 72.3 mW
+in the clock network, 88.2 mW of register internal power, 23.7 mW in other
+logic and 71.2 mW in the SRAMs. The SRAM figure holds each macro's own draw,
+2.87 to 3.00 mW, and the 3 mW that the IR analysis adds for each of the
+twelve, 36 mW that no gating recovers. Registers and their clock network
+take about 160 of the 184 mW of standard-cell power, so the recovery lies
+in the clock edges that reach registers.
+
+The registers of one channel are listed below by clock, with the edges
+that reach them in one sample (four clocks), counted from the synthesized
+netlist. The dump bank loads once an epoch in both releases and is left
+out.
+
+.. table:: Register clock edges of one channel per sample
+
+   ==================  =========  ====================  ====================
+   Clock               Registers  Release 2.0           Release 2.1
+   ==================  =========  ====================  ====================
+   Free clock          279        4 (1,116)             4 (1,116)
+   Settings            259        4 (1,036), free       0, settings gate
+   Channel gate        202        4 (808)               4 (808)
+   Step stage          118        4 (472), channel      1 (118), step gate
+   Tap sums            576        4 (2,304), channel    1 (576), accumulate
+   All                 1,434      5,736                 2,618
+   ==================  =========  ====================  ====================
+
+The stage gates take 54% of the clock edges from a channel's registers. If
+register internal power and the leaf part of the clock network (taken as
+70% of it) follow the clock edges, and the shared units, with about 1,800
+registers, keep theirs, about 48% of all register clock edges go, which
+recovers about 40 mW of register power and 25 mW of clock power, less
+about 2 mW for the new gates and their clones: about 190 mW on the
+workload, and 210 mW at the low end of the range. The goal of release 2.1
+is at most 210 mW on the workload, with every SRAM at most 3 mW. The census
+of register clock edges measured on the workload and the power by unit of
+the routed layout are given in run records 21 and 22.
