@@ -209,3 +209,13 @@ signoff-run-heze_sqm12: SHELL := /bin/bash
 signoff-run-heze_sqm12: signoff-prepare-heze_sqm12 $(if $(filter 1,$(SIGNOFF_SIDE)),| signoff-run-heze_sqm_eco)
 	@mkdir -p build/signoff
 	$(call SIGNOFF_RUN,heze_sqm12,signoff/heze_sqm12.toml)
+	$(PYTHON) scripts/sram_power.py build/signoff/heze_sqm12
+
+# Each SRAM's own power on the workload against the 3 mW of the IR budget,
+# from a sign-off report (default: the whole run's)
+SRAM_POWER_REPORT ?= build/signoff/$(LEVEL)
+
+.PHONY: check-sram-power
+
+check-sram-power:
+	$(PYTHON) scripts/sram_power.py $(SRAM_POWER_REPORT)
