@@ -28,6 +28,11 @@ where setup and hold are taken at ss_100C_1v60 on wires estimated with the
 scaled layer RC, after the tree's repair. Its routed runs are extracted with
 the scaled rules, setup at ss_100C_1v60 and hold at ff_n40C_1v95.
 
+Runs 72 on are of release 2.1, which adds the stage clock gates of the
+specification, section 15.9, to ``heze_sqm12``. Run 72 rebuilt release
+2.0's layout for its power by unit, and runs 77 to 79 were built in folders
+of their own beside the working layout.
+
 .. table:: Runs
 
    ===  ===============================  ==========================  ======  =========  =====  ========  =====  =========
@@ -104,4 +109,14 @@ the scaled rules, setup at ss_100C_1v60 and hold at ff_n40C_1v95.
    69   ``r20_one_call.rst``             one call, frozen layout     0.22    0.00       0.07   0         0      3,788,141
    70   ``r20_one_call.rst``             one call, ECO revision      0.13    0.00       0.05   0         0      3,798,084
    71   ``r20_one_call.rst``             12: one call                +0.444  0.00       0.05   0         0      5,128,984
+   72   ``r21_power_census.rst``         12: release 2.0, power      --      --         --     --        --     5,128,984
+   73   ``r22_stage_gates.rst``          12: gates, first pass       -0.552  --         0.04   0         0      --
+   74   ``r22_stage_gates.rst``          12: metric gate by sinks    -0.708  --         0.06   0         0      --
+   75   ``r22_stage_gates.rst``          12: metric gate unit        -0.296  --         0.05   0         0      --
+   76   ``r22_stage_gates.rst``          12: trim sizing             +0.129  0.00       0.05   0         0      5,098,984
+   77   ``r22_stage_gates.rst``          12: three leaves a branch   +0.229  0.00       0.03   0         0      5,103,402
+   78   ``r22_stage_gates.rst``          12: branch buffers moved    +0.249  0.00       0.04   0         0      5,124,564
+   79   ``r22_stage_gates.rst``          12: clones at 128           -0.023  --         0.03   0         0      5,110,493
+   80   ``r22_stage_gates.rst``          12: release 2.1 layout      +0.129  0.00       0.03   0         0      5,110,789
+   81   ``r22_stage_gates.rst``          12: sign-off of run 80      +0.129  0.00       0.03   0         0      5,110,789
    ===  ===============================  ==========================  ======  =========  =====  ========  =====  =========

@@ -14,19 +14,19 @@ heze_sqm,synth_cells,83181
 heze_sqm,timed_endpoints,90672
 heze_sqm,wire_length_um,6.05296e+06
 heze_sqm12,bench_samples_per_kcycle,250
-heze_sqm12,cell_area_um2,1.64143e+06
+heze_sqm12,cell_area_um2,1.62323e+06
 heze_sqm12,core_area_um2,8.06039e+06
 heze_sqm12,die_area_um2,8.12355e+06
 heze_sqm12,excepted_endpoints,570
 heze_sqm12,exceptions,16
-heze_sqm12,hold_slack_ns,0.049549
+heze_sqm12,hold_slack_ns,0.031617
 heze_sqm12,max_delays_ns,34.415
 heze_sqm12,period_ns,9.615
-heze_sqm12,power_mw,255.354
-heze_sqm12,setup_slack_ns,0.443935
-heze_sqm12,synth_cells,108623
-heze_sqm12,timed_endpoints,126537
-heze_sqm12,wire_length_um,8.32116e+06
+heze_sqm12,power_mw,179.519
+heze_sqm12,setup_slack_ns,0.128792
+heze_sqm12,synth_cells,109399
+heze_sqm12,timed_endpoints,125649
+heze_sqm12,wire_length_um,8.07774e+06
 heze_sqm_eco,bench_samples_per_kcycle,250
 heze_sqm_eco,cell_area_um2,1.1818e+06
 heze_sqm_eco,core_area_um2,6.07829e+06
