@@ -501,12 +501,12 @@ case. Run numbers refer to the run table.
        release DEFs
    * - D28
      - A channel with five pairs takes 291 clocks in the metric unit at
-       twelve channels, against the 290 that section 5 allows.
+       twelve channels, against the 290 that section 5 then allowed.
      - low
-     - None. The read stages add 22 clocks to the 269 of the nine-channel
-       unit. The limit's reason holds: 14 channels with the idle clock
-       between them take 4,088 of the 4,092 clocks of the shortest epoch,
-       and 12 take 3,504. Listed as open.
+     - The read stages add 22 clocks to the 269 of the nine-channel unit.
+       The limit is derived anew in section 5 from its reason, 14 channels
+       with the idle clock between them in the 4,092 clocks of the shortest
+       epoch, which gives 291 clocks; they take 4,088, and 12 take 3,504.
      - Switch-off check, which reports the figure without judging it
 
 4 Power recovery of the twelve-channel level

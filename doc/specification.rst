@@ -499,10 +499,14 @@ one core clock after the access. Read data is returned from a register that
 is loaded at the same edge as the channel read-back, so every register read
 has the same latency.
 
-The unit must finish a channel within 290 clocks, so that 14 channels fit
-in the shortest epoch (4,092 clocks, at a code rate of just under one chip
-per sample). At the GPS code rate an epoch is 104,000 clocks, and 12
-channels keep the unit busy for about 2.3% of it.
+The unit must serve 14 channels within the shortest epoch, 4,092 clocks at
+a code rate of just under one chip per sample. It takes one idle clock
+between channels, so a channel may take at most 4,092 / 14 - 1 = 291
+clocks (the quotient rounded down). The nine-channel unit takes 269
+clocks, and the twelve-channel unit, whose reads pass the read stages of
+section 15.5, takes 291, so 14 channels would take 14 x 292 = 4,088 clocks
+and leave 4 of the shortest epoch. At the GPS code rate an epoch is 104,000
+clocks, and 12 channels keep the unit busy for about 3.4% of it.
 
 6 Stream
 ========
@@ -1572,10 +1576,10 @@ metric unit's own read data waits with it, so all reads keep one latency.
 The APB transfer is two core clocks longer. The metric unit waits in each
 read state until the new index has reached the channel and the sum has come
 back, so a channel takes 22 clocks more with five pairs, 291 clocks as
-measured by the switch-off check. That misses the 290 of section 5 by one
-clock. The reason for that limit still holds: with the idle clock between
-channels, 14 channels take 14 x 292 = 4,088 of the 4,092 clocks of the
-shortest epoch, and the 12 of this level take 3,504. A dump record occupies the stream for about
+measured by the switch-off check. That meets the limit of section 5, 291
+clocks, with none to spare: with the idle clock between channels, 14
+channels take 14 x 292 = 4,088 of the 4,092 clocks of the shortest epoch,
+and the 12 of this level take 3,504. A dump record occupies the stream for about
 100 clocks, so a dump waits at most for one bin record and for the dump
 and ratio records of the other 11 channels, 513 + 11 x 109 = 1,712
 clocks, well within the shortest epoch of 4,092 clocks. At the GPS code
