@@ -1502,6 +1502,16 @@ the worst clock-pin slew at the typical corner (on parasitics extracted
 with the scaled nominal rules) and every tree pin's slew at the slow
 corner, and fails above their limits.
 
+The routed clock nets of release 2.1's layout are drawn below by ``make
+LEVEL=heze_sqm12 clock-picture``.
+
+.. figure:: clock_tree_heze_sqm12.png
+   :width: 600
+
+   Clock nets of ``heze_sqm12``, run 80 (release 2.1): three spine nets on
+   the west column, a rib for each logic row and the north strip, and the
+   far column's legs, drawn thick, and the leaf wiring light.
+
 15.5 Read stages
 ----------------
 
