@@ -548,3 +548,65 @@ What the chip sees differently in ``heze_sqm12`` is listed below.
    Register response               2 core clocks after access      4 core clocks after access
    Revisions                       frozen layout and ECO           one layout, no ECO
    ==============================  ==============================  ==============================
+
+8.9 Release 2.1
+---------------
+
+Release 2.1 replaces release 2.0's layout of ``heze_sqm12`` with the
+power-recovered layout of run 80 (Heze-SQM specification, section 15.9).
+Ports, port budgets, modes, resets, latencies, the register map and the
+records are release 2.0's, and so are the die, the edges and layers of the
+pins and the supply straps. What the chip sees differently is listed below.
+
+.. table:: heze_sqm12, release 2.1 against release 2.0
+
+   ==============================  ==============================  ==============================
+   Item                            Release 2.0 (run 63)            Release 2.1 (run 80)
+   ==============================  ==============================  ==============================
+   North pins (``dump_*``)         1,065.59 to 1,887.15 um         1,937.75 to 2,022.39 um
+   West pins (``smp_*``)           352.58 to 374.34 um             672.18 to 961.86 um
+   East pins (scan, test)          1.70 to 2,407.54 um             same span, 21 of 50 reordered
+   South pins                      40.71 to 772.11 um              56.35 to 772.11 um
+                                                                   (``core_rst_n`` moved)
+   Power on the workload           255.4 mW                        179.5 mW (run 81)
+   SRAM power, own                 2.866 to 3.002 mW               2.836 to 2.901 mW (run 81)
+   Static IR drop                  0.80% (14.3 mV)                 0.50% (9.0 mV, run 81)
+   Clock gates                     3 per channel                   6 per channel and one on the
+                                                                   metric datapath
+   ==============================  ==============================  ==============================
+
+The pin placer orders each edge from the netlist, and the stage gates
+changed it, so the north and west pins moved along their edges. The chip's
+routing to them must follow release 2.1's abstract. Keeping release 2.0's
+pin shapes was tried and is described in run record 22, section 6.
+
+The clock latency of release 2.1 at each corner is listed below, measured
+as in section 8.5 on each corner's view parasitics, with the latency that
+each corner's model carries on its clock pins (rising edge).
+
+.. table:: Clock latency of heze_sqm12, release 2.1, in ns (run 80)
+
+   ==============  ========  ========  =====  ==============  ==============  ==========  ==========
+   Corner          Latest    Earliest  Skew   Model           Model           Model       Model
+                   sink      sink             ``core_clk``    ``core_clk``    ``pclk``    ``pclk``
+                                              min             max             min         max
+   ==============  ========  ========  =====  ==============  ==============  ==========  ==========
+   ss_100C_1v60    4.400     3.951     0.449  3.645           4.073           0.568       0.574
+   tt_025C_1v80    2.591     2.101     0.490  1.936           2.404           0.340       0.344
+   ff_n40C_1v95    1.579     1.207     0.373  1.106           1.460           0.232       0.237
+   ==============  ========  ========  =====  ==============  ==============  ==========  ==========
+
+At ss_100C_1v60, where the tree is balanced, the latest sink comes 22 ps
+earlier than in release 2.0 and the skew is 34 ps smaller. At the typical
+and fast corners the skew is larger than release 2.0's by 0.22 and
+0.19 ns, and the latest typical sink lies behind the metric datapath gate.
+The chip's tree must be balanced to these figures. The
+models' clock-to-output at 10 fF is at most 7.831 ns at ss_100C_1v60,
+4.230 ns at tt_025C_1v80 and 2.745 ns at ff_n40C_1v95, and the views of
+run 80 pass the view check (``VIEWS PASS 12 views``).
+
+The power figures hold the workload of the testbench, every channel
+enabled. The new gates close while a channel is disabled, between samples
+and between writes, so a chip with fewer channels enabled draws less than
+release 2.0 did in the same state. The 179.5 mW hold 36 mW that the IR
+analysis adds for the twelve SRAMs.

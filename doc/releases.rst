@@ -111,8 +111,14 @@ The metric unit's limit per channel is now derived from the shortest epoch
 (specification section 5): 291 clocks, which the unit takes. Channel 10's
 SRAM draws 2.893 mW, and no SRAM more than 2.901 mW.
 
-Open at release 2.1: the insertion delay, 4.400 ns against the planned
-4.2 ns; the crossing check's limit; and the mutants check's survivor 92,
+Release 2.1's views of run 80 pass the view check. Its pins keep their
+edges and layers, but the north and west pins, 21 east pins and
+``core_rst_n`` moved along their edges (integration notes, section 8.9).
+
+Open at release 2.1: the moved pins, whose release 2.0 places failed the
+crossing check when kept (run record 22, section 6); the insertion delay,
+4.400 ns against the planned 4.2 ns; the crossing check's limit; and the
+mutants check's survivor 92,
 which lets the metric settings load on reads, for which the testbench,
 held unchanged for this release, has no run (run record 22, section 5).
 

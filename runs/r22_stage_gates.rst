@@ -229,3 +229,44 @@ the insertion and skew script alone. The power of runs 73 to 75, 77 to 79
 was not measured. Paths into and out of the SRAMs rest on their
 typical-only timing view, derated by 10%, so slack that touches them is an
 estimate, as is the SRAM power.
+
+6 Pins
+======
+
+The pin placer orders each edge from the netlist, and on run 80 the stage
+gates' netlist moved the 36 north pins from 1,065.59 to 1,887.15 um to
+1,937.75 to 2,022.39 um, the 9 west pins from 352.58 to 374.34 um to
+672.18 to 961.86 um, 21 of the 50 east pins and ``core_rst_n``, all on
+their edges and layers (integration notes, section 8.9). Keeping release
+2.0's pins was tried in runs 82 to 85.
+
+.. table:: Runs with release 2.0's pins
+
+   ===  =========================================  ======  =====  =========  =====  ==============
+   Run  Change                                     Setup   Hold   Insertion  Skew   Result
+   ===  =========================================  ======  =====  =========  =====  ==============
+   82   release run of run 80                      --      --     --         --     stopped
+   83   pins by ``place_pin`` at release 2.0's     +0.045  0.027  4.476      0.519  322 router
+        centres                                                                     violations
+   84   pin shapes drawn from release 2.0's DEF    +0.003  0.027  4.475      0.520  crossing check
+                                                                                    fails
+   85   whole sign-off of run 84                   --      --     --         --     stopped
+   ===  =========================================  ======  =====  =========  =====  ==============
+
+``place_pin`` rounded half-unit centres and lengthened the 0.485 um met2
+pins to 0.49 um, off the manufacturing grid (``Off Grid`` on 322 pin
+shapes, with 1,565 antenna faults on the nets that stayed unfinished). Run
+84 drew each shape in database units as release 2.0's DEF gives it and
+routed clean, but its own checks failed the crossing check:
+
+.. code-block:: text
+
+   3.551  3.600    1014    9  remap198415 -> u_core.u_stream._1251_
+   CROSSING FAIL 6 wires over 2.000 ns/mm, worst 3.551 ns/mm
+
+a control net of the stream, driven through a chain of ``inv_2`` and
+``buf_2`` cells across 1 mm of the north strip, with setup at +0.003 ns and
+the insertion delay 25 ps under its limit. Run 80 passes every own check
+and its whole sign-off, so it stays release 2.1's layout, and the moved
+pins are listed as open. Keeping release 2.0's pins needs the stream's
+placement and the repair of that net to be closed again.

@@ -119,4 +119,8 @@ of their own beside the working layout.
    79   ``r22_stage_gates.rst``          12: clones at 128           -0.023  --         0.03   0         0      5,110,493
    80   ``r22_stage_gates.rst``          12: release 2.1 layout      +0.129  0.00       0.03   0         0      5,110,789
    81   ``r22_stage_gates.rst``          12: sign-off of run 80      +0.129  0.00       0.03   0         0      5,110,789
+   82   ``r22_stage_gates.rst``          12: release run, stopped    --      --         --     --        --     --
+   83   ``r22_stage_gates.rst``          12: 2.0 pins, place_pin     +0.045  0.00       0.03   0         322    --
+   84   ``r22_stage_gates.rst``          12: 2.0 pins drawn          +0.003  0.00       0.03   0         0      5,102,541
+   85   ``r22_stage_gates.rst``          12: sign-off 84, stopped    --      --         --     --        --     --
    ===  ===============================  ==========================  ======  =========  =====  ========  =====  =========
