@@ -103,9 +103,10 @@ f5aca4c, ``make LEVEL=heze_sqm12``, DEF SHA-256
 ``07cf507414b95c5c924408f21ead55505a0b0e337ad1a6e107194482c496a5a``), and
 the whole sign-off run 81 ends ``SIGNOFF PASS heze_sqm12: 29 passed`` with
 the configuration's power goal: 179.52 mW on the workload against at most
-210 mW and release 2.0's 255.35 mW (run record 22). Release 2.1's release
-run and the one-call ``make signoff`` over its three revisions are not yet
-recorded, so this release has no commit yet.
+210 mW and release 2.0's 255.35 mW (run record 22), and the release run 86
+ends ``SIGNOFF PASS heze_sqm12: 30 passed``; its report's digest replaces
+release 2.0's in ``runs/reports``. The one-call ``make signoff`` over the
+three revisions is not yet recorded, so this release has no commit yet.
 
 The metric unit's limit per channel is now derived from the shortest epoch
 (specification section 5): 291 clocks, which the unit takes. Channel 10's

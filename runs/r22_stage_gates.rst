@@ -212,6 +212,14 @@ register clock edges, not 48%, the metric gate's included. The settings,
 which take 0.4 clock edges per 1,000 clocks, draw nothing, and the tap sums
 a quarter of their former power.
 
+The release run 86 (``--release``, nothing open) judged run 80 again, from
+commit 303919e, in 50 minutes on 8 cores beside the other work, with a
+peak of 30.13 GiB. It ended ``SIGNOFF PASS heze_sqm12: 30 passed``, its
+``record`` check found its 16 figures equal to run 81's in
+``runs/signoff.csv``, and its report's digest now stands in
+``runs/reports/heze_sqm12.json`` (``scripts/report_digest.py --run 86``),
+in place of release 2.0's run 71.
+
 5 Not checked, and the survivor
 ===============================
 

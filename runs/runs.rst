@@ -123,4 +123,5 @@ of their own beside the working layout.
    83   ``r22_stage_gates.rst``          12: 2.0 pins, place_pin     +0.045  0.00       0.03   0         322    --
    84   ``r22_stage_gates.rst``          12: 2.0 pins drawn          +0.003  0.00       0.03   0         0      5,102,541
    85   ``r22_stage_gates.rst``          12: sign-off 84, stopped    --      --         --     --        --     --
+   86   ``r22_stage_gates.rst``          12: release run of run 80   +0.129  0.00       0.03   0         0      5,110,789
    ===  ===============================  ==========================  ======  =========  =====  ========  =====  =========
