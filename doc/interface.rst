@@ -197,9 +197,11 @@ Writing ``CH_CTRL.ENABLE`` from 0 to 1 clears the channel's counters, its
 epoch and interval numbers and its tap sums, loads the NCOs, and starts a
 scrub of its bin memory, which takes 512 clocks. Samples are ignored until
 the scrub ends. When a drain of the channel is running, the scrub waits for
-it to finish. An enable that arrives while the scrub after core reset still
-runs stops that scrub and starts its own at word 0, so the channel takes its
-first sample 512 clocks or more after the enable in every case.
+it to finish. SCRUBBING is 1 from the enable until the scrub ends, also
+while it waits for the drain. An enable that arrives while the scrub after
+core reset still runs stops that scrub and starts its own at word 0, so the
+channel takes its first sample 512 clocks or more after the enable in every
+case.
 
 Writing ``CH_CTRL.ENABLE`` to 0 stops the channel. Samples already accepted
 finish their bin updates, and no later sample is taken. The open interval
@@ -319,14 +321,18 @@ The port is an APB4 completer. Addresses are byte addresses of 32-bit
 registers; ``apb_paddr[1:0]`` is ignored. Writes honour ``apb_pstrb`` byte by
 byte. ``apb_pprot`` is ignored. A transfer waits in its access phase with
 ``apb_pready`` at 0 until the core domain has made it, then completes with
-one cycle of ``apb_pready`` at 1. That takes about four pclk cycles and three
-core clocks.
+one cycle of ``apb_pready`` at 1. At 50 MHz ``pclk`` and 104 MHz ``core_clk``
+an isolated transfer takes 7 ``pclk`` cycles from its setup phase to its
+completion (8 in ``heze_sqm12``), and one that starts right after another
+takes up to 8 (9). ``pclk`` may run at any frequency up to 50 MHz and may
+stop between transfers.
 
 A transfer completes with ``apb_pslverr`` at 1, and no effect, when its
-address is not mapped, when it writes a read-only register, or when the core
-is in reset (section 8). A read with an error returns zero. Reads have no
-side effects. A write takes effect in the core domain before the transfer
-completes, and is used from the next accepted sample on.
+address is not mapped, when it writes a read-only register whatever
+``apb_pstrb``, or when the core is in reset (section 8). A read with an
+error returns zero. Reads have no side effects. A write takes effect in the
+core domain before the transfer completes, and is used from the next
+accepted sample on.
 
 7.2 Registers
 -------------
@@ -340,7 +346,9 @@ registers are listed first.
    Address  Name                Type  Fields
    =======  ==================  ====  =========================================
    0x000    ID                  RO    31:16 0x5351, 7:0 ``NUM_CHANNELS``
-   0x004    SAMPLE_SKIP         RO    15:0 samples ignored for early arrival
+   0x004    SAMPLE_SKIP         RO    15:0 samples ignored for early arrival,
+                                      saturates at 0xFFFF, cleared by core
+                                      reset only
    0x010    METRIC_CTRL         RW    0 ENABLE, 11:8 PROMPT tap
    0x014    METRIC_MIN_PROMPT   RW    23:0 minimum prompt magnitude
    0x020    PAIR0_TAPS          RW    3:0 early tap, 11:8 late tap, 31 ENABLE
@@ -371,14 +379,16 @@ Channel c has its registers at 0x400 + 0x40 c.
    0x20    TAP89           RW    taps 8 and 9
    0x24    TAP1011         RW    taps 10 and 11
    0x28    STATUS          RO    0 enabled, 1 scrubbing, 2 draining, 3 drain overdue,
-                                 21:16 open interval number (6 bits)
-   0x2C    EPOCH           RO    15:0 epochs ended since enable
+                                 21:16 open interval number (6 bits), kept after
+                                 disable until the next enable
+   0x2C    EPOCH           RO    15:0 epochs ended since enable, modulo 2^16
    0x30    DUMP_SKIP       RO    15:0 dump copies skipped
    0x34    BIN_DROP        RO    15:0 samples not binned while a drain was overdue
    ======  ==============  ====  =====================================================
 
-Counters saturate at 0xFFFF and clear at enable. A CHIP above 1022 is taken
-as 1022. Channel addresses beyond ``NUM_CHANNELS`` are not mapped.
+DUMP_SKIP and BIN_DROP saturate at 0xFFFF and clear at enable. A CHIP above
+1022 is taken as 1022 and reads back as written. Channel addresses beyond
+``NUM_CHANNELS`` are not mapped.
 
 8 Resets
 ========
@@ -388,7 +398,7 @@ as 1022. Channel addresses beyond ``NUM_CHANNELS`` are not mapped.
 
 ``core_rst_n`` is asserted asynchronously and released through a two-stage
 synchronizer on ``core_clk``. While it is asserted, and for the two core
-clocks of its release:
+clocks of its release (three in ``heze_sqm12``):
 
 - every register of the core domain returns to its reset value, so every
   channel is disabled and the metric unit is off;
@@ -448,6 +458,9 @@ part of the interface.
    Bin update and drain read of one word in     The update decides: if the drain has read the word, the old
    one interval change                          sum belongs to the drained interval and the sample starts the
                                                 new one; if not, the sample is added for the drained interval.
+                                                At most five words (six in ``heze_sqm12``) have been read by
+                                                the drain and not yet taken at the port, and a drain finishes
+                                                no later than the clock in which its last word is taken.
    Drain read and update write of one word at   The drain waits one clock.
    one edge
    Refresh and update                           They never meet: the refresh takes only windows of samples
@@ -461,7 +474,10 @@ part of the interface.
    Interval end while the last drain runs       Binning stops and BIN_DROP counts, until the drain finishes.
    Records of several channels or types         Dump, then ratio, then bin; round robin among channels.
    APB write to a metric setting other than     The record may use the old value for some steps and the new
-   ENABLE while a ratio record is computed      one for later steps.
+   ENABLE while a ratio record is computed      one for later steps. The unit reads PROMPT and
+                                                METRIC_MIN_PROMPT at the start, then for pairs 0 to 4 in turn
+                                                the pair's ENABLE and early tap, its late tap, its DIFF fields
+                                                and its SUM fields.
    METRIC_CTRL.ENABLE cleared while a ratio     The record is dropped, and every pending ratio of the other
    record is computed                           channels with it. A record that is complete and waits for the
                                                 stream is sent once, while ENABLE is 0 or after it is set

@@ -147,12 +147,11 @@ until the acknowledge is seen. The response's read data and error flag are
 held in core flops from the edge that raises the acknowledge until the
 request falls.
 
-Every crossing path is bounded for setup to one period of the receiving clock
-(9.615 ns into the core, 20 ns into the APB side), measured without clock
-latency, and has no hold check. The synchronizer delays the request or the
-acknowledge by more than one period of the receiving clock, so data within
-the bound have settled before they are used. No crossing is covered by a
-blanket false path or a clock group.
+Every crossing path is bounded for setup to one core period, 9.615 ns, in
+both directions, measured without clock latency, and has no hold check. The
+synchronizer delays the request or the acknowledge by more than one period
+of the receiving clock, so data within the bound have settled before they
+are used. No crossing is covered by a blanket false path or a clock group.
 
 2.5 Port budgets
 ----------------
@@ -337,17 +336,18 @@ word whose tag is T. In the rule below, U is the interval number that
 updates use, which is the open interval in normal operation, and D is the
 interval being drained, when a drain runs. A word counts as read when the
 drain has read its address at an edge before the update's write edge. The
-outcome of each case is listed below. Tags are compared modulo 64.
+outcome of each case is listed below, and the first case that applies
+decides. Tags are compared modulo 64.
 
 .. table:: Update cases
 
-   ====================================  ===============  ==================
-   Case                                  New word         Sample counted in
-   ====================================  ===============  ==================
-   T = U                                 SUM + s, tag U   interval U
-   T = D, drain running, word not read   SUM + s, tag D   interval D
-   Any other                             s, tag U         interval U
-   ====================================  ===============  ==================
+   ============================  ===============================  ==================
+   Case                          New word                         Sample counted in
+   ============================  ===============================  ==================
+   Drain running, word not read  SUM + s if T = D, else s; tag D  interval D
+   T = U                         SUM + s, tag U                   interval U
+   Any other                     s, tag U                         interval U
+   ============================  ===============================  ==================
 
 The drain reads addresses in rising order and never reads the address that
 port 0 writes at the same edge, but waits one clock instead. Whether a word
@@ -420,8 +420,10 @@ record.
 * A sample added under T = U stays in the word until U is drained, because
   later updates of the same interval only add to it. The drain of U starts
   after the write and cannot read the word at the write edge.
-* A sample added under T = D, with the word not read, is read later by the
-  drain of D, which has not reached the word and waits if it meets the write.
+* A sample added while the drain of D runs and has not read the word is
+  written with tag D, and is read later by that drain, which has not reached
+  the word and waits if it meets the write. When T is not D, the old sum has
+  already been sent, by the invariant, or is a scrub value, and s replaces it.
 * In any other case the old sum has already been sent, by the invariant, or
   is a scrub value. The sample starts a new sum in U.
 
@@ -585,13 +587,14 @@ again (Heze-SQM design review, S4).
 
 The pclk side is an APB4 completer. It captures a request (address, write
 data, strobes, write flag) in flops without reset and raises the request
-line. The core side synchronizes it, makes the access on the register file in
-one core clock, holds the response (read data and error) in flops without
-reset, and raises the acknowledge. The pclk side completes the transfer with
-one cycle of ``apb_pready`` and drops the request, and the core side then
-drops the acknowledge. The next request waits until the pclk side has seen
-the acknowledge fall. A transfer takes about four pclk cycles and three core
-clocks.
+line. The core side synchronizes it, makes the access on the register
+file, holds the response (read data and error) in flops without reset, and
+raises the acknowledge. The pclk side completes the transfer with one cycle
+of ``apb_pready`` and drops the request, and the core side then drops the
+acknowledge. The next request waits until the pclk side has seen the
+acknowledge fall. At 50 MHz ``pclk`` and 104 MHz ``core_clk`` an isolated
+transfer takes 7 pclk cycles from its setup phase to its completion (8 in
+``heze_sqm12``), and one that starts right after another takes up to 8 (9).
 
 The register file is in the core domain. A write takes effect before the
 transfer completes and is used from the next accepted sample on. Reads have
@@ -1604,8 +1607,7 @@ recorded DEFs.
 Where sections 2 to 14 give a latency that the stages change, the figure
 above holds for ``heze_sqm12``. In particular a metric setting takes
 effect two core clocks after its access (section 5), and an APB transfer
-takes about five pclk cycles in place of four (the Heze-SQM interface,
-section 7.1).
+takes one pclk cycle more (the Heze-SQM interface, section 7.1).
 
 15.6 Core reset
 ---------------
