@@ -245,6 +245,7 @@ module sqm_stream #(
   // the index is set to zero only in IDLE, one clock before it.
   logic word_moved;
   logic header_ready;
+  logic bin_full;
 
   assign word_moved = push && state == PAYLOAD;
 
@@ -274,8 +275,11 @@ module sqm_stream #(
 
     // A bin word is taken in the clock in which the channel pops it, and is
     // held until it is sent. It is sent or held whenever the next one is
-    // popped, since both wait for the same free skid register.
-    assign bin_taken = state == PAYLOAD && record_type == TYPE_BIN && accept && selected_valid;
+    // popped, since both wait for the same free skid register. Once the
+    // held word is the record's last, the channel must pop no more: its
+    // next word may already belong to the next interval's drain.
+    assign bin_full  = bin_held && word_index == record_length;
+    assign bin_taken = state == PAYLOAD && record_type == TYPE_BIN && accept && !bin_full && selected_valid;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -316,6 +320,7 @@ module sqm_stream #(
     end
 
     assign header_ready  = 1'b1;
+    assign bin_full      = 1'b0;
     assign header_number = selected_number;
     assign bin_offer     = selected_valid;
     assign bin_word      = selected_word;
@@ -355,7 +360,7 @@ module sqm_stream #(
   assign push_last     = state == PAYLOAD && word_index == record_length;
   assign push_dump_end = push_last && record_type == TYPE_DUMP;
   assign ratio_done    = push && push_last && record_type == TYPE_RATIO;
-  assign bin_ready     = {NUM_CHANNELS{state == PAYLOAD && accept}} & bin_select;
+  assign bin_ready     = {NUM_CHANNELS{state == PAYLOAD && accept && !bin_full}} & bin_select;
 
   // ---------------------------------------------------------------------------
   // Output register and skid buffer
