@@ -63,9 +63,25 @@ module sqm_shape_acc #(
   logic        interval_end;
   logic        drain_start;
   logic [15:0] interval_next;
+  logic [1:0]  dropped;
+  logic        epoch_counted;
+
+  // The epoch end of a sample reaches here two clocks after its step. A
+  // sample dropped as overdue belongs to the closed interval, so its epoch
+  // end is not counted, even when a drain start has opened the next
+  // interval in between.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dropped <= '0;
+    end else begin
+      dropped <= {dropped[0], step && overdue};
+    end
+  end
+
+  assign epoch_counted = epoch_tick && !dropped[1];
 
   assign interval_end  = enable && !overdue
-                      && (epoch_tick ? (epochs >= interval_length) : (epochs > interval_length));
+                      && (epoch_counted ? (epochs >= interval_length) : (epochs > interval_length));
   assign drain_start   = enable && !start && !draining && (interval_end || overdue);
   assign interval_next = start ? '0 : interval + 16'(drain_start);
 
@@ -87,7 +103,7 @@ module sqm_shape_acc #(
     end else if (interval_end) begin
       epochs  <= '0;
       overdue <= 1'b1;
-    end else if (epoch_tick && !overdue) begin
+    end else if (epoch_counted && !overdue) begin
       epochs <= epochs + 8'd1;
     end
   end
