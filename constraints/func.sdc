@@ -115,9 +115,11 @@ set_output_delay {*}$pclk_outside -min 0.0  [get_ports {scan_out[23]}]
 # Resets
 # ----------------------------------------------------------------------------
 
-# Both resets are asserted asynchronously and reach only their two-stage
-# synchronizers in this mode, so they get a bound of half a core period
-# and no hold check.
+# Both resets are asserted asynchronously and reach only the clear pins of
+# their reset synchronizers in this mode: presetn the one on pclk, core_rst_n
+# the one on core_clk and the one on pclk, whose output passes two more
+# synchronizer stages before any register of the APB side. They get a bound
+# of half a core period and no hold check.
 set_max_delay 4.8 -ignore_clock_latency -from [get_ports {core_rst_n presetn}]
 # The release passes the synchronizers, which time removal on their clock.
 set_false_path -hold -from [get_ports {core_rst_n presetn}]

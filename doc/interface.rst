@@ -322,9 +322,9 @@ registers; ``apb_paddr[1:0]`` is ignored. Writes honour ``apb_pstrb`` byte by
 byte. ``apb_pprot`` is ignored. A transfer waits in its access phase with
 ``apb_pready`` at 0 until the core domain has made it, then completes with
 one cycle of ``apb_pready`` at 1. At 50 MHz ``pclk`` and 104 MHz ``core_clk``
-an isolated transfer takes 7 ``pclk`` cycles from its setup phase to its
-completion (8 in ``heze_sqm12``), and one that starts right after another
-takes up to 8 (9). ``pclk`` may run at any frequency up to 50 MHz and may
+an isolated transfer takes 8 ``pclk`` cycles from its setup phase to its
+completion (9 in ``heze_sqm12``), and one that starts right after another
+takes up to 9 (10). ``pclk`` may run at any frequency up to 50 MHz and may
 stop between transfers.
 
 A transfer completes with ``apb_pslverr`` at 1, and no effect, when its
@@ -405,16 +405,22 @@ clocks of its release (three in ``heze_sqm12``):
 - ``dump_valid`` is 0, and a record being sent is cut short;
 - samples are ignored.
 
-After release, each bin memory is scrubbed once (512 clocks). On the APB
-side, the core reset window lasts while ``core_rst_n`` is 0 and up to the
-second rising edge of ``pclk`` after it rises. A transfer whose setup phase
-is sampled in that window (``apb_psel`` at 1 and ``apb_penable`` at 0 at that
-edge) completes in its first access cycle with ``apb_pslverr`` at 1 and has
-no effect. A transfer whose setup phase is sampled at or after the third
-rising edge of ``pclk`` after ``core_rst_n`` rises, that is one that starts
-in the first cycle after the window, is made normally. A transfer that was waiting when the core reset arrived also
-completes with ``apb_pslverr`` at 1; whether its write took effect is not
-defined, and the reset clears it in any case.
+After release, each bin memory is scrubbed once (512 clocks).
+
+On the APB side, the core reset window starts at the third rising edge of
+``pclk`` after ``core_rst_n`` falls and lasts up to the fourth rising edge of
+``pclk`` after it rises. A transfer whose setup phase is sampled in that
+window (``apb_psel`` at 1 and ``apb_penable`` at 0 at that edge) completes in
+its first access cycle with ``apb_pslverr`` at 1 and has no effect. A
+transfer whose setup phase is sampled at or after the fifth rising edge of
+``pclk`` after ``core_rst_n`` rises, that is one that starts in the first
+cycle after the window, is made normally. A transfer that was waiting when
+the core reset arrived, or whose setup phase is sampled at the first or
+second rising edge of ``pclk`` after ``core_rst_n`` falls, also completes
+with ``apb_pslverr`` at 1. Whether its write took effect is not defined, and
+the reset clears it in any case. Where ``core_rst_n`` changes within the
+setup and hold window of a ``pclk`` edge, each of these edges can come one
+edge later.
 
 8.2 APB reset
 -------------

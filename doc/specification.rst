@@ -593,8 +593,20 @@ raises the acknowledge. The pclk side completes the transfer with one cycle
 of ``apb_pready`` and drops the request, and the core side then drops the
 acknowledge. The next request waits until the pclk side has seen the
 acknowledge fall. At 50 MHz ``pclk`` and 104 MHz ``core_clk`` an isolated
-transfer takes 7 pclk cycles from its setup phase to its completion (8 in
-``heze_sqm12``), and one that starts right after another takes up to 8 (9).
+transfer takes 8 pclk cycles from its setup phase to its completion (9 in
+``heze_sqm12``), and one that starts right after another takes up to 9 (10).
+
+The pclk side sees the core reset through a reset synchronizer on ``pclk``,
+which holds an assertion of any length until the release, and two more
+synchronizer stages, so that every register of the pclk side takes one
+decision at each edge. A core reset sets the core side's acknowledge, which
+reaches the pclk side through two stages as well. The response therefore
+waits for the acknowledge one ``pclk`` clock longer than the request waits
+for it to fall, so an acknowledge set by a core reset always meets the core
+reset already seen, and the waiting transfer is aborted with an error in
+place of a response with the data of an earlier access. The request is
+dropped while the core is seen in reset, so the core side never leaves reset
+with a request from before it.
 
 The register file is in the core domain. A write takes effect before the
 transfer completes and is used from the next accepted sample on. Reads have

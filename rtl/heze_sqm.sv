@@ -82,6 +82,7 @@ module heze_sqm #(
   logic                          metric_rst_n;
   logic                          stream_rst_n;
   logic                          apb_rst_sync_n;
+  logic                          core_alive_raw;
   logic                          core_alive;
 
   // Sample broadcast
@@ -170,12 +171,26 @@ module heze_sqm #(
     .rst_sync_n (apb_rst_sync_n)
   );
 
-  // Core reset as seen from pclk, for the pslverr window
+  // Core reset as seen from pclk, for the pslverr window. The reset
+  // synchronizer holds any assertion until its release, but it falls
+  // asynchronously to pclk, so two more stages take the fall before any
+  // register of the APB side sees it. They reset to 1 with the APB side,
+  // so that an APB reset alone leaves the core seen as running.
   sqm_reset_sync u_core_alive_sync (
     .clk        (pclk),
     .rst_n      (core_rst_n),
     .test_mode  (test_mode),
-    .rst_sync_n (core_alive)
+    .rst_sync_n (core_alive_raw)
+  );
+
+  sqm_sync #(
+    .WIDTH       (1),
+    .RESET_VALUE (1'b1)
+  ) u_core_alive_stage (
+    .clk   (pclk),
+    .rst_n (apb_rst_sync_n),
+    .d     (core_alive_raw),
+    .q     (core_alive)
   );
 
   // ===========================================================================

@@ -39,6 +39,7 @@ module sqm_apb_bridge (
   logic        busy;
   logic        request;
   logic        acknowledge_sync;
+  logic        acknowledge_seen;
   logic        start;
   logic        reject;
   logic        abort;
@@ -66,7 +67,7 @@ module sqm_apb_bridge (
   assign reject  = !busy && start && !core_alive;
   assign abort   = busy && !core_alive;
   assign launch  = core_alive && (busy || start) && !request && !acknowledge_sync;
-  assign respond = busy && core_alive && request && acknowledge_sync;
+  assign respond = busy && core_alive && request && acknowledge_seen;
 
   // Transfer state
   always_ff @(posedge pclk or negedge apb_rst_n) begin
@@ -82,7 +83,7 @@ module sqm_apb_bridge (
         busy <= 1'b1;
       end
 
-      if (abort || respond) begin
+      if (abort || respond || !core_alive) begin
         request <= 1'b0;
       end else if (launch) begin
         request <= 1'b1;
@@ -125,6 +126,19 @@ module sqm_apb_bridge (
     .d     (acknowledge),
     .q     (acknowledge_sync)
   );
+
+  // A core reset sets the acknowledge, and it reaches here through the same
+  // number of stages as the core reset's own fall through core_alive. The
+  // response waits one more clock for it, so that the acknowledge of a reset
+  // is never taken for a response: by then core_alive has fallen and the
+  // transfer is aborted.
+  always_ff @(posedge pclk or negedge apb_rst_n) begin
+    if (!apb_rst_n) begin
+      acknowledge_seen <= 1'b1;
+    end else begin
+      acknowledge_seen <= acknowledge_sync;
+    end
+  end
 
   // ===========================================================================
   // Core side

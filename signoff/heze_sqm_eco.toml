@@ -162,8 +162,16 @@ reason = "test mode bypasses the reset synchronizers; the tester holds each rese
 [[crossing]]
 scheme = "reset"
 modes  = ["func"]
-from   = ["core_rst_n", "presetn"]
-reason = "asserted asynchronously, released through two-stage reset synchronizers in each domain that reads it"
+from   = ["core_rst_n"]
+to     = ["u_core_reset_sync.*", "u_core_alive_sync.*"]
+reason = "asserted asynchronously into the reset synchronizers of core_clk and pclk and released through their two stages; on pclk the synchronizer's output passes two more stages before any register of the APB side takes it"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["presetn"]
+to     = ["u_apb_reset_sync.*"]
+reason = "asserted asynchronously into the reset synchronizer of pclk and released through its two stages"
 
 [[crossing]]
 scheme = "synchroniser"
