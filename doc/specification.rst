@@ -475,7 +475,7 @@ and the prompt need eleven of the twelve taps, so every pair can have separate
 taps, which six pairs could not. For each pair it forms the difference ratio
 and the sum ratio in Q2.14, compares them with the programmed expectations and
 thresholds, and places a ratio record (header, prompt sum, five pair words,
-flags) in a buffer for the stream. The arithmetic, the saturation and the
+flags) in a record slot for the stream. The arithmetic, the saturation and the
 low-prompt rule are given in the Heze-SQM interface, section 6. Channels are
 served in round robin. While ``METRIC_CTRL.ENABLE`` is 0 the unit raises no
 record and clears any metric-pending flag at once.
@@ -509,6 +509,35 @@ clocks, and the twelve-channel unit, whose reads pass the read stages of
 section 15.5, takes 291, so 14 channels would take 14 x 292 = 4,088 clocks
 and leave 4 of the shortest epoch. At the GPS code rate an epoch is 104,000
 clocks, and 12 channels keep the unit busy for about 3.4% of it.
+
+That budget holds only if the computation never waits for the stream. A
+finished ratio record therefore moves at once to one of ``RATIO_SLOTS``
+record slots, and the unit starts the next pending channel in the next
+clock. The stream sends slot 0 and the others move down. While
+``dump_ready`` stays high, a ratio record is held back for at most a bin
+record in progress and one dump record of every channel (section 6.1), that
+is at most P = 528 + N x D clocks, with D the clocks of a dump record on the
+stream (52, and 104 with the read stages, whose dump words take 4 clocks
+each). In that time the unit finishes at most P / T + 1 channels, with T the
+clocks of a channel with five pairs (270, and 292 with the read stages),
+which gives the slots below.
+
+.. table:: Ratio record slots
+
+   ===========  ==========  ==========  =====
+   Level        P (clocks)  T (clocks)  Slots
+   ===========  ==========  ==========  =====
+   9 channels   996         270         4
+   12 channels  1,776       292         7
+   14 channels  1,984       292         7
+   ===========  ==========  ==========  =====
+
+A channel with a low prompt or no enabled pair finishes in a few clocks, so
+such channels can fill the slots early and the unit then waits for the
+stream. It waits at most P once, and the channels left after it number at
+most N minus the slots, so the last channel of 14 is released within
+1,984 + 7 x 292 = 4,028 clocks of the epoch end, inside the shortest epoch.
+Each slot holds 225 bits: channel, epoch, prompt sum, ten ratios and flags.
 
 6 Stream
 ========

@@ -69,6 +69,15 @@ module heze_sqm #(
   // register read data at the end of each tile column.
   localparam int READ_DELAY   = READ_STAGE ? 2 : 0;
 
+  // Ratio record slots. While dump_ready stays high the stream holds ratio
+  // records back for at most a bin record in progress and one dump record
+  // of every channel, while the metric unit takes CHANNEL_CLOCKS for each
+  // channel with five pairs (specification, section 5).
+  localparam int BIN_CLOCKS     = 528;
+  localparam int DUMP_CLOCKS    = READ_STAGE ? 104 : 52;
+  localparam int CHANNEL_CLOCKS = READ_STAGE ? 292 : 270;
+  localparam int RATIO_SLOTS    = (BIN_CLOCKS + NUM_CHANNELS * DUMP_CLOCKS) / CHANNEL_CLOCKS + 1;
+
   // ===========================================================================
   // Signals
   // ===========================================================================
@@ -479,7 +488,8 @@ module heze_sqm #(
     .NUM_CHANNELS (NUM_CHANNELS),
     .COLUMNS      (COLUMNS),
     .READ_DELAY   (READ_DELAY),
-    .STAGE_GATES  (STAGE_GATES)
+    .STAGE_GATES  (STAGE_GATES),
+    .RECORD_SLOTS (RATIO_SLOTS)
   ) u_metric (
     .clk            (STAGE_GATES ? {metric_clk, core_clk} : core_clk),
     .rst_n          (metric_rst_n),

@@ -9,7 +9,9 @@ module sqm_metric #(
   // Clocks that the read buses take beyond the first
   parameter int READ_DELAY   = 0,
   // Settings and sequencer on a gated clock, clk[1]
-  parameter bit STAGE_GATES  = 1'b0
+  parameter bit STAGE_GATES  = 1'b0,
+  // Ratio records held for the stream
+  parameter int RECORD_SLOTS = 4
 ) (
   // clk[0] runs free; with stage gates clk[1] is gated while the unit is idle
   input  logic [STAGE_GATES:0]          clk,
@@ -117,6 +119,7 @@ module sqm_metric #(
   logic [4:0]              sum_saturated;
 
   logic [NUM_CHANNELS-1:0] grant;
+  logic [NUM_CHANNELS-1:0] metric_request;
   logic [23:0]             selected_sum;
   logic [15:0]             selected_epoch;
   logic [24:0]             magnitude;
@@ -133,6 +136,23 @@ module sqm_metric #(
   logic signed [24:0]      prompt_wide;
   logic                    failed;
   logic [20:0]             flags;
+
+  typedef struct packed {
+    logic [3:0]       channel;
+    logic [15:0]      epoch;
+    logic [23:0]      prompt;
+    logic [4:0][15:0] diff;
+    logic [4:0][15:0] sum;
+    logic [20:0]      flags;
+  } ratio_record_t;
+
+  localparam int FILL_WIDTH = $clog2(RECORD_SLOTS + 1);
+
+  ratio_record_t [RECORD_SLOTS-1:0] slot;
+  ratio_record_t                    finished;
+  logic [FILL_WIDTH-1:0]            filled;
+  logic                             full;
+  logic                             store;
 
   // ---------------------------------------------------------------------------
   // Register bus
@@ -261,6 +281,10 @@ module sqm_metric #(
   // Round robin over pending channels
   // ---------------------------------------------------------------------------
 
+  // A channel released in the last clock still shows metric_pending for one
+  // more clock, so it is masked here.
+  assign metric_request = metric_pending & ~metric_taken;
+
   // Lowest request above the last grant, else the lowest request. Each grant
   // bit is a separate OR-reduce to keep carry chains out of the path.
   always_comb begin
@@ -271,11 +295,11 @@ module sqm_metric #(
     for (int c = 0; c < NUM_CHANNELS; c++) begin
       above[c] = |(last_grant & ((NUM_CHANNELS'(1) << c) - NUM_CHANNELS'(1)));
     end
-    masked = metric_pending & above;
+    masked = metric_request & above;
     for (int c = 0; c < NUM_CHANNELS; c++) begin
       first_masked[c] = masked[c] && !(|(masked & ((NUM_CHANNELS'(1) << c) - NUM_CHANNELS'(1))));
-      first_any[c]    = metric_pending[c] &&
-                        !(|(metric_pending & ((NUM_CHANNELS'(1) << c) - NUM_CHANNELS'(1))));
+      first_any[c]    = metric_request[c] &&
+                        !(|(metric_request & ((NUM_CHANNELS'(1) << c) - NUM_CHANNELS'(1))));
     end
     grant = masked != '0 ? first_masked : first_any;
   end
@@ -394,20 +418,13 @@ module sqm_metric #(
   // Sequencer
   // ---------------------------------------------------------------------------
 
-  // The taken pulses and the ratio flag change while the unit is idle, so
-  // they stay on the free clock. This block and the next keep the branch
-  // structure of the single block they were split from, so that a level
-  // without stage gates synthesizes to the same netlist as before.
+  // The taken pulses change while the unit is idle, so they stay on the
+  // free clock.
   always_ff @(posedge clk[0] or negedge rst_n) begin
     if (!rst_n) begin
-      metric_taken  <= '0;
-      ratio_pending <= 1'b0;
+      metric_taken <= '0;
     end else begin
       metric_taken <= '0;
-
-      if (ratio_done) begin
-        ratio_pending <= 1'b0;
-      end
 
       if (!metric_enable && state != IDLE) begin
       end else begin
@@ -418,8 +435,9 @@ module sqm_metric #(
             end
           end
           RELEASE: begin
-            metric_taken  <= metric_select;
-            ratio_pending <= 1'b1;
+            if (!full) begin
+              metric_taken <= metric_select;
+            end
           end
           default: begin
           end
@@ -467,7 +485,7 @@ module sqm_metric #(
         case (state)
           IDLE: begin
             if (!metric_enable) begin
-            end else if (!ratio_pending && metric_pending != '0) begin
+            end else if (metric_request != '0) begin
               state          <= READ_PROMPT;
               metric_select  <= grant;
               last_grant     <= grant;
@@ -621,8 +639,11 @@ module sqm_metric #(
             end
           end
 
+          // Waits only while every slot holds a record for the stream
           RELEASE: begin
-            state         <= IDLE;
+            if (!full) begin
+              state <= IDLE;
+            end
           end
 
           default: begin
@@ -634,18 +655,50 @@ module sqm_metric #(
   end
 
   // ---------------------------------------------------------------------------
-  // Ratio record words
+  // Ratio record slots
   // ---------------------------------------------------------------------------
 
+  // A finished record moves to a slot, so that the next channel starts at
+  // once, whatever the stream is sending. Slot 0 is sent first, and the
+  // others move down when it has gone. The slots are sized in the
+  // specification, section 5, so that the unit never waits for one while
+  // dump_ready stays high.
   assign flags = {low_prompt, sum_saturated, diff_saturated, sum_failed, diff_failed};
 
-  always_comb begin
-    ratio_data = {32{ratio_word == 3'd0}} & {TYPE_RATIO, channel_index, LENGTH_RATIO, epoch};
-    ratio_data = ratio_data | ({32{ratio_word == 3'd1}} & 32'(prompt));
-    for (int k = 0; k < 5; k++) begin
-      ratio_data = ratio_data | ({32{ratio_word == 3'(k + 2)}} & {diff_value[k], sum_value[k]});
+  assign finished.channel = channel_index;
+  assign finished.epoch   = epoch;
+  assign finished.prompt  = prompt;
+  assign finished.diff    = diff_value;
+  assign finished.sum     = sum_value;
+  assign finished.flags   = flags;
+
+  assign full          = filled == FILL_WIDTH'(RECORD_SLOTS);
+  assign store         = state == RELEASE && metric_enable && !full;
+  assign ratio_pending = filled != '0;
+
+  always_ff @(posedge clk[0] or negedge rst_n) begin
+    if (!rst_n) begin
+      slot   <= '0;
+      filled <= '0;
+    end else begin
+      for (int i = 0; i < RECORD_SLOTS; i++) begin
+        if (store && i == int'(filled) - int'(ratio_done)) begin
+          slot[i] <= finished;
+        end else if (ratio_done) begin
+          slot[i] <= i + 1 < RECORD_SLOTS ? slot[(i + 1) % RECORD_SLOTS] : '0;
+        end
+      end
+      filled <= filled + FILL_WIDTH'(store) - FILL_WIDTH'(ratio_done);
     end
-    ratio_data = ratio_data | ({32{ratio_word == 3'd7}} & {11'h000, flags});
+  end
+
+  always_comb begin
+    ratio_data = {32{ratio_word == 3'd0}} & {TYPE_RATIO, slot[0].channel, LENGTH_RATIO, slot[0].epoch};
+    ratio_data = ratio_data | ({32{ratio_word == 3'd1}} & 32'($signed(slot[0].prompt)));
+    for (int k = 0; k < 5; k++) begin
+      ratio_data = ratio_data | ({32{ratio_word == 3'(k + 2)}} & {slot[0].diff[k], slot[0].sum[k]});
+    end
+    ratio_data = ratio_data | ({32{ratio_word == 3'd7}} & {11'h000, slot[0].flags});
   end
 
 endmodule
