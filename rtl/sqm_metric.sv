@@ -678,17 +678,21 @@ module sqm_metric #(
 
   always_ff @(posedge clk[0] or negedge rst_n) begin
     if (!rst_n) begin
-      slot   <= '0;
       filled <= '0;
     end else begin
-      for (int i = 0; i < RECORD_SLOTS; i++) begin
-        if (store && i == int'(filled) - int'(ratio_done)) begin
-          slot[i] <= finished;
-        end else if (ratio_done) begin
-          slot[i] <= i + 1 < RECORD_SLOTS ? slot[(i + 1) % RECORD_SLOTS] : '0;
-        end
-      end
       filled <= filled + FILL_WIDTH'(store) - FILL_WIDTH'(ratio_done);
+    end
+  end
+
+  // Slots without reset: only the first filled ones are ever read. A reset
+  // on them would add their 225 bits a slot to the core reset's tree.
+  always_ff @(posedge clk[0]) begin
+    for (int i = 0; i < RECORD_SLOTS; i++) begin
+      if (store && i == int'(filled) - int'(ratio_done)) begin
+        slot[i] <= finished;
+      end else if (ratio_done) begin
+        slot[i] <= i + 1 < RECORD_SLOTS ? slot[(i + 1) % RECORD_SLOTS] : '0;
+      end
     end
   end
 
