@@ -41,4 +41,9 @@
 // fourth clock) ahead of the 890 of heze_sqm.
 `define SQM_TB_BEHIND_BIN_CHIP 882
 
+// A dump record takes 101 clocks in place of 50, so every channel's dump and ratio
+// records take 12 x (101 + 12) = 1,356 clocks of the shortest epoch (4,092). Four bin
+// records bring the stream to 83%.
+`define SQM_TB_SHORT_BIN_CHANNELS 4
+
 `include "sqm_tb_top.svh"

@@ -17,4 +17,8 @@
 `define SQM_TB_PRIORITY_MARGIN    12
 `define SQM_TB_BEHIND_BIN_CHIP    890
 
+// Every channel's dump and ratio records take 9 x (50 + 10) = 540 clocks of the
+// shortest epoch (4,092), which leaves room for six bin records (88% in all).
+`define SQM_TB_SHORT_BIN_CHANNELS 6
+
 `include "sqm_tb_top.svh"

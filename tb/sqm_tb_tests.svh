@@ -38,18 +38,19 @@
       bench_reset();
 
       case (test_name)
-        "workload": test_workload();
-        "golden":   test_golden();
-        "resets":   test_resets();
-        "databits": test_databits();
-        "ratios":   test_ratios();
-        "spacing":  test_spacing();
-        "stall":    test_stall();
-        "reenable": test_reenable();
-        "apb":      test_apb();
-        "samples":  test_samples();
-        "refresh":  test_refresh();
-        default:    fail($sformatf("unknown test %s", test_name));
+        "workload":   test_workload();
+        "golden":     test_golden();
+        "resets":     test_resets();
+        "databits":   test_databits();
+        "ratios":     test_ratios();
+        "spacing":    test_spacing();
+        "stall":      test_stall();
+        "reenable":   test_reenable();
+        "apb":        test_apb();
+        "samples":    test_samples();
+        "refresh":    test_refresh();
+        "shortepoch": test_shortepoch();
+        default:      fail($sformatf("unknown test %s", test_name));
       endcase
       finish_bench();
     endtask
@@ -1335,6 +1336,99 @@
       note($sformatf("words left to the refresh after interval 0: %0d rising, %0d falling", stale[0], stale[1]));
       if (stale[0] == 0 || stale[1] == 0 || s.bin_records.size() < REFRESH_EPOCHS)
         fail("stimulus: no word of each half was left to the refresh for 64 intervals");
+    endtask
+
+    // ========================================================================
+    // shortepoch
+    // ========================================================================
+
+    // Just under one chip a sample, so every epoch is 1,023 samples, the shortest (4,092 clocks)
+    localparam logic [31:0] SHORT_CODE_STEP    = 32'hFFFF_FFFF;
+    localparam int          SHORT_EPOCHS       = 6;
+    localparam int          SHORT_BIN_CHANNELS = `SQM_TB_SHORT_BIN_CHANNELS;
+
+    int skips_read [MAX_CHANNELS];
+
+    task automatic test_shortepoch();
+      watchdog_ns = 1.5e6;
+      sink        = SINK_READY;
+      noise_sigma = 0.5;
+      metric_setup(1'b1, PROMPT_TAP, 100);
+      standard_pairs();
+
+      step("epochs of every channel ending on one sample, intervals of 256 epochs");
+      short_epochs(1'b0);
+
+      step($sformatf("epoch ends spread evenly over the epoch, one-epoch intervals on %0d channels",
+                     SHORT_BIN_CHANNELS));
+      short_epochs(1'b1);
+      finish_test();
+    endtask
+
+    // The metric unit serves every channel within the shortest epoch, so while the sink stays
+    // ready no dump copy is skipped and every dump has its ratio record, whether the ratio
+    // records wait behind dumps or behind a bin record.
+    task automatic short_epochs(bit spread);
+      int          chip;
+      int          prn;
+      int          interval;
+      int          ratios;
+      int          bins_before;
+      logic [31:0] carr_step;
+      logic [31:0] value;
+      channel_ref  s;
+
+      // The stream cannot carry a bin record of every channel in each shortest epoch, and
+      // binning stopped across an epoch end is not modelled, so only some channels drain
+      // at every epoch end.
+      satellites = 0;
+      for (int c = 0; c < num_channels; c++) begin
+        prn       = (3 * c + 6) % 32 + 1;
+        chip      = spread ? 1000 - c * CODE_LENGTH / num_channels : 1000;
+        carr_step = 32'h0246_8ACE + 32'(c * 'h0013_5790);
+        interval  = spread && (c + 1) * SHORT_BIN_CHANNELS / num_channels != c * SHORT_BIN_CHANNELS / num_channels
+                    ? 1 : 256;
+        channel_setup(c, prn, carr_step, SHORT_CODE_STEP, chip, 0, standard_offsets, interval);
+        channel_satellite(prn, 1.2, chip, 0, SHORT_CODE_STEP, carr_step, 0);
+        skips_read[c] = 0;
+      end
+      for (int c = 0; c < num_channels; c++)
+        channel_enable(c);
+      wait_scrub(0, num_channels - 1);
+      bins_before = records_done[TYPE_BIN];
+      samples_on();
+
+      // skip counters after each epoch end
+      for (int epoch = 1; epoch <= SHORT_EPOCHS; epoch++) begin
+        for (int c = 0; c < num_channels; c++)
+          wait_epochs(c, epoch);
+        for (int c = 0; c < num_channels; c++) begin
+          reg_read(channel_addr(c, DUMP_SKIP), value);
+          if (int'(value[15:0]) != skips_read[c])
+            fail($sformatf("channel %0d DUMP_SKIP reads %0d once every channel has ended %0d epochs, expected 0",
+                           c, value[15:0], epoch));
+          skips_read[c] = int'(value[15:0]);
+        end
+      end
+      samples_off();
+      wait_stream_quiet();
+      while (overdue_pending())
+        wait_cycles(64);
+
+      // dump and ratio records
+      for (int c = 0; c < num_channels; c++) begin
+        s      = current(c);
+        ratios = 0;
+        for (int e = 0; e < s.epochs; e++)
+          ratios += s.ratio_done_cycle[e] >= 0;
+        if (s.dumps_received != s.epochs || ratios != s.epochs)
+          fail($sformatf("%s: %0d epochs ended, %0d dump and %0d ratio records arrived",
+                         s.name(), s.epochs, s.dumps_received, ratios));
+      end
+      if (spread && records_done[TYPE_BIN] == bins_before)
+        fail("stimulus: no bin record in the spread case");
+      for (int c = 0; c < num_channels; c++)
+        channel_disable(c);
     endtask
 
   endclass

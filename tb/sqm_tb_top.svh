@@ -7,7 +7,8 @@
 // and SQM_TB_LATER_CHECKS (1 where the checks added after release 1.0 are made). It also
 // gives the level's timing: SQM_TB_RELEASE_EDGES (core clock edges from the rise of
 // core_rst_n to the release of the core's registers), SQM_TB_RESPONSE_CLOCKS,
-// SQM_TB_ENABLE_SCRUB_EDGES, SQM_TB_PRIORITY_MARGIN and SQM_TB_BEHIND_BIN_CHIP.
+// SQM_TB_ENABLE_SCRUB_EDGES, SQM_TB_PRIORITY_MARGIN and SQM_TB_BEHIND_BIN_CHIP, and the
+// bin records that the stream has room for in the shortest epoch (SQM_TB_SHORT_BIN_CHANNELS).
 
 `include "sqm_bench_if.svh"
 `include "sqm_tb_pkg.svh"
