@@ -70,7 +70,7 @@ define sim_check
 	fi
 endef
 
-.PHONY: latency xcheck scrub metric-off
+.PHONY: latency xcheck scrub metric-off core-reset-split
 
 latency:
 	$(call sim_check,latency,latency_tb,+limit=$(LATENCY_LIMIT),LATENCY,^LATENCY max_edges [0-9]+$$)
@@ -83,6 +83,9 @@ scrub:
 
 metric-off:
 	$(call sim_check,metric_off,metric_off_tb,,METRICOFF,^METRICOFF PASS [0-9]+ cases$$)
+
+core-reset-split:
+	$(call sim_check,core_reset,core_reset_split_tb,,CORESPLIT,^CORESPLIT PASS 3 cases$$)
 
 # ----------------------------------------------------------------------------
 # Inner checks of the derivative's testbench
