@@ -92,7 +92,7 @@ check-gate: final
 # Own checks on the last netlist and layout
 # ----------------------------------------------------------------------------
 
-check-own: final latency xcheck scrub metric-off equiv-synth equiv-final scan-shift check-clock
+check-own: final latency xcheck scrub metric-off core-reset-split equiv-synth equiv-final scan-shift check-clock
 
 # The insertion and skew script; a miss passes only while signoff/pending
 # lists it under the level's own key, and a listed key that no miss uses

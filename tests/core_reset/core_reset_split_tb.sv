@@ -37,7 +37,7 @@ module core_reset_split_tb;
 
   // A transfer whose setup phase is sampled at or after this pclk edge after
   // core_rst_n rises is made normally (Heze-SQM interface, section 8.1).
-  localparam int NORMAL_SETUP_EDGE = 3;
+  localparam int NORMAL_SETUP_EDGE = 5;
 
   localparam int APB_TIMEOUT = 64;
 
