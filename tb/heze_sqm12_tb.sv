@@ -23,9 +23,9 @@
 `define SQM_TB_RESPONSE_CLOCKS 4
 
 // The enable's write lands one core clock later and its response two, so the
-// transfer ends one clock more after the first scrub write than the 8 of
+// transfer ends one clock more after the first scrub write than the 10 of
 // heze_sqm.
-`define SQM_TB_ENABLE_SCRUB_EDGES 9
+`define SQM_TB_ENABLE_SCRUB_EDGES 11
 
 // A header waits one clock for the channel's copy of the select and one for
 // the stream to take the record number, so a ratio or bin header chosen just

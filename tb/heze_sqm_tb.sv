@@ -10,10 +10,12 @@
 `define SQM_TB_DESIGN       heze_sqm
 `define SQM_TB_LATER_CHECKS 1'b0
 
-// Timing of the release
+// Timing of the release. The response takes the acknowledge one pclk stage after the request
+// takes its fall, which puts two core clocks more between the enable's first scrub write and
+// the end of its transfer.
 `define SQM_TB_RELEASE_EDGES      2
 `define SQM_TB_RESPONSE_CLOCKS    2
-`define SQM_TB_ENABLE_SCRUB_EDGES 8
+`define SQM_TB_ENABLE_SCRUB_EDGES 10
 `define SQM_TB_PRIORITY_MARGIN    12
 `define SQM_TB_BEHIND_BIN_CHIP    890
 

@@ -451,6 +451,8 @@
         end
       end
       error = vif.apb_pslverr === 1'b1;
+      if (error && !vif.apb_pwrite && vif.apb_prdata !== '0)
+        fail($sformatf("%s: read of %h with error returned %h", what, vif.apb_paddr, vif.apb_prdata));
       #(1.0);
       apb_idle();
     endtask

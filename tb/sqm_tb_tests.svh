@@ -283,7 +283,13 @@
     // resets
     // ========================================================================
 
-    // Transfer driven by hand: checks that it completes in its first access cycle with an error.
+    // pclk edges of the APB side's core reset window. The start is counted from the fall of core_rst_n,
+    // the end and the first normal edge from its rise.
+    localparam int WINDOW_START_EDGE = 3;
+    localparam int WINDOW_END_EDGE   = 4;
+    localparam int FIRST_NORMAL_EDGE = WINDOW_END_EDGE + 1;
+
+    // Transfer from the next pclk edge on: checks that it completes in its first access cycle with an error.
     task automatic expect_refused(bit write, int addr, logic [31:0] data, string when);
       logic [31:0] value;
       bit          error;
@@ -291,6 +297,32 @@
       apb_transfer(write, addr, data, 4'hF, value, error, waits);
       if (!error || waits != 0)
         fail($sformatf("%s: transfer to %h gave pslverr %0d after %0d wait cycles", when, addr, error, waits));
+    endtask
+
+    // Setup phase sampled at the given pclk edge after a change of core_rst_n, and the access phase
+    // from the edge after. The change must lie after the last pclk edge.
+    task automatic setup_at_edge(realtime change, int number, bit write, int addr, logic [31:0] data);
+      if (number > 1)
+        while (edge_after(1'b1, change, number - 1) < 0.0)
+          pclk_drive_point();
+      apb_setup(write, addr, data, 4'hF);
+      pclk_drive_point();
+      apb_access();
+      if (pclk_edge_times[$] != edge_after(1'b1, change, number))
+        fail($sformatf("stimulus: setup phase to %h missed pclk edge %0d after core_rst_n changed", addr, number));
+    endtask
+
+    // Transfer set up at the given pclk edge: checks that it completes in its first access cycle with an error.
+    task automatic expect_refused_at(realtime change, int number, bit write, int addr, logic [31:0] data,
+                                     string when);
+      setup_at_edge(change, number, write, addr, data);
+      @(posedge vif.pclk);
+      if (vif.apb_pready !== 1'b1 || vif.apb_pslverr !== 1'b1)
+        fail($sformatf("%s: transfer to %h set up at pclk edge %0d did not end at once with pslverr", when, addr,
+                       number));
+      else if (!write && vif.apb_prdata !== '0)
+        fail($sformatf("%s: read of %h with error returned %h", when, addr, vif.apb_prdata));
+      #(1.0) apb_idle();
     endtask
 
     // Every bin memory is scrubbed once after a core reset, and STATUS shows it on every
@@ -340,24 +372,38 @@
     // so the count is exact, but the steps before set that phase, so the count is worked out
     // from the edges that both clocks made. The acknowledge falls at core edge RELEASE_EDGES + 3
     // after core_rst_n rises, and the request rises at the third pclk edge after that, not before
-    // the setup phase. The register file takes the access at the third core edge after the
-    // request, and the acknowledge rises RESPONSE_CLOCKS + 1 edges later. apb_pready rises at the
-    // third pclk edge after that, and the bench sees it at the next.
+    // the setup phase and not before the first edge after the window. The register file takes the
+    // access at the third core edge after the request, and the acknowledge rises RESPONSE_CLOCKS + 1
+    // edges later. apb_pready rises at the fourth pclk edge after that, one more than the request
+    // waits for the acknowledge's fall, and the bench sees it at the next.
     localparam int RESPONSE_CLOCKS = `SQM_TB_RESPONSE_CLOCKS;
 
-    function int first_access_waits(realtime release_time, realtime setup_edge);
+    // First pclk edge at which the request can rise after the core's acknowledge has fallen
+    function realtime acknowledge_launch(realtime release_time);
       realtime fall;
+      fall = edge_after(1'b0, release_time, RELEASE_EDGES + 3);
+      return fall < 0.0 ? -1.0 : edge_after(1'b1, fall, 3);
+    endfunction
+
+    function int first_access_waits(realtime release_time, realtime setup_edge);
+      realtime first_normal;
       realtime launch;
       realtime acknowledge;
       realtime ready;
       int      waits;
-      fall   = edge_after(1'b0, release_time, RELEASE_EDGES + 3);
-      launch = edge_after(1'b1, fall, 3);
+      launch       = acknowledge_launch(release_time);
+      first_normal = edge_after(1'b1, release_time, FIRST_NORMAL_EDGE);
+      if (launch < 0.0 || first_normal < 0.0) begin
+        fail("first access after core reset: the edge history does not reach its launch");
+        return -1;
+      end
+      if (launch < first_normal)
+        launch = first_normal;
       if (launch < setup_edge)
         launch = setup_edge;
       acknowledge = edge_after(1'b0, launch, 4 + RESPONSE_CLOCKS);
-      ready       = edge_after(1'b1, acknowledge, 3);
-      if (fall < 0.0 || launch < 0.0 || acknowledge < 0.0 || ready < 0.0) begin
+      ready       = edge_after(1'b1, acknowledge, 4);
+      if (acknowledge < 0.0 || ready < 0.0) begin
         fail("first access after core reset: the edge history does not reach its response");
         return -1;
       end
@@ -368,30 +414,89 @@
       return waits;
     endfunction
 
+    // Release time in the pclk cycle after the next edge, from 2 ns after that edge to 2 ns before
+    // the one after, at which exactly RELEASE_EDGES + 2 core edges come before the third pclk edge
+    // after the release, or -1. The acknowledge then falls after that third edge, so the first
+    // access after the core reset window waits for it, and it would not if the acknowledge fell one
+    // core clock early. Both clocks are taken to run on at their last periods, and the release and
+    // the third pclk edge are kept 1 ns away from every core edge.
+    function realtime acknowledge_bound_release();
+      realtime pclk_period;
+      realtime cycle_edge;
+      realtime third;
+      realtime release_time;
+      realtime core_edge;
+      int      edges_before;
+      bit      clear;
+      pclk_period = pclk_edge_times[$] - pclk_edge_times[$ - 1];
+      cycle_edge  = pclk_edge_times[$] + pclk_period;
+      third       = cycle_edge + 3 * pclk_period;
+      for (int quarter = 8; quarter <= int'(4 * pclk_period) - 8; quarter++) begin
+        release_time = cycle_edge + 0.25 * quarter;
+        edges_before = 0;
+        clear        = 1'b1;
+        core_edge    = core_edge_times[$];
+        while (core_edge < third + edge_period) begin
+          if ((core_edge > release_time - 1.0 && core_edge < release_time + 1.0) ||
+              (core_edge > third - 1.0 && core_edge < third + 1.0))
+            clear = 1'b0;
+          if (core_edge > release_time && core_edge < third)
+            edges_before++;
+          core_edge += edge_period;
+        end
+        if (clear && edges_before == RELEASE_EDGES + 2)
+          return release_time;
+      end
+      return -1.0;
+    endfunction
+
     task automatic test_resets();
       logic [31:0] value;
       bit          error;
       int          waits;
+      int          expected_waits;
+      realtime     fall_time;
+      realtime     rise_time;
       realtime     release_time;
       realtime     setup_edge;
       watchdog_ns = 1.5e6;
       noise_sigma = 0.8;
 
-      step("core reset, access at the second pclk edge after its release");
+      step("core reset, read set up at the last pclk edge before the window");
       apb_acquire();
       pclk_drive_point();
       #(1.0) vif.core_rst_n = 1'b0;
+      fall_time = $realtime;
       core_reset_model();
-      expect_refused(1'b0, ID_ADDR, '0, "read during core reset");
-      expect_refused(1'b1, MIN_PROMPT_ADDR, 32'h55, "write during core reset");
-      #(4.0) vif.core_rst_n = 1'b1;
-      apb_setup(1'b1, pair_addr(2, 'h8), 32'h1234_5678, 4'hF);
+      setup_at_edge(fall_time, WINDOW_START_EDGE - 1, 1'b0, ID_ADDR, '0);
+      apb_complete("read set up just before the core reset window", error, waits);
+      if (!error)
+        fail($sformatf("read set up just before the core reset window ended without pslverr after %0d wait cycles",
+                       waits));
+      else
+        note($sformatf("read set up just before the core reset window ended after %0d wait cycles", waits));
+      expect_refused(1'b1, MIN_PROMPT_ADDR, 32'h66, "write during core reset");
       pclk_drive_point();
-      apb_access();
-      @(posedge vif.pclk);
-      if (vif.apb_pready !== 1'b1 || vif.apb_pslverr !== 1'b1)
-        fail("access at the second pclk edge after core reset did not end at once with pslverr");
-      #(1.0) apb_idle();
+      #(4.0) vif.core_rst_n = 1'b1;
+      rise_time = $realtime;
+      while (edge_after(1'b1, rise_time, FIRST_NORMAL_EDGE) < 0.0)
+        pclk_drive_point();
+      apb_release();
+
+      step("core reset, transfers set up at the first and the last pclk edge of its window");
+      apb_acquire();
+      pclk_drive_point();
+      #(1.0) vif.core_rst_n = 1'b0;
+      fall_time = $realtime;
+      core_reset_model();
+      expect_refused_at(fall_time, WINDOW_START_EDGE, 1'b0, ID_ADDR, '0,
+                        "read at the start of the core reset window");
+      expect_refused(1'b1, MIN_PROMPT_ADDR, 32'h55, "write during core reset");
+      pclk_drive_point();
+      #(4.0) vif.core_rst_n = 1'b1;
+      rise_time = $realtime;
+      expect_refused_at(rise_time, WINDOW_END_EDGE, 1'b1, pair_addr(2, 'h8), 32'h1234_5678,
+                        "write at the end of the core reset window");
       apb_release();
       expect_reset_scrub();
       check_register_map();
@@ -418,30 +523,44 @@
       wait_cycles(20);
 
       step("access refused at the first pclk edge after release, made from the first cycle after the window");
-      pclk_drive_point();
+
+      // release that the first access must wait for
+      release_time = -1.0;
+      for (int cycles = 0; cycles < 40 && release_time < 0.0; cycles++) begin
+        pclk_drive_point();
+        release_time = acknowledge_bound_release();
+      end
+      if (release_time < 0.0)
+        fail("stimulus: no release time found at which the first access waits for the acknowledge");
       apb_setup(1'b1, pair_addr(3, 'h8), 32'hABCD_0001, 4'hF);
       pclk_drive_point();
       apb_access();
-      #(4.0) vif.core_rst_n = 1'b1;
-      release_time = $realtime;
+      if (release_time > $realtime)
+        #(release_time - $realtime);
+      else
+        #(4.0);
+      vif.core_rst_n = 1'b1;
+      rise_time = $realtime;
       @(posedge vif.pclk);
       if (vif.apb_pready !== 1'b1 || vif.apb_pslverr !== 1'b1)
         fail("access at the first pclk edge after core reset did not end at once with pslverr");
       apb_idle();
-      @(posedge vif.pclk);
-      #(1.0) apb_setup(1'b1, MIN_PROMPT_ADDR, 32'h0000_1234, 4'hF);
-      pclk_drive_point();
+
+      // first access after the window
+      setup_at_edge(rise_time, FIRST_NORMAL_EDGE, 1'b1, MIN_PROMPT_ADDR, 32'h0000_1234);
       setup_edge = pclk_edge_times[$];
-      apb_access();
-      apb_complete("access set up at the third pclk edge after core reset", error, waits);
+      apb_complete("first access after the core reset window", error, waits);
       if (error)
-        fail($sformatf("access set up at the third pclk edge after core reset got pslverr after %0d wait cycles",
-                       waits));
+        fail($sformatf("first access after the core reset window got pslverr after %0d wait cycles", waits));
       else
         apply_write(MIN_PROMPT_ADDR, 32'h0000_1234);
-      if (waits != first_access_waits(release_time, setup_edge))
-        fail($sformatf("first access after core reset waited %0d cycles, expected %0d", waits,
-                       first_access_waits(release_time, setup_edge)));
+      if (acknowledge_launch(rise_time) <= setup_edge)
+        fail("stimulus: the first access after core reset did not wait for the acknowledge to fall");
+      expected_waits = first_access_waits(rise_time, setup_edge);
+      if (waits != expected_waits)
+        fail($sformatf("first access after core reset waited %0d cycles, expected %0d", waits, expected_waits));
+      else
+        note($sformatf("first access after core reset waited %0d cycles", waits));
       apb_release();
       expect_reset_scrub();
       check_register_map();
