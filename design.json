@@ -71,7 +71,8 @@
       "+test=reenable",
       "+test=apb",
       "+test=samples",
-      "+test=refresh"
+      "+test=refresh",
+      "+test=handover,epoch_edge"
     ]
   },
   "spec": "doc/specification.rst",

@@ -4,7 +4,7 @@
 // ============================================================================
 
   typedef enum int {SOURCE_OFF, SOURCE_SIGNAL, SOURCE_BUFFER} source_e;
-  typedef enum int {SINK_READY, SINK_RANDOM, SINK_STALL} sink_e;
+  typedef enum int {SINK_READY, SINK_RANDOM, SINK_STALL, SINK_RELEASE} sink_e;
 
   localparam int MAX_SATELLITES = 16;
   localparam int APB_TIMEOUT    = 64;
@@ -45,6 +45,8 @@
     int          buffer_i [$];
     int          buffer_q [$];
     int          buffer_next;
+    int          hold_sample;
+    int          hold_clocks;
     bit          stop_at_epoch_end    [MAX_CHANNELS];
     bit          stop_at_interval_end [MAX_CHANNELS];
 
@@ -68,6 +70,7 @@
     // stream sink
     sink_e       sink;
     int          sink_low_percent = 15;
+    longint      release_cycle;
 
     // values for the next core clock edge, applied by the bench module
     logic        drive_valid;
@@ -110,11 +113,14 @@
       random_gaps             = 1'b0;
       gap_countdown           = 0;
       buffer_next             = 0;
+      hold_sample             = -1;
+      hold_clocks             = 0;
       half_gap_channel        = -1;
       satellites              = 0;
       noise_sigma             = 0.0;
       sink                    = SINK_READY;
       sink_low_percent        = 15;
+      release_cycle           = 0;
       drive_valid             = 1'b0;
       drive_i                 = '0;
       drive_q                 = '0;
@@ -290,6 +296,13 @@
         gap_countdown--;
       if (gap_countdown != 0)
         return;
+
+      // one sample held back by a few clocks, counted among the accepted samples
+      if (hold_clocks > 0 && next_sample_number() == hold_sample) begin
+        gap_countdown = hold_clocks;
+        hold_clocks   = 0;
+        return;
+      end
       gap_countdown = random_gaps ? next_random_gap() : sample_gap;
       if (source == SOURCE_SIGNAL) begin
         signal_sample(i, q);
@@ -306,16 +319,22 @@
       drive_q     = 4'(q);
     endfunction
 
+    virtual function int next_sample_number();
+      return -1;
+    endfunction
+
     function int next_random_gap();
       int choices [10] = '{1, 2, 3, 4, 4, 4, 5, 6, 9, 17};
       return choices[stimulus_random() % 10];
     endfunction
 
+    // A released sink is ready from the edge numbered release_cycle on.
     function void drive_sink();
       case (sink)
-        SINK_READY: drive_ready = 1'b1;
-        SINK_STALL: drive_ready = 1'b0;
-        default:    drive_ready = (sink_random() % 100) >= sink_low_percent;
+        SINK_READY:   drive_ready = 1'b1;
+        SINK_STALL:   drive_ready = 1'b0;
+        SINK_RELEASE: drive_ready = cycle + 1 >= release_cycle;
+        default:      drive_ready = (sink_random() % 100) >= sink_low_percent;
       endcase
     endfunction
 

@@ -301,6 +301,7 @@ package sqm_tb_pkg;
     int     epochs;
     int     open_epochs;
     int     intervals;
+    bit     intervals_held;
     bit     last_binned;
 
     // reference results, by epoch and by interval
@@ -316,6 +317,20 @@ package sqm_tb_pkg;
     int        drop_first [$];
     int        drop_count [$];
 
+    // Two stops of binning around one epoch end. BIN_DROP gives only their sum, so the count of
+    // the first stays open between two values, and the bin records settle it.
+    bit        split_open;
+    int        split_first;
+    int        split_earliest;
+    int        split_latest;
+    int        split_end;
+    int        split_drop     [$];
+    int        split_least    [$];
+    int        split_most     [$];
+    int        split_dropped  [$];
+    int        split_epoch    [$];
+    int        split_interval [$];
+
     // records received
     longint     dump_done_cycle  [$];
     longint     ratio_done_cycle [$];
@@ -327,6 +342,7 @@ package sqm_tb_pkg;
     bin_record  bin_records [$];
     int         overdue_interval [$];
     int         bin_drop_read;
+    bit         bins_checked;
 
     function new(int channel, int serial, int prn, logic [31:0] code_start);
       int start_chip;
@@ -354,12 +370,19 @@ package sqm_tb_pkg;
       this.epochs           = 0;
       this.open_epochs      = 0;
       this.intervals        = 0;
+      this.intervals_held   = 1'b0;
       this.last_binned      = 1'b0;
+      this.split_open       = 1'b0;
+      this.split_first      = 0;
+      this.split_earliest   = 0;
+      this.split_latest     = 0;
+      this.split_end        = 0;
       this.last_dump_epoch  = -1;
       this.last_ratio_epoch = -1;
       this.dumps_received   = 0;
       this.dumps_skipped    = 0;
       this.bin_drop_read    = 0;
+      this.bins_checked     = 1'b0;
       foreach (offset[t])
         offset[t] = 0;
     endfunction
@@ -445,16 +468,41 @@ package sqm_tb_pkg;
         sum_i = '0;
         sum_q = '0;
         epochs++;
-        open_epochs++;
-        if (open_epochs >= interval_epochs) begin
-          interval_end_sample.push_back(samples - 1);
-          interval_end_cycle.push_back(cycle);
-          intervals++;
-          open_epochs  = 0;
-          interval_end = 1'b1;
+
+        // While binning may be stopped the epoch is counted later, from the resumed sample on.
+        if (!intervals_held) begin
+          open_epochs++;
+          if (open_epochs >= interval_epochs) begin
+            interval_end_sample.push_back(samples - 1);
+            interval_end_cycle.push_back(cycle);
+            intervals++;
+            open_epochs  = 0;
+            interval_end = 1'b1;
+          end
         end
       end
       return epoch_end;
+    endfunction
+
+    // The epoch in which a sample lies
+    function int epoch_at(int index);
+      foreach (epoch_end_sample[e])
+        if (epoch_end_sample[e] >= index)
+          return e;
+      return epoch_end_sample.size();
+    endfunction
+
+    // The epoch end at which an interval that opens at the given sample ends, or -1 if that
+    // end has not been reached. An interval that opens inside an epoch counts it as its first.
+    function int interval_end_from(int index);
+      int count;
+      count = 0;
+      for (int e = epoch_at(index); e < epoch_end_sample.size(); e++) begin
+        count++;
+        if (count >= interval_epochs)
+          return e;
+      end
+      return -1;
     endfunction
 
     function bit dropped(int index);

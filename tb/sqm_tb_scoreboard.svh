@@ -7,6 +7,10 @@
   localparam int PRIORITY_MARGIN = `SQM_TB_PRIORITY_MARGIN;
   localparam int RELEASE_EDGES   = `SQM_TB_RELEASE_EDGES;
 
+  // Inside a record each word is ready a few clocks after the one before, so no word may keep a
+  // ready sink waiting for as long as a whole bin record takes at one word a clock.
+  localparam int STALL_LIMIT     = BIN_LENGTH + 1;
+
   class sqm_scoreboard extends sqm_driver;
 
     // sample acceptance
@@ -35,6 +39,11 @@
     logic        held_first;
     logic        held_last;
 
+    // stalls inside a record
+    bit          watch_stalls;
+    int          ready_gap;
+    bit          stream_stuck;
+
     longint      header_cycle;
     longint      other_header_cycle [$];
     int          other_header_type [$];
@@ -61,6 +70,9 @@
       records_done       = '{0, 0, 0};
       held_valid         = 1'b0;
       held_since         = 0;
+      watch_stalls       = 1'b0;
+      ready_gap          = 0;
+      stream_stuck       = 1'b0;
       header_cycle       = 0;
       golden_capture     = 1'b0;
     endfunction
@@ -138,6 +150,16 @@
       held_data  = vif.dump_data;
       held_first = vif.dump_first;
       held_last  = vif.dump_last;
+
+      // ready sink left waiting inside a record
+      if (watch_stalls && vif.dump_ready === 1'b1) begin
+        ready_gap = vif.dump_valid === 1'b1 || !record_open || record_cut_allowed ? 0 : ready_gap + 1;
+        if (ready_gap == STALL_LIMIT && !stream_stuck) begin
+          fail($sformatf("stream offered no word for %0d clocks with dump_ready at 1, after word %0d of %0d of a type %0d record of channel %0d",
+                         STALL_LIMIT, record_words.size() - 1, record_length, record_type, record_channel));
+          stream_stuck = 1'b1;
+        end
+      end
 
       if (vif.dump_valid === 1'b1 && vif.dump_ready === 1'b1)
         stream_word(vif.dump_data, vif.dump_first, vif.dump_last);
@@ -319,13 +341,22 @@
       end
     endfunction
 
+    // The sample driven now is taken at the next edge, after every sample driven before it.
+    virtual function int next_sample_number();
+      return accepted_total;
+    endfunction
+
     // A drain still running when the next interval ends stops binning. BIN_DROP is read once
-    // that drain's record is out.
+    // that drain's record is out, and until then later epoch ends are held back, since the next
+    // interval counts its epochs only from the sample at which binning resumes.
     virtual function void interval_ended(channel_ref s);
       int ended;
       ended = s.intervals - 1;
-      if (ended >= 1 && s.bin_records.size() < ended)
+      if (ended >= 1 && (s.bin_records.size() < ended ||
+                         s.bin_records[ended - 1].done_cycle > s.interval_end_cycle[ended])) begin
         s.overdue_interval.push_back(ended);
+        s.intervals_held = 1'b1;
+      end
     endfunction
 
     // ========================================================================
@@ -470,9 +501,16 @@
       return sum;
     endfunction
 
+    function void check_bins(channel_ref s);
+      settle_splits(s);
+      void'(bin_mismatches(s, s.bin_records.size() - 1, 1'b0));
+      s.bins_checked = 1'b1;
+    endfunction
+
     // Word a of record n holds the samples from where record n-1 stopped up to some sample
     // between the end of interval n and the word's transfer; the earliest such end is kept.
-    function void check_bins(channel_ref s);
+    // Records after the given one are left out, and a quiet count reports nothing.
+    function int bin_mismatches(channel_ref s, int last, bit quiet);
       int        cursor [BIN_WORDS];
       int        total  [BIN_WORDS];
       int        next   [BIN_WORDS];
@@ -483,13 +521,15 @@
       int        p;
       int        found;
       int        bad;
+      int        wrong;
       bin_record r;
       for (int a = 0; a < BIN_WORDS; a++) begin
         cursor[a] = 0;
         total[a]  = 0;
         next[a]   = 0;
       end
-      foreach (s.bin_records[n]) begin
+      wrong = 0;
+      for (int n = 0; n <= last && n < s.bin_records.size(); n++) begin
         r   = s.bin_records[n];
         bad = 0;
         for (int a = 0; a < BIN_WORDS; a++) begin
@@ -498,9 +538,10 @@
             low = cursor[a];
           high = r.limit[a];
           if (high < low) begin
-            if (bad++ == 0)
+            if (bad == 0 && !quiet)
               fail($sformatf("%s: bin word %0d of interval %0d sent before the interval could close",
                              s.name(), a, n));
+            bad++;
             continue;
           end
 
@@ -524,10 +565,11 @@
 
           // on a mismatch the next record starts from the earliest possible end
           if (found < 0) begin
-            if (bad++ == 0)
+            if (bad == 0 && !quiet)
               fail($sformatf("%s: bin word %0d of interval %0d is %0d; samples up to %0d give %0d, up to %0d give %0d",
                              s.name(), a, n, int'($signed(r.word[a][25:0])), low,
                              bin_sum(s, a, total[a], next[a], low) - total[a], high, sum - total[a]));
+            bad++;
             target = bin_sum(s, a, total[a], next[a], low);
             found  = low;
             p      = next[a];
@@ -538,8 +580,51 @@
           total[a]  = target;
           next[a]   = p;
         end
-        if (bad > 1)
+        if (bad > 1 && !quiet)
           fail($sformatf("%s: %0d bin words of interval %0d wrong", s.name(), bad, n));
+        wrong += bad;
+      end
+      return wrong;
+    endfunction
+
+    // Of each pair of stops around one epoch end, the first takes the least count that the bin
+    // records agree with. A first stop that takes in the epoch's last sample is no such count:
+    // the interval that opens after that sample cannot end with its epoch. It is tried last and
+    // reported, so that a design that ends the interval all the same is named for it.
+    function void settle_splits(channel_ref s);
+      int first;
+      int total;
+      int last;
+      int pick;
+      int count;
+      foreach (s.split_drop[k]) begin
+        first = s.split_drop[k];
+        total = s.drop_count[first] + s.drop_count[first + 1];
+        last  = s.split_interval[k] + 1;
+        pick  = -1;
+        for (count = s.split_least[k]; count <= s.split_most[k] && pick < 0; count++) begin
+          s.drop_count[first]     = count;
+          s.drop_count[first + 1] = total - count;
+          if (bin_mismatches(s, last, 1'b1) == 0)
+            pick = count;
+        end
+        if (pick < 0 && s.split_dropped[k] >= 0) begin
+          s.drop_count[first]     = s.split_dropped[k];
+          s.drop_count[first + 1] = total - s.split_dropped[k];
+          if (bin_mismatches(s, last, 1'b1) == 0) begin
+            pick = s.split_dropped[k];
+            fail($sformatf("%s: sample %0d, the last of epoch %0d, was not binned, yet interval %0d ended with that epoch; binning then stopped again up to sample %0d",
+                           s.name(), s.drop_first[first] + pick - 1, s.split_epoch[k], s.split_interval[k],
+                           s.drop_first[first + 1] + total - pick - 1));
+          end
+        end
+        if (pick < 0) begin
+          fail($sformatf("%s: no split of the %0d samples dropped around the end of epoch %0d agrees with the bin records",
+                         s.name(), total, s.split_epoch[k]));
+          pick = s.split_least[k] <= s.split_most[k] ? s.split_least[k] : 0;
+        end
+        s.drop_count[first]     = pick;
+        s.drop_count[first + 1] = total - pick;
       end
     endfunction
 
@@ -547,15 +632,17 @@
     // Overdue drains
     // ========================================================================
 
+    // The stages from a bin memory to the port hold far fewer words than this, so a drain has
+    // not finished before this many words from the end of its record were taken.
+    localparam int DRAIN_STAGE_WORDS = 16;
+
     // After the late drain's record is out, BIN_DROP tells how many samples followed the
-    // interval end unbinned.
+    // interval end unbinned, and STATUS whether binning has stopped again since.
     task automatic follow_bin_drops();
       channel_ref  s;
       int          interval;
-      int          last_sample;
-      int          limit;
-      int          count;
       logic [31:0] value;
+      logic [31:0] status;
       forever begin
         wait_cycles(16);
         for (int c = 0; c < num_channels; c++) begin
@@ -571,34 +658,174 @@
           interval = s.overdue_interval[0];
           if (s.bin_records.size() < interval || cycle < s.bin_records[interval - 1].done_cycle + 40)
             continue;
-          limit = s.bin_records[interval - 1].samples_at_done + 2;
           reg_read(channel_addr(c, BIN_DROP), value);
+          reg_read(channel_addr(c, STATUS), status);
           void'(s.overdue_interval.pop_front());
           if (s.stopped || current(c) != s)
             continue;
-          count = int'(value[15:0]) - s.bin_drop_read;
-          s.bin_drop_read = int'(value[15:0]);
-          last_sample = s.interval_end_sample[interval];
-          if (count < 0) begin
+          if (int'(value[15:0]) < s.bin_drop_read) begin
             fail($sformatf("%s: BIN_DROP fell to %0d", s.name(), value[15:0]));
-            continue;
+            s.bin_drop_read = int'(value[15:0]);
+            reopen_intervals(s, s.interval_end_sample[interval] + 1);
+          end else if (s.split_open) begin
+            settle_stops(s, interval, int'(value[15:0]), status[3]);
+          end else if (status[3]) begin
+            second_stop(s, interval, int'(value[15:0]));
+          end else begin
+            resume_binning(s, interval, int'(value[15:0]));
           end
-          if (count == 0)
-            continue;
-          note($sformatf("%s: drain of interval %0d overdue, %0d samples not binned",
-                         s.name(), interval - 1, count));
-          if (last_sample + 1 + count > limit)
-            fail($sformatf("%s: %0d samples dropped after interval %0d, but its drain ended by sample %0d",
-                           s.name(), count, interval, limit));
-          foreach (s.epoch_end_sample[e])
-            if (s.epoch_end_sample[e] > last_sample && s.epoch_end_sample[e] <= last_sample + count)
-              fail($sformatf("%s: binning stopped across the end of epoch %0d, which the bench does not model",
-                             s.name(), e));
-          s.drop_first.push_back(last_sample + 1);
-          s.drop_count.push_back(count);
         end
       end
     endtask
+
+    // Binning resumes at most two samples after the one taken with the drain's last transfer.
+    function int latest_resume(channel_ref s, int interval);
+      return s.bin_records[interval - 1].samples_at_done + 2;
+    endfunction
+
+    function int earliest_resume(channel_ref s, int interval);
+      int earliest;
+      earliest = s.bin_records[interval - 1].limit[BIN_WORDS - DRAIN_STAGE_WORDS] - 2;
+      return earliest > s.interval_end_sample[interval] + 1 ? earliest : s.interval_end_sample[interval] + 1;
+    endfunction
+
+    // One stop, over by the time of the reads
+    function void resume_binning(channel_ref s, int interval, int value);
+      int first;
+      int count;
+      first = s.interval_end_sample[interval] + 1;
+      count = value - s.bin_drop_read;
+      s.bin_drop_read = value;
+      if (count > 0) begin
+        note($sformatf("%s: drain of interval %0d overdue, %0d samples not binned", s.name(), interval - 1, count));
+        if (first + count > latest_resume(s, interval))
+          fail($sformatf("%s: %0d samples dropped after interval %0d, but its drain ended by sample %0d",
+                         s.name(), count, interval, latest_resume(s, interval)));
+        s.drop_first.push_back(first);
+        s.drop_count.push_back(count);
+      end
+      reopen_intervals(s, first + count);
+    endfunction
+
+    // Binning stopped again before the reads. The interval that opened when the drain finished
+    // has ended already, so it opened in the epoch whose end closed it, and the next drain runs.
+    // BIN_DROP holds part of the second stop, and the count of the first is settled with the
+    // second's.
+    function void second_stop(channel_ref s, int interval, int value);
+      int first;
+      int ended;
+      int epoch;
+      first = s.interval_end_sample[interval] + 1;
+      ended = -1;
+      for (int resumed = earliest_resume(s, interval); resumed <= latest_resume(s, interval); resumed++) begin
+        epoch = s.interval_end_from(resumed);
+        if (epoch < 0 || (ended >= 0 && epoch != ended))
+          break;
+        if (ended < 0)
+          s.split_earliest = resumed;
+        ended            = epoch;
+        s.split_latest   = resumed;
+      end
+      if (ended < 0) begin
+        fail($sformatf("%s: STATUS shows binning stopped after the drain of interval %0d, but no interval can have ended since",
+                       s.name(), interval - 1));
+        resume_binning(s, interval, value);
+        return;
+      end
+
+      note($sformatf("%s: drain of interval %0d overdue, and binning stopped again at the end of epoch %0d",
+                     s.name(), interval - 1, ended));
+      s.split_open  = 1'b1;
+      s.split_first = first;
+      s.split_end   = s.epoch_end_sample[ended];
+      s.interval_end_sample.push_back(s.split_end);
+      s.interval_end_cycle.push_back(s.epoch_end_cycle[ended]);
+      s.intervals++;
+      s.open_epochs    = 0;
+      s.intervals_held = 1'b0;
+      interval_ended(s);
+      if (!s.intervals_held)
+        fail($sformatf("%s: interval %0d ended after the drain of interval %0d had finished, yet binning stopped",
+                       s.name(), s.intervals - 1, interval - 1));
+    endfunction
+
+    // The second stop is over. The two counts add up to the rise of BIN_DROP since the first
+    // began, and each split must let binning resume within the drain's limits.
+    function void settle_stops(channel_ref s, int interval, int value, bit stopped);
+      int second;
+      int total;
+      int least;
+      int most;
+      int dropped;
+      int resumed;
+      int first;
+      s.split_open = 1'b0;
+      second = s.interval_end_sample[interval] + 1;
+      total  = value - s.bin_drop_read;
+      s.bin_drop_read = value;
+      if (stopped)
+        fail($sformatf("%s: binning stopped a third time at the end of interval %0d, which the bench does not model",
+                       s.name(), interval));
+
+      least = 0;
+      most  = -1;
+      for (first = s.split_earliest - s.split_first; first <= s.split_latest - s.split_first; first++) begin
+        resumed = second + total - first;
+        if (first <= total && resumed >= earliest_resume(s, interval) && resumed <= latest_resume(s, interval)) begin
+          if (most < least)
+            least = first;
+          most = first;
+        end
+      end
+      dropped = s.split_end + 1 - s.split_first;
+      resumed = second + total - dropped;
+      if (dropped > total || resumed < earliest_resume(s, interval) || resumed > latest_resume(s, interval))
+        dropped = -1;
+      if (most < least && dropped < 0) begin
+        fail($sformatf("%s: %0d samples dropped from sample %0d, more than two stops ending by samples %0d and %0d allow",
+                       s.name(), total, s.split_first, s.split_latest, latest_resume(s, interval)));
+        least = total < s.split_latest - s.split_first ? total : s.split_latest - s.split_first;
+        most  = least;
+      end
+
+      // every split must open the next interval in the same epoch
+      first   = most >= least ? least : dropped;
+      resumed = second + total - first;
+      if (s.epoch_at(second + total - (most >= least ? most : dropped)) != s.epoch_at(resumed))
+        fail($sformatf("%s: binning resumed at an epoch end after interval %0d, which the bench does not model",
+                       s.name(), interval));
+      note($sformatf("%s: %0d samples not binned in the two stops around sample %0d", s.name(), total, s.split_end));
+      s.drop_first.push_back(s.split_first);
+      s.drop_count.push_back(first);
+      s.drop_first.push_back(second);
+      s.drop_count.push_back(total - first);
+      s.split_drop.push_back(s.drop_first.size() - 2);
+      s.split_least.push_back(least);
+      s.split_most.push_back(most);
+      s.split_dropped.push_back(dropped);
+      s.split_epoch.push_back(s.epoch_at(s.split_end));
+      s.split_interval.push_back(interval);
+      reopen_intervals(s, resumed);
+    endfunction
+
+    // The interval after an overdue one opens at the sample with which binning resumed. Epoch
+    // ends from there on count toward it, up to an interval end that is overdue in turn.
+    function void reopen_intervals(channel_ref s, int from);
+      s.intervals_held = 1'b0;
+      s.open_epochs    = 0;
+      for (int e = s.epoch_at(from); e < s.epoch_end_sample.size(); e++) begin
+        s.open_epochs++;
+        if (s.open_epochs >= s.interval_epochs) begin
+          s.interval_end_sample.push_back(s.epoch_end_sample[e]);
+          s.interval_end_cycle.push_back(s.epoch_end_cycle[e]);
+          s.intervals++;
+          s.open_epochs = 0;
+          interval_ended(s);
+          if (s.intervals_held)
+            return;
+        end
+      end
+    endfunction
 
     function bit overdue_pending();
       for (int c = 0; c < num_channels; c++)
@@ -727,15 +954,17 @@
       channel_ref s;
       samples_off();
       wait_stream_quiet();
-      while (overdue_pending())
+      while (overdue_pending() && !stream_stuck)
         wait_cycles(64);
       if (record_open)
-        fail($sformatf("record type %0d of channel %0d left open", record_type, record_channel));
+        fail($sformatf("record type %0d of channel %0d left open after word %0d of %0d", record_type,
+                       record_channel, record_words.size() - 1, record_length));
 
       for (int c = 0; c < num_channels; c++) begin
         foreach (sessions[c][n]) begin
           s = sessions[c][n];
-          check_bins(s);
+          if (!s.bins_checked)
+            check_bins(s);
           if (s.cut_by_reset)
             continue;
           for (int k = s.last_dump_epoch + 1; k < s.epochs; k++)

@@ -19,10 +19,21 @@
     // Run selection
     // ========================================================================
 
+    // +test may name several tests, separated by commas, which then run one after the other,
+    // each from a core reset.
     task automatic run();
-      int seed;
-      if (!$value$plusargs("test=%s", test_name))
-        test_name = "workload";
+      int    seed;
+      string run_name;
+      string names [$];
+      int    from;
+      if (!$value$plusargs("test=%s", run_name))
+        run_name = "workload";
+      from = 0;
+      for (int n = 0; n <= run_name.len(); n++)
+        if (n == run_name.len() || run_name[n] == ",") begin
+          names.push_back(run_name.substr(from, n - 1));
+          from = n + 1;
+        end
       if ($value$plusargs("seed=%d", seed)) begin
         noise_state    = noise_state ^ seed;
         sink_state     = sink_state ^ (seed * 7919);
@@ -35,22 +46,31 @@
         watchdog();
       join_none
       check_code_tables();
+      test_name = names[0];
       bench_reset();
 
-      case (test_name)
-        "workload": test_workload();
-        "golden":   test_golden();
-        "resets":   test_resets();
-        "databits": test_databits();
-        "ratios":   test_ratios();
-        "spacing":  test_spacing();
-        "stall":    test_stall();
-        "reenable": test_reenable();
-        "apb":      test_apb();
-        "samples":  test_samples();
-        "refresh":  test_refresh();
-        default:    fail($sformatf("unknown test %s", test_name));
-      endcase
+      foreach (names[n]) begin
+        test_name = names[n];
+        if (n > 0)
+          restart_bench();
+        case (test_name)
+          "workload":   test_workload();
+          "golden":     test_golden();
+          "resets":     test_resets();
+          "databits":   test_databits();
+          "ratios":     test_ratios();
+          "spacing":    test_spacing();
+          "stall":      test_stall();
+          "reenable":   test_reenable();
+          "apb":        test_apb();
+          "samples":    test_samples();
+          "refresh":    test_refresh();
+          "handover":   test_handover();
+          "epoch_edge": test_epoch_edge();
+          default:      fail($sformatf("unknown test %s", test_name));
+        endcase
+      end
+      test_name = run_name;
       finish_bench();
     endtask
 
@@ -79,7 +99,7 @@
       end
     endfunction
 
-    task automatic bench_reset();
+    task automatic bench_reset(bit first = 1'b1);
       logic [31:0] id;
       sink = SINK_READY;
 
@@ -104,9 +124,27 @@
         fail($sformatf("ID gives %0d channels; the bench needs 4 to %0d", num_channels, MAX_CHANNELS));
         finish_bench();
       end
-      fork
-        follow_bin_drops();
-      join_none
+      if (first)
+        fork
+          follow_bin_drops();
+        join_none
+    endtask
+
+    // The sessions of the tests before stay, cut by the reset, and are not checked again.
+    task automatic restart_bench();
+      source       = SOURCE_OFF;
+      satellites   = 0;
+      noise_sigma  = 0.0;
+      sample_gap   = 4;
+      random_gaps  = 1'b0;
+      watch_stalls = 1'b0;
+      stream_stuck = 1'b0;
+      ready_gap    = 0;
+      for (int c = 0; c < MAX_CHANNELS; c++) begin
+        stop_at_epoch_end[c]    = 1'b0;
+        stop_at_interval_end[c] = 1'b0;
+      end
+      bench_reset(1'b0);
     endtask
 
     task automatic standard_pairs();
@@ -1336,5 +1374,207 @@
       if (stale[0] == 0 || stale[1] == 0 || s.bin_records.size() < REFRESH_EPOCHS)
         fail("stimulus: no word of each half was left to the refresh for 64 intervals");
     endtask
+
+    // ========================================================================
+    // handover
+    // ========================================================================
+
+    localparam logic [31:0] HANDOVER_CODE_STEP = 32'hFFF0_0000;
+    localparam int          HANDOVER_CHANNELS  = 4;
+    localparam int          HANDOVER_ROUNDS    = 12;
+
+    // The channels share one code timing with one-epoch intervals, and a sample comes every
+    // eighth clock, so that a random sink catches up within two epochs. Each round stalls the
+    // sink while the drains of one epoch end are under way, until the next intervals have ended
+    // with every drain overdue, and then takes words at random. Each overdue drain starts as the
+    // record before it leaves, whose last word the output stages may still hold.
+    task automatic test_handover();
+      logic [31:0] status;
+      logic [31:0] carr_step;
+      int          prn;
+      int          epoch;
+      int          stops;
+      watchdog_ns  = $realtime + 5.0e6;
+      sink         = SINK_READY;
+      noise_sigma  = 1.0;
+      sample_gap   = 8;
+      watch_stalls = 1'b1;
+      metric_setup(1'b0, PROMPT_TAP, 0);
+      for (int c = 0; c < HANDOVER_CHANNELS; c++) begin
+        prn       = 8 * c + 5;
+        carr_step = 32'h0246_8000 + 32'(c * 'h0013_5790);
+        channel_setup(c, prn, carr_step, HANDOVER_CODE_STEP, 1010, 'h8000, standard_offsets, 1);
+        channel_satellite(prn, 1.5, 1010, 'h8000, HANDOVER_CODE_STEP, carr_step, 20 * c - 30);
+      end
+      for (int c = 0; c < HANDOVER_CHANNELS; c++)
+        channel_enable(c);
+      wait_scrub(0, HANDOVER_CHANNELS - 1);
+      samples_on();
+
+      for (int round = 0; round < HANDOVER_ROUNDS && !stream_stuck; round++) begin
+        epoch = current(0).epochs;
+        wait_epochs(0, epoch + 1);
+        while (!(record_open && record_type == TYPE_BIN && record_words.size() > 100) && !stream_stuck)
+          @(posedge vif.core_clk);
+        if (stream_stuck)
+          break;
+        step($sformatf("round %0d: sink stalled under the drains of epoch %0d", round, epoch));
+        sink = SINK_STALL;
+        wait_epochs(0, epoch + 2);
+        for (int c = 0; c < HANDOVER_CHANNELS; c++) begin
+          reg_read(channel_addr(c, STATUS), status);
+          if (status[3:2] != 2'b11)
+            fail($sformatf("stimulus: channel %0d STATUS %h shows no overdue drain under the stall", c, status));
+        end
+        sink             = SINK_RANDOM;
+        sink_low_percent = 40;
+      end
+      wait_epochs(0, current(0).epochs + 1);
+      finish_test();
+
+      stops = 0;
+      for (int c = 0; c < HANDOVER_CHANNELS; c++)
+        stops += current(c).drop_count.size();
+      note($sformatf("%0d overdue drains", stops));
+      if (!stream_stuck && stops < HANDOVER_CHANNELS * HANDOVER_ROUNDS)
+        fail($sformatf("stimulus: %0d overdue drains, expected %0d", stops, HANDOVER_CHANNELS * HANDOVER_ROUNDS));
+    endtask
+
+    // ========================================================================
+    // epoch_edge
+    // ========================================================================
+
+    // PRN 12 has chips 1022 and 0 unequal, so the last sample of each epoch is binned, while
+    // the three before it and the three after it are not.
+    localparam int EDGE_PRN      = 12;
+    localparam int EDGE_EARLIEST = -7;
+    localparam int EDGE_LATEST   = 10;
+    localparam int EDGE_ATTEMPTS = 24;
+
+    // One channel with one-epoch intervals at just under a chip per sample. The sink stalls from
+    // the enable until interval 1 has ended under the drain of interval 0, and is ready again
+    // from a clock chosen so that that drain's last word is taken at a given offset from the
+    // last sample of epoch 2. Every offset from EDGE_EARLIEST to EDGE_LATEST clocks is run from
+    // a core reset of its own, which also restarts the refresh pointer, so that the offset that
+    // a release reaches is the same at each try. The drain waits a clock whenever a refresh
+    // write meets its read, so a release one clock later can move the last word by none or by
+    // two. The offsets between are reached by holding the epoch's last sample back by up to
+    // three clocks.
+    task automatic test_epoch_edge();
+      bit          covered [EDGE_LATEST - EDGE_EARLIEST + 1];
+      int          reached [longint];
+      bit          tried   [longint];
+      logic [31:0] status;
+      channel_ref  s;
+      channel_ref  ahead;
+      bit          interval_end;
+      int          target;
+      int          offset;
+      int          count;
+      int          delay;
+      int          last_sample;
+      longint      last_cycle;
+      longint      latency;
+      longint      release_offset;
+      string       verdict;
+      watchdog_ns = $realtime + 6.0e6;
+      foreach (covered[n])
+        covered[n] = 1'b0;
+
+      // the waiting dump record at up to four clocks a word, then the bin record
+      latency = 4 * (DUMP_LENGTH + 1) + BIN_LENGTH + 1;
+
+      for (int attempt = 0; attempt < EDGE_ATTEMPTS; attempt++) begin
+        target = EDGE_EARLIEST;
+        while (target <= EDGE_LATEST && covered[target - EDGE_EARLIEST])
+          target++;
+        if (target > EDGE_LATEST)
+          break;
+        choose_release(reached, tried, target, latency, release_offset, delay);
+        tried[4 * release_offset + delay] = 1'b1;
+
+        // fresh start under a stalled sink
+        if (attempt > 0)
+          bench_reset(1'b0);
+        sink         = SINK_STALL;
+        noise_sigma  = 0.5;
+        sample_gap   = 4;
+        watch_stalls = 1'b1;
+        satellites   = 0;
+        add_satellite(EDGE_PRN, 2.5, 0, 32'h0, 32'hFFFF_FFFF, 32'h0, 0, 0);
+        channel_setup(0, EDGE_PRN, 32'h0, 32'hFFFF_FFFF, 0, 0, standard_offsets, 1);
+        channel_enable(0);
+        wait_scrub(0, 0);
+        samples_on();
+        wait_epochs(0, 2);
+        reg_read(channel_addr(0, STATUS), status);
+        if (status[3:2] != 2'b11)
+          fail($sformatf("stimulus: STATUS %h shows no overdue drain after epoch 1", status));
+
+        // release timed from where the last sample of epoch 2 comes without the hold
+        s     = current(0);
+        ahead = s.clone_state();
+        count = 0;
+        do
+          count++;
+        while (!ahead.take(0, 0, 0, 1'b0, 0, interval_end));
+        last_sample   = s.samples + count - 1;
+        last_cycle    = accept_cycle[accept_cycle.size() - 1] + longint'(sample_gap * count);
+        hold_sample   = s.first_sample + last_sample;
+        hold_clocks   = delay;
+        release_cycle = last_cycle + release_offset;
+        sink          = SINK_RELEASE;
+        wait_epochs(0, 3);
+        stop_at_epoch_end[0] = 1'b1;
+        wait_source_off();
+        wait_settled();
+
+        // records and counters of this start
+        offset = int'(s.bin_records[0].done_cycle - accept_cycle[s.first_sample + last_sample]);
+        if (delay == 0) begin
+          reached[release_offset] = offset;
+          latency                 = s.bin_records[0].done_cycle - release_cycle;
+        end
+        if (offset >= EDGE_EARLIEST && offset <= EDGE_LATEST)
+          covered[offset - EDGE_EARLIEST] = 1'b1;
+        check_bins(s);
+        if (s.bin_records.size() != s.intervals)
+          fail($sformatf("%s: %0d intervals ended but %0d bin records arrived", s.name(), s.intervals,
+                         s.bin_records.size()));
+        expect_counters(0, $sformatf("with the last word at offset %0d", offset));
+        verdict = s.dropped(last_sample) ? "not binned" : "binned";
+        note($sformatf("release %0d clocks before the last sample of epoch 2, held %0d: last word of interval 0 at %0d, sample %0d %s; interval 2 ended at sample %0d",
+                       -release_offset, delay, offset, last_sample, verdict,
+                       s.intervals > 2 ? s.interval_end_sample[2] : -1));
+      end
+      finish_test();
+
+      for (int n = 0; n < $size(covered); n++)
+        if (!covered[n])
+          fail($sformatf("stimulus: no run took the drain's last word %0d clocks from the epoch's last sample",
+                         EDGE_EARLIEST + n));
+    endtask
+
+    // A release that reached a little beyond the target, with the last sample held back by the
+    // difference, else a release not tried yet, aimed two clocks beyond the target, or at the
+    // middle of the range before any has been measured.
+    function void choose_release(int reached [longint], bit tried [longint], int target, longint latency,
+                                 output longint release_offset, output int delay);
+      int best;
+      best = 4;
+      foreach (reached[l])
+        if (reached[l] > target && reached[l] - target < best && !tried.exists(4 * l + reached[l] - target)) begin
+          release_offset = l;
+          best           = reached[l] - target;
+        end
+      if (best < 4) begin
+        delay = best;
+        return;
+      end
+      delay          = 0;
+      release_offset = (reached.size() == 0 ? (EDGE_EARLIEST + EDGE_LATEST) / 2 : target + 2) - latency;
+      while (tried.exists(4 * release_offset))
+        release_offset++;
+    endfunction
 
   endclass
