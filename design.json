@@ -65,14 +65,14 @@
       "+test=golden",
       "+test=resets",
       "+test=databits",
-      "+test=ratios",
+      "+test=ratios,shortepoch",
       "+test=spacing",
       "+test=stall",
       "+test=reenable",
       "+test=apb",
       "+test=samples",
       "+test=refresh",
-      "+test=shortepoch"
+      "+test=handover,epoch_edge"
     ]
   },
   "spec": "doc/specification.rst",

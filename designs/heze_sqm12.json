@@ -66,14 +66,14 @@
       "+test=golden +golden=golden12",
       "+test=resets",
       "+test=databits",
-      "+test=ratios",
+      "+test=ratios,shortepoch",
       "+test=spacing",
       "+test=stall",
       "+test=reenable",
       "+test=apb",
       "+test=samples",
       "+test=refresh",
-      "+test=shortepoch"
+      "+test=handover,epoch_edge"
     ]
   },
   "spec": "doc/specification.rst",
