@@ -187,8 +187,11 @@ set clock_trim_target    4.40
 set tree_cell_pattern    {sky130_fd_sc_hd__*clk*}
 set clock_trim_rounds    4
 set route_fix_slew       0.72
-# Setup slack that the trim aims for by cell sizing alone (empty skips it)
-set trim_setup_margin    ""
+# Setup slack that the trim aims for by cell sizing alone, on the extracted
+# wires after routing (empty skips it). The metric unit's single-cycle read
+# of a channel's dump register crosses the die and came out 0.04 ns short
+# at the final timing of the nine-channel level without it.
+set trim_setup_margin    0.15
 set cts_buffers          {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set cts_cluster_size     40
 set cts_cluster_diameter 100
