@@ -197,10 +197,12 @@ given in the Heze-SQM interface, section 8, and summarized below.
                                                clocks after release
    ==============  ==========================  ===================================================
    ``core_rst_n``  Two-stage synchronizer on   ``dump_valid`` is 0 and a record being sent is cut
-                   ``core_clk``                short. Samples are ignored. APB transfers complete
-                                               at once with ``apb_pslverr`` and no effect, up to
-                                               the second ``pclk`` edge after release. Every SRAM
-                                               is scrubbed after release (512 core clocks).
+                   ``core_clk``; on ``pclk``   short. Samples are ignored. From the third
+                   a reset synchronizer and    ``pclk`` edge after the fall up to the fourth after
+                   two more stages             release, APB transfers complete at once with
+                                               ``apb_pslverr`` and no effect, and a transfer
+                                               already started ends with ``apb_pslverr``. Every
+                                               SRAM is scrubbed after release (512 core clocks).
    ``presetn``     Two-stage synchronizer on   ``apb_pready`` and ``apb_pslverr`` are 0 and no
                    ``pclk``                    transfer is taken. The core keeps running.
    ==============  ==========================  ===================================================

@@ -485,7 +485,7 @@ part of the interface.
                                                 the pair's ENABLE and early tap, its late tap, its DIFF fields
                                                 and its SUM fields.
    METRIC_CTRL.ENABLE cleared while a ratio     The record is dropped, and every pending ratio of the other
-   record is computed                           channels with it. A record that is complete and waits for the
-                                                stream is sent once, while ENABLE is 0 or after it is set
-                                                again.
+   record is computed                           channels with it. Records that are complete and wait for the
+                                                stream are each sent once, while ENABLE is 0 or after it is
+                                                set again.
    ===========================================  =============================================================
