@@ -700,7 +700,8 @@ module metric_off_tb;
 
   // Read only to time the switch-off and to tell which dump it met: the
   // dump-pending and metric-pending flags, the register file's access, and
-  // the metric unit's enable, state, select and record buffer flag.
+  // the metric unit's enable, state, select, record slot store and the flag
+  // of records waiting in the slots.
   logic [CHANNELS-1:0] dump_pending_flags;
 
   for (genvar k = 0; k < CHANNELS; k++) begin : g_probe
@@ -735,7 +736,7 @@ module metric_off_tb;
   bit                  enable_before;
   logic [CHANNELS-1:0] dump_pending_before;
   bit                  busy_before;
-  bit                  queued_before;
+  bit                  store_before;
   int                  access_edge;
   int                  off_open;
 
@@ -755,7 +756,7 @@ module metric_off_tb;
       enable_before       = 1'b0;
       dump_pending_before = '0;
       busy_before         = 1'b0;
-      queued_before       = 1'b0;
+      store_before        = 1'b0;
       access_edge         = -1;
     end else begin
       enable_now  = `SQM_CORE.u_metric.metric_enable;
@@ -800,8 +801,8 @@ module metric_off_tb;
       if (busy_now)
         current_states.push_back(state_name == "DIVIDE");
 
-      // Record queued
-      if (queued_now && !queued_before) begin
+      // Record queued at the last edge, into a record slot
+      if (store_before) begin
         raise_count++;
         if (!enable_before)
           fail($sformatf("ratio record of channel %0d queued at edge %0d while METRIC_CTRL.ENABLE was 0",
@@ -897,7 +898,7 @@ module metric_off_tb;
       enable_before       = enable_now;
       dump_pending_before = dump_pending_flags;
       busy_before         = busy_now;
-      queued_before       = queued_now;
+      store_before        = `SQM_CORE.u_metric.store;
     end
   end
 
