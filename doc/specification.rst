@@ -445,7 +445,11 @@ stale, and C's record would carry zeros for them, with no sample counted as
 dropped (Heze-SQM design review, S1).
 
 When the running drain finishes, the drain of C starts, the next interval
-opens, U takes its number, and binning resumes.
+opens, U takes its number, and binning resumes. A sample reaches the
+interval counter's epoch count two clocks after its binning decision. The
+epoch end of a sample that was dropped as overdue is not counted, so an
+interval that opens between the two starts with the next epoch, not with
+an empty one that ends at once.
 
 4.9 Sum range
 -------------
@@ -1595,7 +1599,9 @@ each run from a register on one side to a register on the other, as at
 nine channels. A bin word is therefore popped in the clock in which the
 stream takes it into its holding register, and the next one is popped only
 when the held word can be sent in the same clock, so a stall holds the
-bin buffer as before. A dump word
+bin buffer as before. Once the held word is the record's last, no word is
+popped, even in the clock that sends it: the channel's next word may
+already be word 0 of the next interval's drain. A dump word
 stays in the stream's fetch register until it is sent, since the index
 moves only when a word is sent, and a channel's dump registers are held
 until both ``metric_taken`` and ``dump_sent`` have reached it, long after
