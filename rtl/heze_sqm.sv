@@ -475,13 +475,12 @@ module heze_sqm #(
       .NUM_CHANNELS (NUM_CHANNELS),
       .WRITE_STAGE  (READ_STAGE)
     ) u_metric_gate (
-      .clk             (core_clk),
-      .rst_n           (metric_rst_n),
-      .scan_en         (scan_en),
-      .metric_pending  (metric_pending),
-      .setting_write   (metric_sel && metric_write),
-      .records_waiting (ratio_pending),
-      .gated_clk       (metric_clk)
+      .clk            (core_clk),
+      .rst_n          (metric_rst_n),
+      .scan_en        (scan_en),
+      .metric_pending (metric_pending),
+      .setting_write  (metric_sel && metric_write),
+      .gated_clk      (metric_clk)
     );
   end
 

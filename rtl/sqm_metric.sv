@@ -685,10 +685,8 @@ module sqm_metric #(
   end
 
   // Slots without reset: only the first filled ones are ever read. A reset
-  // on them would add their 225 bits a slot to the core reset's tree. With
-  // stage gates they take the gated clock, which is open while the unit
-  // works or a record waits.
-  always_ff @(posedge clk[STAGE_GATES]) begin
+  // on them would add their 225 bits a slot to the core reset's tree.
+  always_ff @(posedge clk[0]) begin
     for (int i = 0; i < RECORD_SLOTS; i++) begin
       if (store && i == int'(filled) - int'(ratio_done)) begin
         slot[i] <= finished;

@@ -13,17 +13,15 @@ module sqm_metric_gate #(
   input  logic                    scan_en,
   input  logic [NUM_CHANNELS-1:0] metric_pending,
   input  logic                    setting_write,
-  input  logic                    records_waiting,
   output logic                    gated_clk
 );
 
   // The unit leaves IDLE only for a pending channel, and the channel's flag
   // stays set until the unit releases it, so the flags cover every clock in
   // which the unit works. A write to a setting lands a clock after the
-  // register file's select when the unit's bus has a read stage. The record
-  // slots shift as the stream sends a record, so the gate is open while any
-  // record waits. It is also open during reset and one clock after, so that
-  // the unit's reset flops see clock edges in reset.
+  // register file's select when the unit's bus has a read stage. The gate
+  // is also open during reset and one clock after, so that the unit's
+  // reset flops see clock edges in reset.
   logic reset_open;
   logic write_stage;
 
@@ -39,8 +37,7 @@ module sqm_metric_gate #(
 
   sqm_clock_gate u_gate (
     .clk       (clk),
-    .enable    (reset_open || metric_pending != '0 || records_waiting ||
-                (WRITE_STAGE ? write_stage : setting_write)),
+    .enable    (reset_open || metric_pending != '0 || (WRITE_STAGE ? write_stage : setting_write)),
     .scan_en   (scan_en),
     .gated_clk (gated_clk)
   );
