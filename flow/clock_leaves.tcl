@@ -148,6 +148,45 @@ puts "clock_leaves: $branch_count branch buffers, $leaf_count leaf buffers"
 set leaf_roots {}
 
 # ----------------------------------------------------------------------------
+# North strip taps by place
+# ----------------------------------------------------------------------------
+
+# The drivers above have moved to the middle of their registers. Those of
+# the north strip's shared units spread along the whole strip, yet each
+# still hangs on the tap of its gate, so with north_nearest_tap set each
+# moves to the segment of the north tap nearest its new place.
+if {$north_nearest_tap} {
+    set north_taps {}
+    dict for {name entry} $taps {
+        if {[string match tile_${tile_rows}_* $name]} { lappend north_taps $entry }
+    }
+    set rehung 0
+    foreach entry $north_taps {
+        set segment_net [lindex $entry 2]
+        set loads {}
+        foreach iterm [$segment_net getITerms] {
+            if {[$iterm isInputSignal]} { lappend loads $iterm }
+        }
+        foreach iterm $loads {
+            lassign [[$iterm getInst] getLocation] x y
+            set nearest $segment_net
+            set best -1
+            foreach other $north_taps {
+                lassign $other tap_x tap_y net
+                set gap [distance [um $tap_x] [um $tap_y] $x $y]
+                if {$best < 0 || $gap < $best} { set nearest $net; set best $gap }
+            }
+            if {[$nearest getName] ne [$segment_net getName]} {
+                $iterm disconnect
+                $iterm connect $nearest
+                incr rehung
+            }
+        }
+    }
+    puts "clock_leaves: $rehung north strip drivers moved to their nearest tap"
+}
+
+# ----------------------------------------------------------------------------
 # Segment twins
 # ----------------------------------------------------------------------------
 
@@ -165,7 +204,7 @@ set leaf_roots {}
 set twin_count 0
 set leg_count 0
 foreach segment [$block getInsts] {
-    if {![regexp {^clock_rib_[0-9]+_([0-9]+)$} [$segment getName] -> column]} continue
+    if {![regexp {^clock_rib_([0-9]+)_([0-9]+)$} [$segment getName] -> row column]} continue
     set net [[$segment findITerm X] getNet]
     set loads {}
     foreach iterm [$net getITerms] {
@@ -196,6 +235,13 @@ foreach segment [$block getInsts] {
         incr twin_count
     }
 
+    # North segments that hang on their nearest tap move to the west end of
+    # their loads, fed straight from the rib.
+    if {$north_nearest_tap && $row == $tile_rows && ($tile_leg_column == 0 || $column < $tile_leg_column)} {
+        lassign [$segment getLocation] x y
+        foreach member $members { $member setLocation [lindex $loads 0 0] $y }
+        continue
+    }
     if {$tile_leg_column == 0 || $column < $tile_leg_column} continue
     lassign [$segment getLocation] x y
     set leg [odb::dbInst_create $block [$segment getMaster] [$segment getName]_leg]

@@ -108,6 +108,12 @@ set trunk_nets           {clock_root_clock clock_root_*_clock clock_rib_*_clock}
 # The far column's segment buffers stand at their tile, behind a leg buffer.
 set tile_leg_column      3
 
+# The metric unit's record slots spread the north strip's registers from
+# 0.45 to 2.43 mm. Tile 3_1's segment, at 0.70 mm, then drove metric gate
+# clones out to 2.43 mm, 0.50 pF at 0.89 ns of slew (4.758 ns of
+# insertion), so the north strip's drivers hang on their nearest tap.
+set north_nearest_tap    1
+
 # Trunk nets route first, within 15% of their pins' half perimeter.
 set trunk_length_margin  0.15
 

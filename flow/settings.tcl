@@ -202,6 +202,7 @@ set cts_skew_bound       0.3
 set spine_count          1
 set spine_repeaters      {}
 set tile_leg_column      0
+set north_nearest_tap    0
 set trunk_length_margin  ""
 set leaf_load_max        0
 set leaf_span_max        0
