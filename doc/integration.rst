@@ -68,23 +68,24 @@ index. The abstract gives every position.
 The pins are listed below by edge, in their order along it. Positions are
 pin centres along the edge, in um from the southwest corner of the die.
 
-.. table:: Signal pins by edge
+.. table:: Signal pins by edge (run 91)
 
    =====  =====  ==========================================================  ====  ========  ========
    Edge   Layer  Ports, in order                                             Pins  From      To
    =====  =====  ==========================================================  ====  ========  ========
-   South  met2   ``core_rst_n``, ``core_clk``                                2     48.07     64.63
-   South  met2   ``presetn``, ``pclk``                                       2     65.55     66.47
+   South  met2   ``core_rst_n``                                              1     22.31     22.31
+   South  met2   ``core_clk``, ``presetn``, ``pclk``                         3     64.63     66.47
    South  met2   ``apb_paddr[11:2]``, ``apb_penable``, ``apb_prdata``,       83    126.27    201.71
                  ``apb_pready``, ``apb_psel``, ``apb_pslverr``,
                  ``apb_pstrb``, ``apb_pwdata``, ``apb_pwrite``
    South  met2   ``apb_paddr[1:0]``, ``apb_pprot``                           5     763.83    768.43
-   North  met2   ``dump_data``, ``dump_ready``, ``dump_valid``,              36    2,068.39  2,210.07
-                 ``dump_first``, ``dump_last``
-   East   met3   ``scan_out``, ``scan_in[5:0]``, ``scan_in[23:10]``          44    1.70      60.18
-   East   met3   ``test_mode``, ``scan_en``                                  2     768.74    870.74
-   East   met3   ``scan_in[9:6]``                                            4     2,087.94  2,092.02
-   West   met3   ``smp_valid``, ``smp_q``, ``smp_i``                         9     216.58    1,055.70
+   North  met2   ``dump_ready``, ``dump_valid``, ``dump_first``,             15    1,198.99  1,293.75
+                 ``dump_last``, ``dump_data``
+   North  met2   ``dump_data``                                               21    1,375.63  1,933.15
+   East   met3   ``scan_out``, ``scan_in``                                   44    1.70      60.18
+   East   met3   ``test_mode``, ``scan_en``                                  2     770.10    872.10
+   East   met3   ``scan_in``                                                 4     2,087.94  2,092.02
+   West   met3   ``smp_valid``, ``smp_q``, ``smp_i``                         9     306.34    1,096.50
    =====  =====  ==========================================================  ====  ========  ========
 
 That is 92 pins on the south edge, 36 on the north, 50 on the east and 9
@@ -150,15 +151,13 @@ of the views and the specification's 5% late derate, from the ``core_clk``
 pin to every core-clock register and SRAM clock pin. Its figures are given
 below.
 
-.. table:: Core clock tree of both revisions
+.. table:: Core clock tree of both revisions (runs 91 and 92)
 
    ===========================  =============  ===============  ==========
    Figure                       Frozen layout  ECO revision     Limit
    ===========================  =============  ===============  ==========
-   Insertion delay (latest)     4.400 ns       4.405 ns         4.5 ns
-   Earliest sink                4.169 ns       4.052 ns
-   Skew                         0.231 ns       0.352 ns         0.7 ns
-   Sinks                        18,573         18,573
+   Insertion delay (latest)     4.380 ns       4.387 ns         4.5 ns
+   Skew                         0.398 ns       0.276 ns         0.7 ns
    ===========================  =============  ===============  ==========
 
 The frozen layout is measured with the kit's extraction rules and the ECO
@@ -169,15 +168,15 @@ The timing models carry the tree's latency at each corner, without
 derate, as ``min_clock_tree_path`` and ``max_clock_tree_path`` on each
 clock pin. Their rising-edge values are listed below.
 
-.. table:: Clock latency in the timing models (rising edge, ns)
+.. table:: Clock latency in the timing models of the frozen layout (rising edge, ns, run 91)
 
    ==============  ================  ================  ===========  ===========
    Corner          ``core_clk`` min  ``core_clk`` max  ``pclk``     ``pclk``
                                                        min          max
    ==============  ================  ================  ===========  ===========
-   ss_100C_1v60    3.915             4.135             0.549        0.558
-   tt_025C_1v80    2.149             2.289             0.313        0.320
-   ff_n40C_1v95    1.412             1.512             0.217        0.221
+   ss_100C_1v60    3.737             4.117             0.588        0.594
+   tt_025C_1v80    2.043             2.307             0.336        0.341
+   ff_n40C_1v95    1.340             1.522             0.231        0.235
    ==============  ================  ================  ===========  ===========
 
 5 Resets and modes
@@ -406,28 +405,26 @@ each (run 63). The memory of the other sessions was not measured.
 The pins keep the edges, layers and shapes of section 3.1, and the pin
 placer ordered them anew for the larger die. They are listed below by edge,
 in their order along it, as pin centres in um from the southwest corner of
-the die (run 63).
+the die (run 98).
 
-.. table:: Signal pins of heze_sqm12 by edge (run 63)
+.. table:: Signal pins of heze_sqm12 by edge (run 98)
 
    =====  =====  ==========================================================  ====  ========  ========
    Edge   Layer  Ports, in order                                             Pins  From      To
    =====  =====  ==========================================================  ====  ========  ========
-   South  met2   ``core_rst_n``, ``core_clk``                                2     40.71     64.63
-   South  met2   ``presetn``, ``pclk``                                       2     65.55     66.47
+   South  met2   ``core_rst_n``                                              1     39.79     39.79
+   South  met2   ``core_clk``, ``presetn``, ``pclk``                         3     64.63     66.47
    South  met2   ``apb_paddr[11:2]``, ``apb_penable``, ``apb_prdata``,       83    126.27    201.71
                  ``apb_pready``, ``apb_psel``, ``apb_pslverr``,
                  ``apb_pstrb``, ``apb_pwdata``, ``apb_pwrite``
    South  met2   ``apb_paddr[1:0]``, ``apb_pprot``                           5     767.51    772.11
-   North  met2   ``dump_last``, ``dump_first``, ``dump_ready``,              5     1,065.59  1,076.63
-                 ``dump_valid``, ``dump_data[28]``
-   North  met2   ``dump_data[31:29]``, ``dump_data[27:0]``                   31    1,523.75  1,887.15
+   North  met2   ``dump_ready``, ``dump_valid``, ``dump_last``,              14    1,737.19  1,850.35
+                 ``dump_first``, ``dump_data``
+   North  met2   ``dump_data``                                               22    1,935.91  2,297.47
    East   met3   ``scan_out``                                                24    1.70      32.98
-   East   met3   ``test_mode``                                               1     972.74    972.74
-   East   met3   ``scan_en``                                                 1     1,107.38  1,107.38
-   East   met3   ``scan_in[0]``, ``scan_in[12:10]``                          4     2,294.66  2,298.74
-   East   met3   ``scan_in[23:13]``, ``scan_in[9:1]``                        20    2,381.70  2,407.54
-   West   met3   ``smp_valid``, ``smp_q``, ``smp_i``                         9     352.58    374.34
+   East   met3   ``test_mode``, ``scan_en``                                  2     968.66    995.86
+   East   met3   ``scan_in``                                                 24    2,294.66  2,407.54
+   West   met3   ``smp_valid``, ``smp_q``, ``smp_i``                         9     363.46    382.50
    =====  =====  ==========================================================  ====  ========  ========
 
 That is again 92 pins on the south edge, 36 on the north, 50 on the east
@@ -612,3 +609,35 @@ enabled. The new gates close while a channel is disabled, between samples
 and between writes, so a chip with fewer channels enabled draws less than
 release 2.0 did in the same state. The 179.5 mW hold 36 mW that the IR
 analysis adds for the twelve SRAMs.
+
+8.10 Repairs after release 2.1
+------------------------------
+
+Four RTL faults found after release 2.1 are mended in all three
+revisions, which are laid out again (Heze-SQM specification, sections 4.8,
+5, 7 and 15.5). What the chip sees differently is listed below.
+
+.. table:: Changes at the ports after the repairs
+
+   ==============================  ==============================  ==============================
+   Item                            Release 1.0 and 2.1             Now
+   ==============================  ==============================  ==============================
+   APB transfer, isolated          7 ``pclk`` cycles (8 in         8 ``pclk`` cycles (9 in
+                                   ``heze_sqm12``)                 ``heze_sqm12``)
+   APB side's core reset window    From the fall of                From the third ``pclk`` edge
+                                   ``core_rst_n`` to the second    after the fall to the fourth
+                                   ``pclk`` edge after its rise    after the rise
+   Dump copies at the fastest      Skipped while ``dump_ready``    Never skipped while
+   code rate                       stays high                      ``dump_ready`` stays high
+   Pins                            Sections 3.1 and 8.3 of         Moved along their edges
+                                   release 1.0 and 2.1             (sections 3.1 and 8.3)
+   ==============================  ==============================  ==============================
+
+Edges, layers and shapes of the pins, the die, the supply straps, port
+budgets, modes, the register map and the records are unchanged. A
+transfer that starts in the first two ``pclk`` edges after ``core_rst_n``
+falls completes with ``apb_pslverr`` as a transfer that was waiting, so a
+chip that releases the APB side's software only after the core reset window
+sees no difference. The insertion delay of ``heze_sqm12`` at ss_100C_1v60 is
+4.497 ns, skew 0.462 ns (run 98), and that of the frozen layout 4.380 ns,
+skew 0.398 ns (run 91).
