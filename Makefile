@@ -288,7 +288,7 @@ sources: $(BUILD)/1_floorplan.odb
 check-floorplan: $(BUILD)/2_place.odb
 	$(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl \
 	    --floorplan $(BUILD)/1_floorplan.def --placed $(BUILD)/2_place.def \
-	    --lef $(TECH_LEF) $(SC_LEF) $(SRAM_LEF)
+	    --lef $(TECH_LEF) $(SC_LEF) $(SRAM_LEF) --pending signoff/pending --level $(LEVEL)
 
 early: $(BUILD)/2_place.odb
 	signoff run signoff/$(LEVEL).toml --early $(BUILD)/2_place.def

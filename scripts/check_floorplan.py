@@ -307,12 +307,31 @@ def governing(terms):
 # ----------------------------------------------------------------------------
 
 class Report:
-    def __init__(self):
+    # A miss counts unless signoff/pending lists it as LEVEL_floorplan_NAME,
+    # with the check's name in words joined by underscores.
+    def __init__(self, pending=(), level=""):
         self.failed = 0
+        self.pending = set(pending)
+        self.level = level
+        self.used = set()
+
+    def key(self, name):
+        return f"{self.level}_floorplan_{name.replace(' ', '_').replace('-', '_')}"
 
     def check(self, name, passed, detail):
+        key = self.key(name)
+        if not passed and key in self.pending:
+            self.used.add(key)
+            print(f"PENDING {name:<24} {detail} (listed as {key})")
+            return
         self.failed += 0 if passed else 1
         print(f"{'PASS' if passed else 'FAIL'}  {name:<26} {detail}")
+
+    def finish(self):
+        prefix = f"{self.level}_floorplan_"
+        for key in sorted(self.pending - self.used):
+            if key.startswith(prefix):
+                self.check(f"pending row {key}", False, "listed in signoff/pending, but no check misses")
 
 
 class Layout:
@@ -772,7 +791,15 @@ def main():
     parser.add_argument("--placed", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--scan", help="chain list of the scan stitch, by default beside the placed DEF")
+    parser.add_argument("--pending", help="pending list whose LEVEL_floorplan_* rows excuse a miss")
+    parser.add_argument("--level", default="", help="level name that prefixes the pending keys")
     args = parser.parse_args()
+
+    pending = []
+    if args.pending:
+        for line in Path(args.pending).read_text().splitlines():
+            if line.strip() and not line.startswith("#"):
+                pending.append(line.split()[0])
 
     scan = Path(args.scan) if args.scan else Path(args.placed).with_name("scan_chains.json")
     try:
@@ -780,7 +807,7 @@ def main():
     except (OSError, ValueError, KeyError) as error:
         chains = error
 
-    report = Report()
+    report = Report(pending, args.level)
     try:
         settings = read_settings(args.settings)
         macros, layers = read_lef(args.lef)
@@ -801,6 +828,7 @@ def main():
         except Exception as error:
             report.check(f"{name} checks", False, f"could not run: {type(error).__name__} {error}")
 
+    report.finish()
     print(f"{report.failed} failed")
     return 1 if report.failed else 0
 

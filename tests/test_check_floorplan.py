@@ -139,3 +139,34 @@ def test_unreadable_input_fails(inputs, name, message):
     line = verdicts(result)[name]
     assert line.startswith("FAIL") and message in line
     assert "Traceback" not in result.stderr
+
+
+# ----------------------------------------------------------------------------
+# Pending misses
+# ----------------------------------------------------------------------------
+
+def run_with_pending(tmp_path, rows, **inputs):
+    pending = tmp_path / "pending"
+    pending.write_text("".join(f"{row} a reason\n" for row in rows))
+    result = run_check(**inputs)
+    command = result.args + ["--pending", str(pending), "--level", "case"]
+    return subprocess.run(command, capture_output=True, text=True)
+
+
+def test_listed_miss_is_pending(tmp_path):
+    result = run_with_pending(tmp_path, ["case_floorplan_halos"], placed="placed_halo.def")
+    assert result.returncode == 0, result.stdout
+    assert "PENDING halos" in result.stdout
+    assert result.stdout.splitlines()[-1] == "0 failed"
+
+
+def test_other_level_row_excuses_nothing(tmp_path):
+    result = run_with_pending(tmp_path, ["other_floorplan_halos"], placed="placed_halo.def")
+    assert result.returncode == 1
+    assert failed(result) == {"halos"}
+
+
+def test_listed_row_without_miss_fails(tmp_path):
+    result = run_with_pending(tmp_path, ["case_floorplan_halos"])
+    assert result.returncode == 1
+    assert "FAIL  pending row case_floorplan_halos" in result.stdout
