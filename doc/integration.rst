@@ -463,27 +463,29 @@ the block 255.4 mW in all (run 64).
 ----------
 
 The chip balances ``core_clk`` against the block's insertion delay as in
-section 4.2. The insertion and skew script measured the tree of run 63 at
-each corner with that corner's cell Liberty, the SRAM's typical view, the
-parasitics of that corner's view, which the scaled rules extract, and the
-constraints' derates, from the ``core_clk`` pin to all 25,727 core-clock
-registers and SRAM clock pins. The figures are listed below with the
-latency that each corner's model carries on its clock pins (rising edge).
+section 4.2. The insertion and skew script measured the tree of run 98 at
+ss_100C_1v60 with the scaled rules' parasitics and the constraints'
+derates, from the ``core_clk`` pin to every core-clock register and SRAM
+clock pin: latest sink 4.497 ns, earliest 4.036 ns, skew 0.462 ns. The
+latency that each corner's model carries on its clock pins (rising edge)
+is listed below.
 
-.. table:: Clock latency of heze_sqm12, in ns (run 63)
+.. table:: Clock latency in the timing models of heze_sqm12, in ns (run 98)
 
-   ==============  ========  ========  =====  ==============  ==============  ==========  ==========
-   Corner          Latest    Earliest  Skew   Model           Model           Model       Model
-                   sink      sink             ``core_clk``    ``core_clk``    ``pclk``    ``pclk``
-                                              min             max             min         max
-   ==============  ========  ========  =====  ==============  ==============  ==========  ==========
-   ss_100C_1v60    4.422     3.940     0.483  3.633           4.093           0.563       0.570
-   tt_025C_1v80    2.452     2.182     0.271  2.012           2.270           0.324       0.328
-   ff_n40C_1v95    1.617     1.435     0.183  1.322           1.496           0.223       0.226
-   ==============  ========  ========  =====  ==============  ==============  ==========  ==========
+   ==============  ==============  ==============  ==========  ==========
+   Corner          ``core_clk``    ``core_clk``    ``pclk``    ``pclk``
+                   min             max             min         max
+   ==============  ==============  ==============  ==========  ==========
+   ss_100C_1v60    3.691           4.131           0.552       0.557
+   tt_025C_1v80    2.015           2.352           0.315       0.319
+   ff_n40C_1v95    1.329           1.555           0.217       0.221
+   ==============  ==============  ==============  ==========  ==========
+
+The insertion delay and skew at tt_025C_1v80 and ff_n40C_1v95 were not
+measured for run 98; section 8.9 gives them for release 2.1's run 80.
 
 At ss_100C_1v60 the tree meets the limits of 4.5 and 0.7 ns. Its skew is
-about twice that of the frozen layout, so the chip's tree must be
+larger than that of the frozen layout, so the chip's tree must be
 balanced to these figures and not to those of section 4.2.
 
 8.6 Resets and reads
