@@ -23,11 +23,16 @@ make target given, and its DEF comes out with the SHA-256 recorded here.
    1.0      b5bd841      ``heze_sqm_eco``  ``make eco``                     ``6a30682bad189569``
    2.0      3ab374f      ``heze_sqm12``    ``make LEVEL=heze_sqm12``        ``4401bcb0bd36c5d5``
    2.1      not yet      ``heze_sqm12``    ``make LEVEL=heze_sqm12``        ``07cf507414b95c5c``
+   next     not yet      ``heze_sqm``      ``make``                         ``f563038849930a5c``
+   next     not yet      ``heze_sqm_eco``  ``make eco``                     ``01ad6c13097c9896``
+   next     not yet      ``heze_sqm12``    ``make LEVEL=heze_sqm12``        ``92faf713f04be6c9``
    =======  ===========  ================  ===============================  ====================
 
 Release 2.0 holds release 1.0's two revisions beside ``heze_sqm12``, and
 release 2.1 holds release 1.0's two revisions beside the power-recovered
-``heze_sqm12``. Run numbers refer to the run table (``runs/runs.rst``).
+``heze_sqm12``. The next release holds the three revisions laid out again
+from the repaired RTL (section 6). The layouts of releases 1.0 and 2.1
+rebuild from commit 42b71fe, and release 2.0's from commit 3ab374f. Run numbers refer to the run table (``runs/runs.rst``).
 
 2 Release 1.0
 =============
@@ -134,3 +139,36 @@ runs 63 to 65 and 71:
 .. code-block:: text
 
    4401bcb0bd36c5d586fa8a768f8eed985a53062f77127e158fd3df217704a91e  build/heze_sqm12/5_final.def
+
+6 Repairs after release 2.1
+===========================
+
+Four faults of the RTL, found after release 2.1, are mended at their
+causes, and each has a bench run or own check that fails on the RTL of
+commit 42b71fe and passes after the repair (run record 23):
+
+- the read-stage stream popped one bin word beyond a record whose last
+  word it held, which lost word 0 of the next interval's drain and then
+  held the stream (``heze_sqm12``);
+- the metric unit waited for the stream to send each ratio record, so dump
+  copies were skipped at the fastest code rate; finished records now move
+  to record slots (4 at nine channels, 7 at twelve, specification section
+  5);
+- the core reset's assertion reached the APB side's flops without a
+  synchronizer; it now passes two more stages, the response waits one more
+  ``pclk`` clock, so a transfer takes one ``pclk`` cycle more, and the APB
+  side's core reset window runs from the third edge after the fall to the
+  fourth after the rise (interface, sections 7.1 and 8.1);
+- a drain that finished just after an epoch's last sample opened an empty
+  interval; the epoch end of a sample dropped as overdue is no longer
+  counted.
+
+Every revision is laid out again: the frozen layout ``heze_sqm`` is run 91,
+its kit-update ECO, by release 1.0's unchanged scripts, run 92 (3.483% of
+the cells changed), and ``heze_sqm12`` run 98. The whole sign-off runs end
+``SIGNOFF PASS heze_sqm: 29 passed`` (run 95), ``SIGNOFF PASS heze_sqm_eco: 30 passed`` (run 99) and
+``SIGNOFF PASS heze_sqm12: 29 passed`` (run 100), all from commit 6bfeb63. The pins moved along their
+edges (integration notes, sections 3.1 and 8.3). No release commit is
+named yet: the one-call ``make signoff`` from a clean clone and the runs
+under the release bars are still to be made, and they will renew the
+report digests in ``runs/reports``.

@@ -124,4 +124,18 @@ of their own beside the working layout.
    84   ``r22_stage_gates.rst``          12: 2.0 pins drawn          +0.003  0.00       0.03   0         0      5,102,541
    85   ``r22_stage_gates.rst``          12: sign-off 84, stopped    --      --         --     --        --     --
    86   ``r22_stage_gates.rst``          12: release run of run 80   +0.129  0.00       0.03   0         0      5,110,789
+   87   ``r23_fault_repairs.rst``        repaired RTL, slots reset   -0.296  --         0.08   --        0      --
+   88   ``r23_fault_repairs.rst``        12: repaired, slots reset   +0.141  0.00       0.02   --        0      --
+   89   ``r23_fault_repairs.rst``        slots without reset         -0.037  --         0.09   --        0      --
+   90   ``r23_fault_repairs.rst``        12: slots without reset     +0.027  0.00       0.04   --        0      5,186,409
+   91   ``r23_fault_repairs.rst``        trim sizing, layout         +0.172  0.00       0.09   --        0      3,824,632
+   92   ``r23_fault_repairs.rst``        ECO of run 91               +0.117  0.00       0.03   --        0      --
+   93   ``r23_fault_repairs.rst``        12: sign-off 90, stopped    --      --         --     --        --     --
+   94   ``r23_fault_repairs.rst``        12: slots on metric gate    -0.216  --         0.03   --        0      5,210,214
+   95   ``r23_fault_repairs.rst``        sign-off of run 91          +0.171  0.00       0.09   0         0      3,824,632
+   96   ``r23_fault_repairs.rst``        12: north legs              +0.052  0.00       0.03   --        0      --
+   97   ``r23_fault_repairs.rst``        12: north nearest tap       -0.054  --         0.03   --        0      5,182,301
+   98   ``r23_fault_repairs.rst``        12: layout, segments        +0.066  0.00       0.03   --        0      5,196,861
+   99   ``r23_fault_repairs.rst``        sign-off of run 92          +0.121  0.00       0.03   0         0      --
+   100  ``r23_fault_repairs.rst``        12: sign-off of run 98      +0.068  0.00       0.03    0         0      5,196,861
    ===  ===============================  ==========================  ======  =========  =====  ========  =====  =========
