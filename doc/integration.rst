@@ -208,7 +208,7 @@ given in the Heze-SQM interface, section 8, and summarized below.
 
 The constraints bound each reset from its port to its synchronizers by
 4.8 ns in ``func`` and 20 ns in ``shift``, with no hold check. In test mode
-the synchronizers are bypassed and each reset reaches its flip-flops
+the reset synchronizers are bypassed and each reset reaches its flip-flops
 straight from the port.
 
 5.2 Modes

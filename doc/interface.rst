@@ -417,10 +417,12 @@ transfer whose setup phase is sampled at or after the fifth rising edge of
 cycle after the window, is made normally. A transfer that was waiting when
 the core reset arrived, or whose setup phase is sampled at the first or
 second rising edge of ``pclk`` after ``core_rst_n`` falls, also completes
-with ``apb_pslverr`` at 1. Whether its write took effect is not defined, and
-the reset clears it in any case. Where ``core_rst_n`` changes within the
-setup and hold window of a ``pclk`` edge, each of these edges can come one
-edge later.
+with ``apb_pslverr`` at 1. A waiting transfer whose ``apb_pready`` at 1 is
+sampled at or before the third rising edge of ``pclk`` after the fall
+completes normally instead, its access made before the reset. Whether its
+write took effect is not defined, and the reset clears it in any case.
+Where ``core_rst_n`` changes within the setup and hold window of a ``pclk``
+edge, each of these edges can come one edge later.
 
 8.2 APB reset
 -------------
@@ -432,16 +434,23 @@ no transfer is accepted. The core domain keeps running with its registers
 unchanged, except for at most one write: a write whose request had reached
 the core domain before the reset is made. A transfer that is waiting when
 the window ends, and one whose setup phase is sampled at or after the third
-rising edge of ``pclk`` after ``presetn`` rises, is made normally.
+rising edge of ``pclk`` after ``presetn`` rises, is made normally. While
+the core reset window holds, a transfer whose setup phase is sampled at the
+third or fourth rising edge of ``pclk`` after ``presetn`` rises completes
+with ``apb_pslverr`` at 1 by its third access cycle; it is made normally if
+``core_rst_n`` rose before the first rising edge of ``pclk`` after
+``presetn`` rose.
 
 9 Test mode
 ===========
 
 ``test_mode`` and ``scan_en`` are 0 in operation. With ``test_mode`` at 1 the
 reset synchronizers are bypassed, so the resets come straight from their
-ports, both SRAM ports are deselected, and clock gates pass the clock while
-``scan_en`` is 1. Shift runs at 25 MHz on both clocks. Chains 0 to 22 hold
-core_clk flip-flops and chain 23 holds pclk flip-flops.
+ports; the APB side's core reset window (section 8.1) then runs from the
+third rising edge of ``pclk`` after ``core_rst_n`` falls up to the second
+after it rises, both SRAM ports are deselected, and clock gates pass the
+clock while ``scan_en`` is 1. Shift runs at 25 MHz on both clocks. Chains 0
+to 22 hold core_clk flip-flops and chain 23 holds pclk flip-flops.
 
 10 Outcomes of meeting requests
 ===============================

@@ -124,9 +124,9 @@ A reset of one domain alone behaves as follows.
 * Core reset. Every core register returns to its reset value, so every
   channel is disabled and the metric unit is off. ``dump_valid`` is 0 and a
   record being sent is cut short. Samples are ignored. After release every
-  bin memory is scrubbed once. On the APB side every access completes at
-  once with ``apb_pslverr`` and has no effect, until the release has passed
-  the pclk synchronizer.
+  bin memory is scrubbed once. On the APB side transfers end with
+  ``apb_pslverr`` and have no effect as the Heze-SQM interface, section 8.1,
+  gives.
 * APB reset. ``apb_pready`` is 0 and no access is taken. The core keeps
   running with its registers unchanged. It completes at most the one access
   whose request it had already taken, because the request's address and data
